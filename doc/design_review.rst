@@ -1,0 +1,186 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it, and rows DR-11 to DR-14 come from a second pass over the revised plan.
+Each row is a fault that was shown with a failing case. The fix is in
+doc/plan.rst and doc/interface.rst. A serious fault would lose data or miss
+a requirement, and a minor one costs margin or miscounts a figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 26 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With ``FIFO_DEPTH`` 8 the first plan's high-water mark was one
+       record. With the link blocked and every read of a ⇕(r0) element
+       failing, the FIFO that passed the mark held 2 records while 7 more
+       came down the pipeline and the hold loop, so 9 records met 8
+       entries.
+     - serious
+     - Each issued read reserves an entry, freed in S4 when no record is
+       made. The hold compares the reserved count with ``FIFO_DEPTH`` - 2,
+       derived cycle by cycle in the plan.
+     - ``+test=overflow``, tile assertions that no FIFO is written while
+       full and no count passes ``FIFO_DEPTH``, record-path model
+   * - DR-2
+     - The hold released only when every FIFO held at most one record, and
+       new records took about eight cycles to arrive. Each link was busy 64
+       to 67% of the time and the top took about 2,575 records per kcycle
+       instead of 4,000. A lone fail held all four banks for a cycle.
+     - serious
+     - The reservation of DR-1. The hold now falls while five records still
+       wait, and a lone fail stays below the mark.
+     - ``+test=virus_workload`` (``records_per_kcycle`` and the link busy
+       fractions), ``+test=algorithms`` and ``+test=merge`` with sparse
+       planted fails and ``STALL_CYCLES`` at 0
+   * - DR-3
+     - ``rec_ready`` is registered in the top and again in the tile, so two
+       records still arrive after it falls. When tile t failed only in bank
+       t, all four links met at one capture bank and a two-entry slice lost
+       a record for each extra cycle of waiting.
+     - serious
+     - A four-entry input buffer whose registered ready is high while it
+       holds at most one record. A beat is ``rec_valid`` high while the
+       tile's registered copy of ready is high.
+     - ``+test=collision`` compared record for record with the reference
+       model, input buffer assertion, both ready registers in the
+       record-path model
+   * - DR-4
+     - With link slices under the tiles, a losing input waited on a grant
+       from an arbiter up to 390 um away. The round trip took 290 to 420 ps
+       of wire plus about 700 ps of RVT logic against 834 ps.
+     - serious
+     - The links run register to register into input buffers beside the
+       crossbar, so request and grant stay local.
+     - Trial placement of the top, slow-corner paths from the input
+       buffers through the crossbar arbiters
+   * - DR-5
+     - The throughput window took in read-free elements and the time after
+       the 128-word bank had finished, so even a perfect design read at
+       most about 3,843 records per kcycle, and with one background the
+       window was empty.
+     - serious
+     - ``records_per_kcycle`` counts the records the merge buffers accept
+       over the cycles in which all four input buffers hold a record.
+     - ``+test=virus_workload`` prints the figure, and the goal requires
+       4000
+   * - DR-6
+     - With every read failing, a tile makes about two records per cycle
+       for a link that carries one. Tiles were held half the time and the
+       collars ran in only 37 to 57% of cycles. Inverting the expected word
+       also left every fail vector at all ones.
+     - serious
+     - The virus forces fails only at even addresses (about one record per
+       tile per cycle) and XORs the expected word with alternating
+       0x5555... and 0xAAAA... patterns.
+     - ``+test=virus_workload`` prints each tile's held fraction, each
+       link's busy fraction and each capture bank's write fraction
+   * - DR-7
+     - A ``clk_host`` reset 300 words into a 1,024-word unload left the
+       ``clk_bist`` reader walking its range, and about 720 stale words came
+       back ahead of the next response. A ``clk_bist`` reset during an
+       unload left an announced response without its words.
+     - serious
+     - The host reset also clears the unload reader and any request in
+       service. A ``clk_bist`` reset pads the response to its announced
+       length and closes it with status ``RESET``.
+     - ``+test=reset_host`` and ``+test=reset_bist``, each from the middle
+       of an unload and followed by a command in the first cycle after the
+       reset ends
+   * - DR-8
+     - The merge buffer wrote out its oldest entry on every idle cycle.
+       Under March B a cell stuck at 1 fails at operations k and k+4 of one
+       element, and the entry left in between, so the repeat took a second
+       capture entry.
+     - serious
+     - An entry leaves only on a miss into a full buffer, after 64 cycles or
+       at the flush. A record that hits the entry being written out merges
+       into the written copy.
+     - ``+test=merge`` (March B, one record per element with the right
+       merge count), merge-buffer model
+   * - DR-9
+     - The fakeram Liberty already charges about 3 mW per macro on its
+       clock pin, and sign-off adds ``power.macro_mw`` on top, so SRAM power
+       was counted twice.
+     - minor
+     - ``macro_mw`` is the requirement's figure less the macro's own
+       Liberty power on the virus run, and nothing where the Liberty power
+       is higher.
+     - The IR run record, with the derivation per macro from sign-off's
+       per-instance power (not run yet)
+   * - DR-10
+     - The merge lookup (12-bit compare, hit select, OR merge) takes about
+       700 ps in RVT at the slow corner, after 105 ps from an RVT
+       flip-flop.
+     - minor
+     - LVT flip-flops and clock buffers, the lookup placed beside its
+       entries, SLVT only where placed timing asks for it.
+     - Trial placement, worst slow-corner paths per unit
+   * - DR-11
+     - A 1 ns pulse on ``rst_bist_n`` during an unload became about three
+       ``clk_bist`` cycles of reset, which the ``clk_host`` side, sampling
+       every 4 ns, could miss. The unload FIFO's write pointer restarted at
+       0 while its read pointer kept its value, so the host got stale words,
+       and a pending configuration request waited forever. Passing the raw
+       reset across instead let ``rst_host_n``, falling near a
+       ``clk_bist`` edge, clear part of a configuration write's address or
+       data while ``cfg_valid`` was still high.
+     - serious
+     - Both sides of each crossing take the AND of the two resets, catch it
+       asynchronously and pass it through flip-flops of their own clock on
+       assertion and release. Each side stays in reset until both domains
+       are out, and ``cfg_valid`` clears on the same edge as its address
+       and data.
+     - ``+test=reset_bist`` and ``+test=reset_host``, each with a 1 ns
+       pulse mid-unload and followed by a command in the first cycle after
+       the reset, and ``+test=reset_host`` cutting ``WRITE`` commands at
+       ten offsets. A partial clear near a ``clk_bist`` edge shows in no
+       simulation and still needs a check of the reset structure (open).
+   * - DR-12
+     - A ``STOP`` emptied the merge buffers while about 20 records per tile
+       were still on their way, and the last of them then waited up to 64
+       cycles to age out. "Still capturing" was not defined, so an
+       ``UNLOAD`` queued behind the ``STOP`` was accepted and returned a log
+       without those records and without an error.
+     - serious
+     - Capturing lasts until no tile is busy, every input buffer, crossbar
+       register and merge input register is empty, and the merge buffers
+       have been flushed last. An ``UNLOAD`` before that is answered
+       ``BUSY``.
+     - ``+test=overflow``, an ``UNLOAD`` directly behind a ``STOP`` with
+       full FIFOs is answered ``BUSY`` until capture ends and then returns
+       the complete log, ``+test=commands``, an ``UNLOAD`` while capturing
+       is answered ``BUSY``
+   * - DR-13
+     - Forced fail alternated its pattern over all reads, so with only even
+       addresses forced each record of a rising element carried 0x5555...
+       and each of a falling element 0xAAAA... The fail vector stayed
+       constant for a 512-cycle element, and with the banks in step the
+       link changed mostly every fourth beat. Half of each record barely
+       toggled, so IR would be signed off on too little power.
+     - serious
+     - The pattern alternates on each forced read of a bank, and banks 1
+       and 3 start with the opposite pattern to banks 0 and 2.
+     - ``+test=virus_workload`` checks that the unloaded fail vectors
+       alternate per bank, and its activity feeds the IR run
+   * - DR-14
+     - March C- finishes the 128-word bank 2 after 1,280 cycles and the
+       others after 2,560, with no repeat. Bank 2 then idled for half the
+       run, the first 128 cycles made no records, and in the last
+       read-only element the tiles were held about a third of the time. The
+       throughput figures leave out finished banks, held cycles and empty
+       buffers, so they still passed while the averaged activity understated
+       the power.
+     - serious
+     - Loop mode keeps bank 2 running, and the power activity is taken only
+       over cycles 256 to 1,152 after the start, while all four banks run
+       read-write elements.
+     - ``+test=virus_workload`` prints ``virus_from_ns`` and
+       ``virus_to_ns`` for the power window and fails when a bank-issue,
+       link-busy or capture-write fraction in it is not close to 1

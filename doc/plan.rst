@@ -1,0 +1,881 @@
+Ringsted-MBIST plan
+===================
+
+Ringsted-MBIST is the memory BIST of a yield-learning test chip in ASAP7.
+Four identical tiles each test four SRAMs with March algorithms at 1.1 GHz
+and turn every failing read into a 128-bit fail record. The top steers the
+records of all four tiles through a crossbar into four capture banks, merges
+repeats on one address, and logs them in four capture SRAMs. A host unloads
+the fail bitmap over a 32-bit packet link on its own clock. The tile
+(``mbist_tile``) is hardened once and placed four times in the top
+(``mbist_top``) as ``u_tile_0`` to ``u_tile_3`` from west to east.
+
+The ports and registers of both levels are specified in doc/interface.rst.
+
+Data flow
+---------
+
+Each bank of a tile issues one operation per cycle into its collar. A read
+that fails makes a record, which waits in that bank's FIFO until the tile's
+link arbiter sends it to the top. In the top each tile link ends in an input
+buffer beside the crossbar, which passes the record to one of four capture
+banks chosen by a hash of its key. There the merge buffer ORs repeats of a
+key into one pending record before it is written to the capture SRAM.
+
+::
+
+   tile, four copies                                                  top
+   generator 0 -> collar 0 (S0..S4) -> FIFO 0 --+
+   generator 1 -> collar 1 (S0..S4) -> FIFO 1 --+--> link arbiter ==> input buffer
+   generator 2 -> collar 2 (S0..S4) -> FIFO 2 --+                           |
+   generator 3 -> collar 3 (S0..S4) -> FIFO 3 --+                       crossbar
+                                                                            |
+                                                        capture SRAM <-- merge buffer
+
+   host link <-> packet engine <-> crossings <-> configuration master -> tiles
+
+.. list-table:: Blocks
+   :header-rows: 1
+
+   * - Level
+     - Block
+     - Contents
+   * - tile
+     - collars ``u_collar_0`` to ``u_collar_3``
+     - SRAM wrapper ``u_sram`` with its macro, pipeline S1 to S4, compare
+   * - tile
+     - sequencer
+     - shared algorithm store, one operation generator per bank
+   * - tile
+     - fail FIFOs
+     - four FIFOs of ``FIFO_DEPTH`` entries with their reserved counts and
+       the hold
+   * - tile
+     - link and configuration
+     - round-robin link arbiter, output registers, register file and
+       counters
+   * - top
+     - record path
+     - four input buffers, crossbar with one arbiter per capture bank, four
+       merge buffers
+   * - top
+     - capture banks ``u_capture_0`` to ``u_capture_3``
+     - 256x128 SRAM wrapper ``u_sram``, write pointer, drop and write
+       counters
+   * - top
+     - control
+     - configuration master, unload reader, counters and snapshots,
+       capture state
+   * - top
+     - host side
+     - packet engine, request and acknowledge crossing, unload FIFO, reset
+       synchronizers
+
+Everything except the packet engine and the ``clk_host`` halves of the two
+crossings runs on ``clk_bist``.
+
+Tile
+----
+
+.. list-table:: Banks under test
+   :header-rows: 1
+
+   * - Bank
+     - SRAM
+     - Macro
+     - Size (um)
+     - Backgrounds
+   * - 0
+     - 256x64
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 0 to 6
+   * - 1
+     - 256x64
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 0 to 6
+   * - 2
+     - 128x64
+     - ``fakeram7_128x64``
+     - 16.72 x 21.6
+     - 0 to 6
+   * - 3
+     - 256x32
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - 0 to 5
+
+The kit ships no simulation model for ``fakeram7_128x64``, so models/ holds
+our own models of all four macros, with a way to plant stuck-at cells.
+The macros, clock gates and synchronizers sit behind wrappers in
+rtl/common.
+
+Sequencer and generators
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The algorithm store is shared by the four banks. It holds the stored March
+set (MATS, MATS+, MATS++, March X, March Y, March C-, March A and March B,
+in the notation of the programmable-BIST thesis by Nguyen Minh Dung,
+section 1.3.2) as a small ROM of element descriptors, and the programmable
+list as eight registers of the same format. A descriptor gives the address
+order, the operation count and up to eight operation codes, so the stored
+set and the programmable list go through the same generator logic.
+
+Each bank has its own operation generator: an address counter, the element
+and operation indices and the background index. Banks of different depth
+do not wait for each other, and a 128-word bank simply finishes an
+element earlier. The generator looks up the next element and background
+while the current one runs, so element, background and algorithm changes
+and the restart in loop mode cost no cycle. The hold stops all four
+generators at the next operation boundary, which is the next clock edge
+because an operation takes one cycle.
+
+The data backgrounds are the solid pattern and the log2(W) stripe patterns
+of a W-bit word, as in the data-background generator chapter of the memory
+BIST thesis by Le Hai Anh. Because each background is one fixed word, the
+collar does not carry a 64-bit expected word down its pipeline. It
+carries the background index, the data polarity and the forced-fail phase,
+and forms the expected word in S3.
+
+Collar pipeline
+~~~~~~~~~~~~~~~
+
+The banks run the same five stages, one per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Placed
+     - Work
+   * - S0
+     - generator
+     - registers the operation: address, read or write, polarity, element,
+       operation, background, stamp
+   * - S1
+     - beside the SRAM pins
+     - collar input registers drive the SRAM, which samples at the end of S1
+   * - S2
+     - beside the SRAM pins
+     - read data leaves the SRAM 218 ps after the edge and is registered at
+       once
+   * - S3
+     - collar column
+     - compare with the expected word, fail vector and fail flag registered
+   * - S4
+     - collar column
+     - record assembly, capture-window filter, FIFO write
+
+A read issued in S0 in cycle n is written into its FIFO at the end of
+cycle n+4 and can leave the FIFO from cycle n+5. Forced fail XORs the
+expected word with the bank's current force pattern in S3 (rules in
+doc/interface.rst, Forced fail). The capture window is applied in S4, and a
+read that fails outside the window counts as a read that makes no record.
+
+Fail FIFOs and the hold
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A FIFO entry holds the 118 bits of a record that vary within a bank (86 for
+bank 3, whose fail vector has 32 bits). The tile, the bank and the merge
+count, which is always 0 in the tile, are added at the FIFO output. The
+depth, ``FIFO_DEPTH``, is 8 as planned. The requirement accepts 8 to 10, and
+we set it within that range once trial synthesis shows which depth brings
+the tile nearest 26,000 cells.
+
+.. note::
+
+   The trial synthesis cell counts for each depth are recorded in runs/.
+
+A bank reserves a FIFO entry when it issues a read, and frees the
+reservation in S4 if the read makes no record, or later when its record
+leaves the FIFO for the link register. Each bank keeps the count of its
+reservations in a register. A second register, the hold, is set when any
+bank's count is at least the high-water mark. The loop therefore has three
+registers: the operation register of S0, the count register and the hold
+register. While the hold is high, no generator registers a new operation.
+
+The count register in cycle c covers the reads in S1 to S4 and the records
+in the FIFO. The worst case for overflow is a blocked link (``rec_ready``
+low) while all reads fail, for example in the final ⇕(r0) element of
+March C- with forced fail on all reads. The table follows one bank with
+``FIFO_DEPTH`` 8 and the mark at 6, from an empty FIFO. Read r\ *k* enters
+S0 in cycle *k*.
+
+.. list-table:: Worst case, ``FIFO_DEPTH`` 8, mark 6
+   :header-rows: 1
+
+   * - Cycle
+     - S0
+     - Count
+     - Hold
+     - FIFO
+     - What happens
+   * - 1
+     - r1
+     - 0
+     - 0
+     - 0
+     - first read issued
+   * - 5
+     - r5
+     - 4
+     - 0
+     - 0
+     - r1 in S4
+   * - 6
+     - r6
+     - 5
+     - 0
+     - 1
+     - r1 written at the start of the cycle
+   * - 7
+     - r7
+     - 6
+     - 0
+     - 2
+     - r6 has taken the count to the mark
+   * - 8
+     - r8
+     - 7
+     - 1
+     - 3
+     - the hold register rises, r8 still entered S0 at this edge
+   * - 9
+     - none
+     - 8
+     - 1
+     - 4
+     - first operation held
+   * - 13
+     - none
+     - 8
+     - 1
+     - 8
+     - r8 written, the FIFO is full and nothing else is on its way
+
+The read that reaches the mark (r6) is counted one edge after it enters S0
+and raises the hold one edge later, so two more reads (r7 and r8) enter S0
+before the hold stops the generator. With a mark of M the count therefore
+peaks at M + 2, and since a FIFO never holds more records than its bank has
+reservations, the highest safe mark is ``FIFO_DEPTH`` - 2. The tile holds
+assertions that no FIFO is written while full and that no count exceeds
+``FIFO_DEPTH``.
+
+The same count also sets the lowest useful depth. A bank that reads in each
+cycle always has four reads in S1 to S4. When one of them fails, its record
+sits in the FIFO for one cycle before the link register takes it, so the
+count reaches 5 for that cycle. With ``FIFO_DEPTH`` 8 the mark is 6 and a
+lone failing read raises no hold. A depth of 7 (mark 5) would hold the whole
+tile for a cycle on each isolated fail in an element that reads in each
+cycle, such as the last element of March C-.
+
+Because the count includes reads in flight, the hold falls while the FIFO
+still holds about five records. New reads reach the FIFO about seven cycles
+later, so a link that drains one bank alone idles for about two cycles per
+hold, and not at all while other banks have records waiting. The tile
+counts the cycles with the hold high in its 32-bit stall counter.
+
+Record link
+~~~~~~~~~~~
+
+The link arbiter picks one non-empty FIFO each cycle, round-robin, and
+loads ``rec_data`` and ``rec_valid`` into flip-flops at the tile's south
+edge. ``rec_ready`` comes from a flip-flop in the top and is registered
+once more in the tile, and a record moves in each cycle in which
+``rec_valid`` and the tile's copy of ``rec_ready`` are both high. The depth
+of the top's input buffer follows from these two registers.
+
+The top's ``rec_ready`` register is loaded from the buffer's occupancy
+register, high when the buffer holds at most one record, so it follows the
+occupancy one cycle later. The worst case is a tile that
+sends in every cycle while the crossbar grants nothing to that buffer.
+
+.. list-table:: Input buffer, no grants
+   :header-rows: 1
+
+   * - Cycle
+     - Occupancy
+     - ``rec_ready`` in the top
+     - Tile copy
+     - Record moves
+   * - 1
+     - 0
+     - 1
+     - 1
+     - yes
+   * - 2
+     - 1
+     - 1
+     - 1
+     - yes
+   * - 3
+     - 2
+     - 1
+     - 1
+     - yes
+   * - 4
+     - 3
+     - 0
+     - 1
+     - yes
+   * - 5
+     - 4
+     - 0
+     - 0
+     - no
+
+The top lowers ``rec_ready`` one edge after the occupancy reaches 2, and
+the tile sees it one edge later still, so the records sent in cycles 3 and
+4 still arrive. Two records in flight on top of an occupancy of 2 need four
+entries. A threshold of two records would need a fifth entry. If the
+register were loaded from the next occupancy instead, it would fall one
+cycle sooner and the fourth entry would never be used. At full rate
+the buffer passes one record per cycle, its occupancy stays at 1 and
+``rec_ready`` stays high.
+
+Top
+---
+
+Crossbar and bank select
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank select is computed as a record enters its input buffer and is
+stored beside it. For a record of tile t, bank b and address a, the
+capture bank is ``t XOR h``, where h is the XOR of the five 2-bit groups
+of {b, a}.
+
+Take bank 1, address 0x2D (binary 0010_1101). The groups are 01 (the bank),
+00, 10, 11 and 01, and their XOR is h = 01. The four tiles therefore send
+this key to capture banks 1, 0, 3 and 2. Tiles that run the same algorithm
+in step issue the same bank and address in the same cycle, so their
+records do not meet at one capture bank. Within one tile, the four
+neighbouring addresses 0x2C to 0x2F of bank 1 differ only in a[1:0] and
+give h = 0, 1, 2 and 3, so a bank's consecutive fails also spread over all
+four capture banks.
+
+The hash cannot separate every pattern. If tile t fails only in bank t,
+then ``t XOR h`` no longer depends on the tile, and all four links meet at
+one capture bank. Each capture bank has its own round-robin arbiter and 4:1
+output mux beside the input buffers, so the request and grant loop stays
+local. A losing input keeps its record, its buffer fills, and
+``rec_ready`` backs the link up into the tile as shown above. The crossbar
+output is registered, and one more register beside the capture SRAM (the
+merge input register) feeds the merge buffer.
+
+Merge buffers
+~~~~~~~~~~~~~
+
+Each capture bank has a merge buffer of four entries. In one cycle the
+incoming record's 12-bit key is compared with all four valid entries. On a
+hit its fail vector is ORed into that entry and the merge count rises,
+saturating at 63. On a miss the record takes a free entry, or, when all
+four are full, the oldest entry is written to the capture SRAM in that
+cycle and the record takes its place. An entry updated in one cycle is
+compared in the next, so back-to-back repeats merge. A record that hits
+the entry being written out in the same cycle is merged into the copy that
+is written. At most one entry per bank is written per cycle, and the
+buffer does not push back on the crossbar.
+
+An entry also leaves after 64 cycles, and on the flush at the end of a
+test. Idle cycles alone retire nothing, so sparse repeats still merge. The
+age limit comes from the gaps between repeats of one key. Within an element
+a bank issues the operations at one address in consecutive cycles. In the
+stored set the widest gap between two reads of one address is 4 cycles
+(operations 0 and 4 of element 1 of March B), and a programmable
+element of eight operations allows up to 7. Take a cell of tile 0, bank 0,
+address 0x10 stuck at 1 under March B (elements numbered from 0). Element 1
+reads it at operations 0 and 4, both reads fail, and one record with merge
+count 1 and stamp 352 reaches the capture SRAM. Element 4 reads it once more
+at stamp 4301, which gives a second record with merge count 0.
+
+Two records of one key take the same FIFO, link and input buffer in order,
+so their gap grows only by the queueing of the second record. The limit of
+64 leaves room for that and fits a 6-bit age counter per entry. Across
+elements a key usually comes back only after a whole pass of the bank,
+which is at least 256 cycles for two-operation elements on the 128-word
+bank. The exception is the turnaround between an upward and a downward
+element. In March B element 2 (⇑) ends at the top address and element 3 (⇓)
+starts there, and both begin with r1, so a cell stuck at 0 near the top
+address fails in both within 7d + 3 cycles, where d is its distance from
+the top address. For d up to about 8 the two fails merge into one record
+that keeps the fields of element 2. The same happens at the turnarounds of
+MATS++, March Y and March A. Planted-fault tests must allow for it, or keep
+their cells away from the ends of a bank.
+
+Merging also depends on the traffic. A miss into a full buffer pushes out
+the oldest entry, so under a stream of new keys an entry lasts at most four
+misses, and a later repeat opens a second record of its key. In the power
+virus each capture bank takes a new key in each cycle and an entry lives
+about four cycles.
+
+Capture banks and capture activity
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each capture bank writes its SRAM at the entry given by its write pointer.
+In stop mode a full bank drops and counts further records, and in wrap mode
+it goes on at entry 0. The SRAM has one port, so the unload reader may
+only use it while the top is not capturing.
+
+The top is capturing from an accepted ``START`` until the whole record path
+is empty and the merge buffers have been flushed. The path is empty when no
+tile reports ``tile_busy`` (a bank running, a read in flight, a FIFO entry
+or ``rec_valid``) and every input buffer, crossbar register and merge input
+register is empty. The check ignores the first 8 cycles after the start
+pulse, which the pulse needs to reach the tiles and come back as
+``tile_busy``. Only then do the merge buffers write out their entries,
+oldest first, one per cycle per bank, so the flush is always last.
+
+Nothing can slip between the tile and the top unseen. ``tile_busy`` covers
+a record up to the cycle in which it moves, and the record is in the input
+buffer from the next cycle, while the top's registered copy of
+``tile_busy`` is still high.
+
+For example, a ``STOP`` arrives while each tile still has 20 records to
+send. The banks stop issuing at once, the links drain one record per cycle,
+the last record reaches its merge buffer about 25 cycles after the stop,
+and the flush takes at most four more cycles. Capture ends about 30
+``clk_bist`` cycles (27 ns, seven ``clk_host`` cycles) after the stop, and an
+``UNLOAD`` that reaches the ``clk_bist`` side before that is answered
+``BUSY``, never with a short log. A test that ends by itself goes through
+the same steps.
+
+Packet engine and crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The packet engine runs on ``clk_host``. It parses commands, builds
+responses and pads an ``UNLOAD`` response that a ``clk_bist`` reset cuts
+short. Configuration requests cross to ``clk_bist`` by a request and
+acknowledge handshake with held data. The request passes a two-flop
+synchronizer, and the ``clk_bist`` side takes the held address and data
+only after that. The acknowledge comes back the same way with the
+status and read data. The configuration master on ``clk_bist`` carries out
+the request. It drives the tiles' configuration buses (a broadcast write
+reaches all four tiles on one cycle), reads top registers, sends the start,
+stop and snapshot pulses, and launches unloads. Unloaded words return
+through an asynchronous FIFO of eight 32-bit words with Gray-coded
+pointers.
+
+Resets
+~~~~~~
+
+Each reset port is caught asynchronously and released through a two-stage
+synchronizer in its own domain. The core ``clk_bist`` reset goes to the
+top's ``clk_bist`` logic and to the ``rst_bist_n`` port of each tile, and each
+tile registers it twice more. The configuration master and the
+``clk_bist`` side of the crossings come out of reset at least four cycles
+after the core, so no tile access starts while a tile still holds its own
+reset.
+
+The crossings follow these rules.
+
+- Both sides of both crossings are reset from the AND of the two active-low
+  reset ports, so each side stays in reset until both domains are out of
+  reset.
+- Each side catches that reset asynchronously, so a pulse shorter than a
+  clock period (1 ns on ``rst_bist_n``, say) is never missed. The caught
+  reset then passes two flip-flops of the side's own clock on assertion as
+  well as on release, so every register of the side enters and leaves
+  reset on the same edge, and stays in reset for at least two of its
+  edges. After the 1 ns pulse both pointers of the unload FIFO start again
+  from zero.
+- Because a side enters reset on one edge, a configuration write that is
+  being sent to the tiles when ``rst_host_n`` falls goes out whole or not at
+  all. ``cfg_valid`` is cleared on the same edge as ``cfg_addr`` and
+  ``cfg_wdata``, and never after them.
+- The ``clk_host`` reset also clears the ``clk_bist`` unload reader and any
+  request in service, so no stale words follow a host reset.
+
+No port accepts a transfer while the logic behind it is in reset.
+``host_in_ready`` is low while the engine is in reset, the top's
+``rec_ready`` register and the tile's copy are reset low, and
+``cfg_valid`` stays low while the configuration master is in reset. In
+``test_mode`` the synchronizers are bypassed, so the reset ports control
+their domains directly during scan.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells (estimate)
+     - Note
+   * - ``mbist_tile``
+     - about 26,000
+     - four copies placed
+   * - ``mbist_top`` own logic
+     - about 18,000
+     - input buffers, merge entries and the crossbar are most of it
+   * - unique logic
+     - about 44,000
+     - tile plus top
+   * - placed in all
+     - about 122,000
+     - 4 x 26,000 + 18,000, with 20 SRAMs
+
+The first synthesis of the tile came to 14,548 cells, well under the
+estimate, and the count of each later run is recorded in runs/. The FIFOs
+move the tile's size most. One more entry adds 3 x 118 + 86 = 440
+flip-flops per tile, with their clock gates and a wider read mux.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile is a rectangle of about 140 x 88 um (1.6:1). Its SRAMs cover
+2 x 16.72 x 42 + 16.72 x 21.6 + 8.36 x 42 = 2,116.8 um2. With about
+4,500 um2 of standard cells after scan insertion and repair, the tile holds
+6,617 um2, which at 54% utilization needs 12,253 um2. At 1.6:1 that is
+140.0 x 87.5 um, and the outline of 140 x 88 um (12,320 um2) gives 53.7%.
+The flow sizes the core from the synthesized area with the same 54% and
+1.6:1, so the outline follows the cell count. The placed outline of each
+run is recorded in runs/.
+
+The four SRAMs stand in a row along the north edge as two mirrored pairs.
+Banks 0 and 1 face each other across one column of collar logic, banks 2
+and 3 across another, so each collar's S1 and S2 registers sit right at
+their macro's pins. Macros keep R0 or MY orientation, so their pins stay on
+M4 at a west or east edge. A fakeram input needs about 50 ps of hold at
+every corner, which takes about five buffers per input, so each pin edge
+keeps a strip of a few um free for them. A 256x64 macro has 74 inputs and
+needs about 370 such buffers. The FIFOs, the link arbiter and the
+configuration block fill the south half.
+
+::
+
+   north
+   +------------------------------------------------------------------+
+   | [bank 0 MY] collar [bank 1 R0]   [bank 2 MY] collar [bank 3 R0]  |
+   |                                                                  |
+   | FIFOs 0 and 1    link arbiter, output registers    FIFOs 2 and 3 |
+   |         configuration block, counters, tile_busy                 |
+   +------------------------------------------------------------------+
+   south edge: cfg_* and scan, rec_* in the middle, cfg_rdata and tile_busy
+
+All 220 ports are on the south edge, with the 130 pins of the record link
+in the middle, where the link leaves towards the crossbar. At 0.4 um
+spacing the ports take about 90 um of the 140 um edge. The tile routes on
+M1 to M6.
+
+Top
+~~~
+
+The top die is about 600 x 200 um. The four tiles form a row along the north
+edge with plain channels of 10 um between them. With the estimated 140 um
+tile the row takes 4 x 140 + 3 x 10 = 590 um, which sets the die width. The
+row is centred on the die, so a smaller tile keeps its 10 um channels and
+leaves the spare width at the two ends. The south band holds the four
+capture SRAMs (16.72 x 84 um, 5,618 um2 together) and about 4,600 um2 of
+top logic in the first placement, so it is sparse and leaves room for the record-path buses.
+
+The capture SRAMs stand as two mirrored pairs, one on each side of the
+die's vertical centre line, and each pair faces a column with its two merge
+buffers. The crossbar (input buffers, arbiters and output muxes) sits at the
+centre between the two pairs. The four links reach it on a horizontal trunk
+just below the tile row. The longest link runs about 280 um from the middle
+of ``u_tile_0`` or ``u_tile_3`` to the centre. West of the centre the trunk
+carries the links and read-back buses of two tiles plus the
+configuration bus, about 400 wires, which need about 25 um of M4 and M6 at
+half their tracks. That is about the height left between the tile row and
+the 84 um capture SRAMs. The macros block only M1 to M4, so the trunk may
+also use M6 over the capture SRAMs.
+
+The packet engine, the reset synchronizers and the ``clk_bist`` entry sit
+at the south-west corner, with the host link pins on the south edge beside
+them. The top routes signals on M1 to M7, and M8 and M9 carry only the
+grid. Scripts find macros and ports by query, never by typed names or
+coordinates.
+
+Clocking
+--------
+
+``clk_bist`` enters at the south-west corner. A trunk runs to the centre of
+the die, and a balanced tree goes on from there to the four tile clock
+ports and to the leaf clusters of the south band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+     - Where
+   * - insertion delay
+     - 595 ps, accepted from 575 to 615 ps
+     - from the ``clk_bist`` port to the farthest tile flip-flop, slow
+       corner
+   * - skew
+     - at most 100 ps
+     - over every ``clk_bist`` register of both levels, slow and fast
+       corners
+   * - clock routing
+     - double width and double spacing
+     - M5 to M7 (M5 and M6 in the tile)
+
+The insertion delay matches the test chip's other clients of the same PLL.
+The tiles' trees are built first, and their insertion is taken from the
+tile's timing views, written one corner at a time. We expect a tile
+tree of roughly 200 ps, which leaves about 395 ps for the top from its port
+to each tile clock pin, but the real figures come from the views. The top
+then pads its branches so that the four tile clock pins see the same arrival,
+and its own registers fall inside the same 100 ps window. We aim for 40 ps
+of skew inside a tile, which leaves 60 ps for the spread between tile clock
+pins and for the top's registers. The sign-off skew figure counts only one
+level's registers, so the skew across both levels comes from our own flat
+timing run.
+
+The SRAM clock pins hang on the register tree beside their collar
+registers, because a macro put on a separate macro tree is clocked earlier
+or later than the flip-flops that drive its pins.
+
+``clk_host`` has a local tree around the packet engine and the
+``clk_host`` sides of the crossings. It has no insertion target.
+
+Timing budgets
+--------------
+
+The budgets start from the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
+30 ps of setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - ``clk_bist`` period
+     - 909 ps
+   * - after 5% OCV and 30 ps uncertainty
+     - 909 x 0.95 - 30 = 834 ps
+   * - RVT scan flip-flop, clock to output
+     - about 105 ps (about 75 ps LVT)
+   * - setup of the capturing flip-flop
+     - about 35 ps
+   * - left for logic and wire
+     - about 690 ps
+   * - RVT XOR2
+     - about 47 ps, about 57 ps with its wire and load
+
+So a cycle holds about twelve RVT gates between flip-flops, and the RTL is
+pipelined to that depth. The merge lookup (12-bit compare, hit select, OR
+and count) is the known tight path at about 700 ps in RVT. It gets LVT
+flip-flops, is placed compactly beside its entries, and uses SLVT only
+where placed timing asks for it.
+
+.. list-table:: Paths across blocks and levels
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - SRAM read data to the S2 register
+     - 218 ps from the macro (with its 10% derate, 240 ps) plus a short
+       wire, in the 834 ps
+   * - record link, tile output register to input buffer
+     - about 105 ps in the tile, about 150 ps of repeated wire over 280 um,
+       35 ps of setup
+   * - tile ports (``rec_*``, ``cfg_*``, ``tile_busy``, ``rst_bist_n``)
+     - 500 ps outside the tile, 409 ps inside less the uncertainty, both
+       counted from the mean clock arrival at the tile's registers
+   * - host link inputs
+     - 1.8 ns external of 4 ns, 2.2 ns for the top
+   * - host link outputs
+     - 1.6 ns external of 4 ns, 2.4 ns for the top
+   * - crossings and asynchronous reset assertion
+     - at most one ``clk_bist`` period (909 ps), hold not checked
+
+Each tile port is driven by or lands on a flip-flop inside the tile, and
+the top registers each tile output before any logic. Outside the tile a
+port path holds the top's register (105 ps from clock to output, or its
+setup), up to 150 ps of wire for the outer tiles and up to 100 ps of skew
+between the levels, about 360 ps in all. The top gets 500 ps of the cycle
+for it, and the tile keeps 409 ps less its uncertainty for its own
+register and the wire to the port.
+The host ports also meet a flip-flop next to the pins, and their budgets
+count from the mean clock arrival at those flip-flops.
+
+The crossings are bounded with a maximum delay of one ``clk_bist`` period
+that ignores clock latency, and their hold checks are removed. The bound
+keeps the skew between the bits of a Gray-coded pointer below one period of
+the receiving clock, so a sampled pointer is always the old or the new
+value. The held data of the handshake is stable for at least two
+receiving-clock cycles before it is taken. The SRAM Liberty files are
+typical only, so the SRAM instances carry a 10% derate. Ports are driven by
+``BUFx4_ASAP7_75t_R`` (clocks by ``BUFx8_ASAP7_75t_R``), and outputs carry
+10 fF.
+
+Test
+----
+
+The design has full scan. The flow swaps each flip-flop for an ``SDFH``
+scan flip-flop after the floorplan and stitches the chains by location
+after global placement. ``SDFHx1`` has only an inverted output, so the
+data inverts from one chain flop to the next, which the scan shift
+simulation allows for. No chain crosses a clock domain or a level, so no
+lockup latch is needed, and no chain ends on the first stage of a
+synchronizer.
+
+.. list-table:: Chains
+   :header-rows: 1
+
+   * - ``scan_in`` and ``scan_out`` bit
+     - Chain
+   * - 4t + c (0 to 15)
+     - chain c of tile t
+   * - 16 to 18
+     - the top's ``clk_bist`` chains
+   * - 19
+     - the top's ``clk_host`` chain
+
+ASAP7 scan flip-flops have no asynchronous reset, so every register except
+the reset synchronizers uses a synchronous reset. Clock gates are
+``ICGx*`` cells behind ``mbist_clock_gate``, with their ``SE`` pin on
+``scan_en``, so gated registers shift too. The RTL declares the scan
+ports and ties the outputs low until the flow stitches the chains. In
+``shift`` both clocks run at 100 MHz, so ``scan_en`` is buffered as an
+ordinary tree with a 10 ns budget.
+
+Threshold voltages
+------------------
+
+Flip-flops and clock buffers are LVT, logic is RVT and LVT, and SLVT is kept
+for the few paths that need it. SLVT may be at most 32% of the cells of
+each level.
+
+Power
+-----
+
+Grid and IR drop
+~~~~~~~~~~~~~~~~
+
+The tile has M1 and M2 follow-pins, M5 straps, and M6 straps that are also
+its supply pins. A macro grid of M5 straps crosses the M4 supply pins of
+each SRAM. The top repeats the lower grid in the south band, runs M7
+straps over the whole die that land on the tiles' M6 pins, and adds M8 and
+M9 straps.
+Bumps lie on a 50 um grid over the whole die, VDD and VSS alternating on M9,
+and sign-off feeds the grid at the M9 points under each 20 um bump pad.
+Via arrays between M6 and M7 and between M8 and M9 use the cut pitches that
+the ASAP7 rules need.
+
+The requirement is 3% static drop per rail at 1.25 times the virus power.
+Static drop is linear in the load current, so this is 3 / 1.25 = 2.4% at
+the virus power that sign-off measures. The drop of a tile adds to the
+drop of the top at the tile's pins, so we share the 2.4% out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share at virus power
+     - Fed from
+   * - ``mbist_tile``
+     - 0.6%
+     - its M6 pins
+   * - ``mbist_top``
+     - 1.8%
+     - the bumps, with each tile drawing its own run's power
+   * - together
+     - 2.4%
+     - equal to 3% at 1.25 times the virus power
+
+Our own script draws the drop maps at 1.25 times the virus power and names
+the worst instance and its location for each level.
+
+SRAM power
+~~~~~~~~~~
+
+The requirement gives each SRAM's power at 1.1 GHz with an access every
+cycle. Sign-off already counts the macro's own Liberty power and adds
+``power.macro_mw`` on top, so ``macro_mw`` is the requirement's figure less
+the macro's own Liberty power on the virus run, rounded up to 0.1 mW. Where
+the Liberty power already exceeds the figure, nothing is added. The final
+figures come from sign-off's per-instance power on the virus run, and that
+run does not exist yet.
+
+Until then the Liberty files give a floor. Each fakeram view charges
+1.345 pJ on each clock edge, which is 2.96 mW at 1.1 GHz, plus 0.13 mW of
+leakage, so each macro shows at least 3.1 mW before its signal pins
+toggle.
+
+.. list-table:: SRAM power (estimates until the virus run exists)
+   :header-rows: 1
+
+   * - Macro
+     - Requirement
+     - Liberty power
+     - ``macro_mw``
+   * - ``fakeram7_256x32``
+     - 2.5 mW
+     - at least 3.1 mW
+     - none, the Liberty power already exceeds the figure
+   * - ``fakeram_256x64``
+     - 4.0 mW
+     - at least 3.1 mW
+     - at most 0.9 mW
+   * - ``fakeram7_128x64``
+     - 4.0 mW
+     - at least 3.1 mW
+     - at most 0.9 mW
+   * - ``fakeram_256x128``
+     - 6.0 mW
+     - at least 3.1 mW
+     - at most 2.9 mW
+
+Power virus
+~~~~~~~~~~~
+
+The virus is the testbench run ``+test=virus_workload``. It runs March C-
+on one background in all 16 banks, forces fails on the reads at
+even addresses, and sets loop mode so that the 128-word bank 2 starts again
+instead of idling for the second half of the run. The capture banks wrap,
+so they are written in each cycle.
+
+.. list-table:: Virus configuration
+   :header-rows: 1
+
+   * - Command
+     - Word(s)
+     - Effect
+   * - ``WRITE`` ``ALGORITHM``, broadcast
+     - 0x1000_0402, 0x0000_0005
+     - March C- in all tiles
+   * - ``WRITE`` ``BACKGROUNDS``, broadcast
+     - 0x1000_0403, 0x0000_0001
+     - background 0 only
+   * - ``WRITE`` ``MODE``, broadcast
+     - 0x1000_0405, 0x0000_0007
+     - forced fail, even addresses only, loop
+   * - ``WRITE`` ``CAPTURE_MODE``
+     - 0x1000_0801, 0x0000_0001
+     - wrap
+   * - ``START``
+     - 0x4000_0000
+     - one start pulse to all four tiles
+
+March C- has ten operations per address and half of them are reads. In its
+read-write elements a bank reads every other cycle, so with fails at even
+addresses each bank makes a record every four cycles and each tile one per
+cycle, which is what its link carries. A bank then holds at most
+three reservations, so no tile is held. The tiles run in step, so the
+hash sends their records to four different capture banks in each cycle.
+(With all reads failing, each tile would make two records per cycle and be
+held half the time, and its collars would idle.)
+
+Full load lasts only while all four banks run read-write elements. The
+first element only writes (128 cycles for bank 2, 256 for the others), and
+bank 2 reaches its final read-only element after 1,152 cycles, where the
+tile makes more records than the link carries. The power window is
+therefore cycles 256 to 1,152 after the start pulse, about 233 ns to
+1,047 ns. The bench prints the window as ``virus_from_ns`` and
+``virus_to_ns``, and sign-off takes the activity over it. Within the window
+the bench requires each tile's held fraction to be near 0 and each link's
+busy fraction and each capture bank's write fraction to be near 1, and the
+throughput figures to read 1000 and 4000.
+
+The force pattern alternates between 0x5555...5555 and 0xAAAA...AAAA on
+each forced read of a bank, and banks 1 and 3 start with the opposite
+pattern to banks 0 and 2. A bank's own records therefore toggle every bit
+of the fail vector, and the link, which sends the four banks' records in
+turn, changes every bit of the low half on three beats in four.
