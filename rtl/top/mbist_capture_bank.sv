@@ -1,0 +1,66 @@
+// Capture bank: logs records from its merge buffer into a 256x128 SRAM at a write pointer,
+// and lends the SRAM to the unload reader while nothing is being captured
+module mbist_capture_bank (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         clear,
+  input  logic         wrap_mode,
+  input  logic         write_valid,
+  input  logic [127:0] write_record,
+  input  logic         read_enable,
+  input  logic [7:0]   read_address,
+  output logic [127:0] read_data,
+  output logic [7:0]   pointer,
+  output logic         full,
+  output logic         wrapped,
+  output logic         write_event,
+  output logic         drop_event
+);
+
+  logic       accept;
+  logic       drop;
+  logic [7:0] address;
+
+  // A full bank in stop mode drops what arrives
+  assign accept  = write_valid & (wrap_mode | ~full);
+  assign drop    = write_valid & ~wrap_mode & full;
+  assign address = accept ? pointer : read_address;
+
+  mbist_sram_256x128 u_sram (
+    .clk        (clk),
+    .enable     (accept | read_enable),
+    .write      (accept),
+    .address    (address),
+    .write_data (write_record),
+    .read_data  (read_data)
+  );
+
+  // Write pointer and flags
+  always_ff @(posedge clk) begin
+    if (reset || clear) begin
+      pointer <= 8'd0;
+      full    <= 1'b0;
+      wrapped <= 1'b0;
+    end else if (accept) begin
+      pointer <= pointer + 8'd1;
+      if (pointer == 8'hFF) begin
+        if (wrap_mode) begin
+          wrapped <= 1'b1;
+        end else begin
+          full <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_event <= 1'b0;
+      drop_event  <= 1'b0;
+    end else begin
+      write_event <= accept;
+      drop_event  <= drop;
+    end
+  end
+
+endmodule
