@@ -1,0 +1,88 @@
+# mbist_tile timing constraints (ps, fF)
+
+# Mode
+set mode func
+if {[info exists ::sdc_mode]} {
+    set mode $::sdc_mode
+}
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func shift capture}} {
+    error "mbist_tile.sdc: unknown mode '$mode' (func, shift or capture)"
+}
+
+# clk_bist
+if {$mode eq "shift"} {
+    set bist_period 10000
+} else {
+    set bist_period 909
+}
+create_clock -name clk_bist -period $bist_period [get_ports clk_bist]
+set_clock_uncertainty -setup 30 [get_clocks clk_bist]
+set_clock_uncertainty -hold 10 [get_clocks clk_bist]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM views are typical only, so the macros get 10% on their delays and on their setup times.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram*]
+
+# Design rules
+set_max_transition 320 [current_design]
+
+# Port drivers and loads
+# Timing views are written with the drivers skipped (::sdc_skip_drivers or SDC_SKIP_DRIVERS set to 1),
+# because the clock driver would otherwise be counted into every arc of the view.
+set skip_drivers 0
+if {[info exists ::sdc_skip_drivers]} {
+    set skip_drivers $::sdc_skip_drivers
+}
+if {[info exists ::env(SDC_SKIP_DRIVERS)]} {
+    set skip_drivers $::env(SDC_SKIP_DRIVERS)
+}
+if {!$skip_drivers} {
+    set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports clk_bist]
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+}
+set_load 10 [all_outputs]
+
+# Test inputs
+# test_mode is held by the tester for the whole of a test, so it is static in every mode.
+set_case_analysis [expr {$mode ne "func"}] [get_ports test_mode]
+# scan_en settles between shift and capture and is high only while shifting, so it is static in every mode.
+set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
+
+# Port budgets
+# Source this file again once the clock tree is built, with ::clock_tree_built set to 1, so that the
+# port delays count from the mean clock arrival at the registers and not from the ideal clock.
+source /opt/signoff/sdc.tcl
+set bist [at_mean_arrival clk_bist]
+
+# Link to the top
+# Each port meets a register at both ends, and the top's end lies up to 280 um away (150 ps of wire).
+# Its clock to output or setup, the wire and 100 ps of skew take about 360 ps, so the top gets 500 and the tile 409.
+set link_inputs [get_ports {rst_bist_n tile_id* cfg_valid cfg_write cfg_addr* cfg_wdata* rec_ready}]
+set link_outputs [get_ports {cfg_rdata* cfg_rvalid rec_valid rec_data* tile_busy}]
+set_input_delay {*}$bist -max 500 $link_inputs
+set_input_delay {*}$bist -min 0 $link_inputs
+set_output_delay {*}$bist -max 500 $link_outputs
+set_output_delay {*}$bist -min 0 $link_outputs
+
+# Scan
+# While shifting, the tester and the top's scan wiring get half the 10 ns period on each side. At speed
+# nothing outside uses these ports, and they keep the link's budget so that their paths stay timed.
+if {$mode eq "shift"} {
+    set scan_outside 5000
+} else {
+    set scan_outside 500
+}
+set_input_delay {*}$bist -max $scan_outside [get_ports scan_in*]
+set_input_delay {*}$bist -min 0 [get_ports scan_in*]
+set_output_delay {*}$bist -max $scan_outside [get_ports scan_out*]
+set_output_delay {*}$bist -min 0 [get_ports scan_out*]
