@@ -1,0 +1,28 @@
+# Tool commands for the make flow
+
+THREADS ?= 8
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+# Synthesis takes its settings from the environment (see synth.tcl).
+SYNTH_CMD = $(GATESYN) $(TOOLS_DIR)/synth.tcl
+
+# The router runs the ORFS stages and our own layout scripts.
+PNR_EXE = $(LAYPNR)
+PNR_CMD = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit
+
+SIM_CMD = $(POPPY) sim
+
+# Equivalence of a netlist with the RTL, against the word-level copy that
+# synthesis writes (see equiv.sh)
+EQUIV_CMD = EQCHECK=$(EQCHECK) $(TOOLS_DIR)/equiv.sh
+
+TOOL_VERSIONS = $(shell $(GATESYN) --version 2>/dev/null | head -1) / \
+  $(shell $(LAYPNR) -version 2>/dev/null | head -1)
+
+# Summary line of a synthesis log
+SYNTH_SUMMARY = grep -h "FLOW-040"
