@@ -1,0 +1,5 @@
+# Barred cells, before the floorplan's timing repair
+
+# The floorplan step repairs timing before any ORFS step has read
+# DONT_USE_CELLS, and would otherwise move flip-flops to RVT.
+set_dont_use $::env(DONT_USE_CELLS)

@@ -1,0 +1,30 @@
+# ORFS settings of mbist_tile
+
+export DESIGN_NAME = mbist_tile
+export DESIGN_NICKNAME = mbist_tile
+
+MACRO_NAMES = fakeram_256x64 fakeram7_128x64 fakeram7_256x32
+SLOW_MACRO_LIBS = $(MACRO_NAMES:%=$(PLATFORM_DIR)/lib/NLDM/%.lib)
+FAST_MACRO_LIBS = $(SLOW_MACRO_LIBS)
+MACRO_LEFS = $(MACRO_NAMES:%=$(PLATFORM_DIR)/lef/%.lef)
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+LEVEL_SCRIPTS := $(FLOW_SCRIPTS)/mbist_tile
+
+export MAX_ROUTING_LAYER = M6
+
+# Outline
+# The core holds the synthesized cells and SRAMs at 54% and is 1.6 times
+# as wide as it is tall.
+export CORE_UTILIZATION = 54
+export CORE_ASPECT_RATIO = 0.625
+export CORE_MARGIN = 1.08
+
+export FOOTPRINT_TCL = $(LEVEL_SCRIPTS)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_SCRIPTS)/macros.tcl
+export PDN_TCL = $(LEVEL_SCRIPTS)/pdn.tcl
+
+# Scan chains: clock, then the scan port bits that it owns
+export SCAN_CHAINS = clk_bist:0,1,2,3
+
+export PLACE_DENSITY = 0.62

@@ -1,0 +1,45 @@
+# ORFS settings of mbist_top
+
+export DESIGN_NAME = mbist_top
+export DESIGN_NICKNAME = mbist_top
+
+SRAM_NAMES = fakeram_256x128
+SRAM_LIBS = $(SRAM_NAMES:%=$(PLATFORM_DIR)/lib/NLDM/%.lib)
+# The tile's views come from make tile-abstract, in TILE_VIEWS_DIR.
+SLOW_MACRO_LIBS = $(SRAM_LIBS) $(TILE_VIEWS_DIR)/mbist_tile_slow.lib
+FAST_MACRO_LIBS = $(SRAM_LIBS) $(TILE_VIEWS_DIR)/mbist_tile_fast.lib
+MACRO_LEFS = $(SRAM_NAMES:%=$(PLATFORM_DIR)/lef/%.lef) $(TILE_VIEWS_DIR)/mbist_tile.lef
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+LEVEL_SCRIPTS := $(FLOW_SCRIPTS)/mbist_top
+
+export MAX_ROUTING_LAYER = M7
+
+# Outline
+export DIE_AREA = 0 0 600 200
+export CORE_AREA = 1.08 1.08 598.92 198.72
+
+# Tiles stand along the north edge with plain channels between them. The
+# capture SRAMs stand along the south edge as two pairs, each facing a
+# column with its merge buffers, either side of the crossbar.
+export PARTITION_MASTERS = mbist_tile
+export TILE_CHANNEL = 10.0
+export MERGE_COLUMN_WIDTH = 30.0
+export CROSSBAR_WIDTH = 100.0
+
+# Merge buffers stand in the column of their capture SRAM, and the clk_host
+# logic and reset synchronizers in a corner region of HOST_CORNER_SIZE
+# (width, height) at the south-west. MERGE_PATTERN picks a merge buffer's
+# cells and its bank number from the flat netlist.
+export MERGE_PATTERN = ^g_bank\[([0-9]+)\]\.u_merge\.
+export HOST_CORNER_SIZE = 100.0 40.0
+
+export FOOTPRINT_TCL = $(LEVEL_SCRIPTS)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_SCRIPTS)/macros.tcl
+export PDN_TCL = $(LEVEL_SCRIPTS)/pdn.tcl
+
+# Scan chains: clock, then the scan port bits that it owns. Bits 0 to 15
+# pass through the tiles in the RTL.
+export SCAN_CHAINS = clk_bist:16,17,18 clk_host:19
+
+export PLACE_DENSITY = 0.55

@@ -1,0 +1,60 @@
+# Top macros: tiles along the north edge, capture SRAMs along the south edge
+
+source [file join [file dirname [info script]] .. util.tcl]
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_left [to_um [$core xMin]]
+set core_right [to_um [$core xMax]]
+set core_bottom [to_um [$core yMin]]
+set core_top [to_um [$core yMax]]
+set centre [expr { ($core_left + $core_right) / 2.0 }]
+
+set tiles {}
+set srams {}
+foreach inst [block_macros] {
+  if { [lsearch -exact $::env(PARTITION_MASTERS) [[$inst getMaster] getName]] >= 0 } {
+    lappend tiles $inst
+  } else {
+    lappend srams $inst
+  }
+}
+if { [llength $srams] != 4 } {
+  utl::error FLW 913 "expected four capture SRAMs, found [llength $srams]"
+}
+
+# Tiles
+# West to east in name order, centred, with plain channels between them
+set row_width [expr { ([llength $tiles] - 1) * $::env(TILE_CHANNEL) }]
+foreach inst $tiles {
+  set row_width [expr { $row_width + [to_um [[$inst getMaster] getWidth]] }]
+}
+if { $row_width > $core_right - $core_left } {
+  utl::error FLW 914 "tile row of [format %.1f $row_width] um does not fit the core"
+}
+set x [expr { $centre - $row_width / 2.0 }]
+foreach inst $tiles {
+  set master [$inst getMaster]
+  place_macro -macro_name [$inst getName] -orientation R0 \
+    -location [list $x [below_on_track M4 [expr { $core_top - [to_um [$master getHeight]] }]]]
+  $inst setPlacementStatus FIRM
+  set x [expr { $x + [to_um [$master getWidth]] + $::env(TILE_CHANNEL) }]
+}
+
+# Capture SRAMs
+# Pairs in name order (0 with 1, 2 with 3) either side of the crossbar at
+# the centre line, each facing a column with its merge buffers
+set sram_width [to_um [[[lindex $srams 0] getMaster] getWidth]]
+set pair_width [expr { 2 * $sram_width + $::env(MERGE_COLUMN_WIDTH) }]
+set pair_starts [list [expr { $centre - $::env(CROSSBAR_WIDTH) / 2.0 - $pair_width }] \
+  [expr { $centre + $::env(CROSSBAR_WIDTH) / 2.0 }]]
+foreach { west east } $srams x $pair_starts {
+  place_macro -macro_name [$west getName] -orientation MY -location [list $x $core_bottom]
+  place_macro -macro_name [$east getName] -orientation R0 \
+    -location [list [expr { $x + $sram_width + $::env(MERGE_COLUMN_WIDTH) }] $core_bottom]
+  $west setPlacementStatus FIRM
+  $east setPlacementStatus FIRM
+}
+utl::info FLW 915 "placed [llength $tiles] tiles in a row [format %.1f $row_width] um wide and [llength $srams] capture SRAMs"
+
+source [file join [file dirname [info script]] regions.tcl]

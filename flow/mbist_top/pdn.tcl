@@ -1,0 +1,53 @@
+# Top power grid
+
+source [file join [file dirname [info script]] .. util.tcl]
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# Lower grid (rails, M5, M6) where the south band has rows, M7 and M8 over
+# the whole die, and M9 centred under the bump columns at x = 25, 75, ...
+# um with VDD and VSS alternating. pdngen's default via arrays above M6
+# break the deck's cut spacing, so M6 to M7 and M8 to M9 get explicit cut
+# pitches.
+set bump_pitch 50.0
+set m9_width 2.0
+set core_left [to_um [[[ord::get_db_block] getCoreArea] xMin]]
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr { $bump_pitch - $m9_width }] \
+  -pitch [expr { 2 * $bump_pitch }] -offset [expr { $bump_pitch / 2.0 - $core_left }]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Tiles
+# The M7 straps land on each tile's M6 supply pins.
+define_pdn_grid -name tile -voltage_domains CORE -macro -cells $::env(PARTITION_MASTERS) \
+  -halo {2.16 2.16 2.16 2.16}
+add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
+
+# Capture SRAMs
+set sram_masters {}
+foreach inst [block_macros] {
+  set name [[$inst getMaster] getName]
+  if { [lsearch -exact $::env(PARTITION_MASTERS) $name] < 0 } {
+    lappend sram_masters $name
+  }
+}
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique $sram_masters] \
+  -orient {R0 MY} -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}

@@ -1,0 +1,50 @@
+# Stage summary: area, threshold voltages, slack and the worst paths
+
+source [file join [file dirname [info script]] util.tcl]
+
+set stage $::env(STAGE_NAME)
+set out_dir $::env(LEVEL_BUILD_DIR)
+set block [ord::get_db_block]
+
+# Area
+set std_area 0.0
+set macro_area 0.0
+set counts [dict create L 0 R 0 SL 0]
+set cell_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr { [to_um [$master getWidth]] * [to_um [$master getHeight]] }]
+  if { [$master isBlock] } {
+    set macro_area [expr { $macro_area + $area }]
+  } elseif { ![$master isEndCap] && ![string match TAPCELL* [$master getName]] } {
+    set std_area [expr { $std_area + $area }]
+    incr cell_count
+    if { [regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt] } {
+      dict incr counts $vt
+    }
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr { [to_um [$core dx]] * [to_um [$core dy]] }]
+
+estimate_parasitics -placement
+
+set summary [open $out_dir/${stage}_summary.txt w]
+puts $summary "stage                 $stage"
+puts $summary "core_um                [format {%.2f x %.2f} [to_um [$core dx]] [to_um [$core dy]]]"
+puts $summary "cells                 $cell_count (LVT [dict get $counts L], RVT [dict get $counts R], SLVT [dict get $counts SL])"
+puts $summary "slvt_share_pct        [format %.1f [expr { 100.0 * [dict get $counts SL] / max(1, $cell_count) }]]"
+puts $summary "std_cell_area_um2     [format %.1f $std_area]"
+puts $summary "macro_area_um2        [format %.1f $macro_area]"
+puts $summary "utilization_pct       [format %.1f [expr { 100.0 * ($std_area + $macro_area) / $core_area }]]"
+foreach corner $::env(CORNERS) {
+  puts $summary "setup_ws_${corner}_ps    [format %.1f [worst_slack -max -corner $corner]]"
+  puts $summary "setup_tns_${corner}_ps   [format %.1f [total_negative_slack -max -corner $corner]]"
+  puts $summary "hold_ws_${corner}_ps     [format %.1f [worst_slack -min -corner $corner]]"
+}
+close $summary
+
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end \
+  > $out_dir/${stage}_setup_end.rpt
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} \
+  > $out_dir/${stage}_setup_paths.rpt

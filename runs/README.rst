@@ -1,0 +1,32 @@
+Runs
+====
+
+Each run that decided something has a line here and a record of its own. Setup figures are
+at the slow corner and hold at the fast corner, from the flow's stage summaries
+(``build/<level>/<stage>_summary.txt``). Up to detailed placement the clocks are ideal and
+the wires estimated, so hold figures there only show where repair will be needed. Area is
+the standard-cell area (SRAMs and tiles apart) and utilization counts the SRAMs.
+
+======================  ==========  ==================  ========  ========  =========  ========  ===  =======================
+Run                     Level       Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2), utilization
+======================  ==========  ==================  ========  ========  =========  ========  ===  =======================
+`tile_place_1`_         mbist_tile  detailed placement  +78       0         -14        0.098     n/a  3,226, 60.4%
+`top_place_1`_          mbist_top   detailed placement  -846      -1,869    +0.2       0.098     n/a  4,580, 40.1%
+`top_place_2`_          mbist_top   detailed placement  -819      -1,764    -11        0.100     n/a  4,560, 40.1%
+`floorplan_check_1`_    mbist_tile  floorplan check     n/a       n/a       n/a        n/a       n/a  n/a
+`equiv_1`_              mbist_tile  equivalence         n/a       n/a       n/a        n/a       n/a  n/a
+`place_2`_ (tile)       mbist_tile  detailed placement  -5.5      -5.5      -14        0.100     n/a  3,855, 60.9%
+`place_2`_ (top)        mbist_top   detailed placement  -72.7     -1,059    -11        0.098     n/a  4,582, 43.4%
+`scan_order_1`_ (tile)  mbist_tile  detailed placement  +85.8     0         -14        0.100     n/a  3,849, 60.8%
+`scan_order_1`_ (top)   mbist_top   detailed placement  +38.3     0         -14        0.099     n/a  4,592, 43.4%
+`regions_1`_            mbist_top   detailed placement  +23.4     0         -7.6       0.093     n/a  4,700, 43.5%
+======================  ==========  ==================  ========  ========  =========  ========  ===  =======================
+
+.. _tile_place_1: tile_place_1.rst
+.. _top_place_1: top_place_1.rst
+.. _top_place_2: top_place_1.rst
+.. _floorplan_check_1: floorplan_check_1.rst
+.. _equiv_1: equiv_1.rst
+.. _place_2: place_2.rst
+.. _scan_order_1: scan_order_1.rst
+.. _regions_1: regions_1.rst
