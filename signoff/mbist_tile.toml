@@ -1,0 +1,73 @@
+# Sign-off of the tile partition, tested where it stands in mbist_top
+include = "signoff/mbist_tile.limits.toml"
+design = "designs/mbist_tile.json"
+
+[files]
+synth = "build/mbist_tile/synth.v"
+def = "build/mbist_tile/final.def"
+gds = "build/mbist_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mbist_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mbist_tile.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/mbist_tile.sdc"]
+
+# Port budgets
+# The top's side of each link needs about 360 ps of the 909 ps cycle
+# (150 ps of repeated wire, clock-to-output or setup, 100 ps of skew), so
+# 500 ps are outside the tile.
+[[timing.port]]
+name = "clk_*"
+driver = "BUFx8_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+# Scan is stitched by the flow after global placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
+
+[power]
+workload = "test=virus_workload"
+from_ns = "virus_from_ns"
+to_ns = "virus_to_ns"
+
+# The rest of the RTL around the tile, for the testbench only
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]

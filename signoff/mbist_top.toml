@@ -1,0 +1,93 @@
+# Sign-off of the top level with four hardened mbist_tile partitions
+include = "signoff/mbist_top.limits.toml"
+design = "designs/mbist_top.json"
+patience = 3
+
+[files]
+synth = "build/mbist_top/synth.v"
+def = "build/mbist_top/final.def"
+gds = "build/mbist_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mbist_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mbist_top.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/mbist_top.sdc"]
+
+[[timing.clock]]
+name = "clk_host"
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.port]]
+name = "clk_*"
+driver = "BUFx8_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "host_*"
+modes = ["shift"]
+input_ns = [0.0, 1.8]
+output_ns = [0.0, 1.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# At speed nothing outside uses the scan ports; a small budget keeps them timed
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "capture"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "mbist_tile"
+lef = "build/mbist_tile/views/mbist_tile.lef"
+gds = "build/mbist_tile/final.gds"
+lib = { slow = "build/mbist_tile/views/mbist_tile_slow.lib", typical = "build/mbist_tile/views/mbist_tile_typical.lib", fast = "build/mbist_tile/views/mbist_tile_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
+
+[power]
+workload = "test=virus_workload"
+from_ns = "virus_from_ns"
+to_ns = "virus_to_ns"
