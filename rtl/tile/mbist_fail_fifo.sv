@@ -82,8 +82,14 @@ module mbist_fail_fifo #(
   end
 
   // Overflow checks
+  // The checks start at the first reset, because the state is random before it.
+  // The flag drives nothing but the checks, so synthesis drops it.
+  bit checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end else if (checks_armed) begin
       assert (!(write && occupancy == 4'(DEPTH)))
         else $error("fail FIFO written while full");
       assert (reserved_count <= 4'(DEPTH))

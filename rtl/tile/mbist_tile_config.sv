@@ -189,10 +189,15 @@ module mbist_tile_config (
       read_value = {28'd0, program_length};
     end else if (request_address[7:3] == TILE_PROGRAM_ELEMENT[7:3]) begin
       read_value = {12'd0, program_elements[request_address[2:0]]};
-    end else if (request_address[7:4] == TILE_STALL_CYCLES[7:4] && request_address[3:0] <= 4'd8) begin
-      read_value = counters[request_address[3:0]];
-    end else if (request_address[7:4] == TILE_SNAPSHOT_BASE[7:4] && request_address[3:0] <= 4'd8) begin
-      read_value = snapshots[request_address[3:0]];
+    end else begin
+      for (int index = 0; index < 9; index++) begin
+        if (request_address == TILE_STALL_CYCLES + 8'(index)) begin
+          read_value = counters[index];
+        end
+        if (request_address == TILE_SNAPSHOT_BASE + 8'(index)) begin
+          read_value = snapshots[index];
+        end
+      end
     end
   end
 

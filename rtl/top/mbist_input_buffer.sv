@@ -142,10 +142,16 @@ module mbist_input_buffer #(
     end
   end
 
-  // The tile can send two records after rec_ready falls, and the buffer must still have room
+  // The tile can send two records after rec_ready falls, and the buffer must still have room.
+  // The check starts at the first reset, because the state is random before it.
+  bit checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset && beat) begin
-      assert (count != 3'd4);
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end else if (checks_armed && beat) begin
+      assert (count != 3'd4)
+        else $error("input buffer written while full");
     end
   end
 

@@ -63,10 +63,37 @@ module mbist_top (
     .reset_out_n (host_crossing_reset_n)
   );
 
-  // The clk_bist side of the crossings leaves reset four cycles after the tiles' reset
-  // input, so that no cfg access reaches a tile whose own reset pipeline still holds it
+  // The clk_bist side of the crossings stays in reset until it has seen the clk_host side go
+  // into reset and come out again, so a short pulse can't release it while the clk_host side
+  // still holds an old request. It then waits four more cycles, so that no cfg access reaches
+  // a tile whose own reset pipeline still holds it.
+  logic host_crossing_reset_seen;
+  logic host_crossing_reset_synced;
+  logic host_crossing_reset_passed;
+
+  mbist_sync u_host_crossing_reset_to_bist (
+    .clk      (clk_bist),
+    .reset    (1'b0),
+    .data_in  (~host_crossing_reset_n),
+    .data_out (host_crossing_reset_synced)
+  );
+
   always_ff @(posedge clk_bist) begin
     if (!bist_crossing_sync_n) begin
+      host_crossing_reset_seen   <= 1'b0;
+      host_crossing_reset_passed <= 1'b0;
+    end else begin
+      if (host_crossing_reset_synced) begin
+        host_crossing_reset_seen <= 1'b1;
+      end
+      if (host_crossing_reset_seen && !host_crossing_reset_synced) begin
+        host_crossing_reset_passed <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_bist) begin
+    if (!host_crossing_reset_passed) begin
       release_delay <= 4'b0000;
     end else begin
       release_delay <= {release_delay[2:0], 1'b1};

@@ -174,8 +174,12 @@ module mbist_top_registers (
       read_value = {22'd0, wrapped[read_address[1:0]], full[read_address[1:0]], pointer[read_address[1:0]]};
     end else if (read_address >= TOP_CAPTURE_DROPS && read_address <= TOP_MERGE_HITS) begin
       read_value = counter[4'(read_address - TOP_CAPTURE_DROPS)];
-    end else if (read_address >= TOP_SNAPSHOT_BASE && read_address < TOP_SNAPSHOT_BASE + 8'd12) begin
-      read_value = snapshot_copy[4'(read_address - TOP_SNAPSHOT_BASE)];
+    end else begin
+      for (int index = 0; index < 12; index++) begin
+        if (read_address == TOP_SNAPSHOT_BASE + 8'(index)) begin
+          read_value = snapshot_copy[index];
+        end
+      end
     end
   end
 
