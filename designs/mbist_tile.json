@@ -67,6 +67,7 @@
       "+test=reset_host +gaps +seed=2 +host_phase_ns=0.61",
       "+test=reset_bist",
       "+test=reset_bist +gaps +host_phase_ns=3.05",
+      "+test=reset_bist +period_ns=0.6 +host_phase_ns=1.3",
       "+test=commands +gaps"
     ],
     "instance": "dut.u_tile_0"

@@ -170,7 +170,9 @@ next header only after the last word of the previous response has moved.
 
 Header bits not listed are ignored. Any other opcode, and an ``UNLOAD``
 with a count of 0 or above 256, is answered with status ``BAD`` and has no
-effect. Only the header word of such a command is consumed.
+effect. Only the header word of such a command is consumed. A ``WRITE``
+always consumes its data word, also when it is refused. ``BAD`` takes
+precedence over ``BUSY`` and ``RESET``.
 
 .. list-table:: Response header
    :header-rows: 1
@@ -757,13 +759,19 @@ Resets
    * - both
      - everything is cleared
 
-Both sides of each crossing stay in reset until both domains are out of
-reset. The engine asserts ``host_in_ready`` again within 4 ``clk_host``
-cycles of ``rst_host_n`` rising, and takes a header in that first cycle.
-After ``rst_bist_n`` rises, commands are answered with ``RESET`` until the
-``clk_bist`` side is out of reset, which takes at most 8 ``clk_bist`` and 3
-``clk_host`` cycles. A short assertion of either reset is caught
-asynchronously and has the full effect.
+A reset is caught asynchronously, so a pulse of any length has the full
+effect, and it takes effect in its domain on the second rising edge after
+the reset input falls. Until then ``host_in_ready`` and ``host_out_valid``
+keep their values and a word can still move. Both sides of each crossing
+stay in reset until both domains are out of reset, and the ``clk_bist``
+side leaves reset only after it has seen the ``clk_host`` side do so.
+
+After ``rst_host_n`` rises, the engine takes the first header at the latest
+on the fifth rising edge of ``clk_host``. It waits for the ``clk_bist``
+side instead of answering ``RESET`` in that time. After ``rst_bist_n``
+rises, commands are answered with ``RESET`` until the ``clk_bist`` side is
+out of reset, which takes at most 8 ``clk_bist`` and 4 ``clk_host``
+cycles.
 
 Throughput figures
 ------------------

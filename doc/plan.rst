@@ -179,13 +179,9 @@ Fail FIFOs and the hold
 A FIFO entry holds the 118 bits of a record that vary within a bank (86 for
 bank 3, whose fail vector has 32 bits). The tile, the bank and the merge
 count, which is always 0 in the tile, are added at the FIFO output. The
-depth, ``FIFO_DEPTH``, is 8 as planned. The requirement accepts 8 to 10, and
-we set it within that range once trial synthesis shows which depth brings
-the tile nearest 26,000 cells.
-
-.. note::
-
-   The trial synthesis cell counts for each depth are recorded in runs/.
+depth, ``FIFO_DEPTH``, is 10. The requirement accepts 8 to 10, and trial
+synthesis showed that even 10 leaves the tile well under its estimate of
+26,000 cells, so 10 brings it nearest (see `Size`_).
 
 A bank reserves a FIFO entry when it issues a read, and frees the
 reservation in S4 if the read makes no record, or later when its record
@@ -515,10 +511,32 @@ Size
      - about 122,000
      - 4 x 26,000 + 18,000, with 20 SRAMs
 
-The first synthesis of the tile came to 14,548 cells, well under the
-estimate, and the count of each later run is recorded in runs/. The FIFOs
-move the tile's size most. One more entry adds 3 x 118 + 86 = 440
-flip-flops per tile, with their clock gates and a wider read mux.
+The first synthesis of the tile, at ``FIFO_DEPTH`` 8, came to 14,548 cells.
+The FIFOs move the tile's size most: one more entry adds 3 x 118 + 86 = 440
+flip-flops per tile, with their clock gates and a wider read mux. At 10, the
+nearest to the estimate, the finished RTL synthesizes to 17,040 cells
+(7,602 registers), and the top's own logic to 21,633 cells. The tile is
+therefore about a third below its estimate and the top about a fifth above
+it. We keep the function as specified and correct the size here instead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells after synthesis
+     - Cells at detailed placement
+   * - ``mbist_tile``
+     - 17,040
+     - 18,371
+   * - ``mbist_top`` own logic
+     - 21,633
+     - 27,231
+   * - placed in all
+     -
+     - about 101,000 (4 x 18,371 + 27,231), with 20 SRAMs
+
+The placed counts include scan flip-flops, taps and repair buffers but not
+the clock trees yet. Each run's figures are in runs/.
 
 Floorplan
 ---------

@@ -9,7 +9,8 @@ VERILATOR    ?= verilator
 # plusargs: algorithms:gaps runs +test=algorithms +gaps
 BENCH_RUNS := virus_workload algorithms:gaps merge:capture_mode collision overflow \
               capture_full reset_host reset_host:gaps:seed=2:host_phase_ns=0.61 \
-              reset_bist reset_bist:gaps:host_phase_ns=3.05 commands:gaps
+              reset_bist reset_bist:gaps:host_phase_ns=3.05 \
+              reset_bist:period_ns=0.6:host_phase_ns=1.3 commands:gaps
 
 BENCH_FLAGS := --binary --timing -O1 --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
                --top-module mbist_tb -j $(BENCH_JOBS)
