@@ -37,3 +37,9 @@ ci-early: tile-place top-synth
 	signoff run signoff/mbist_top.toml --early $(TOP_DIR)/synth.v --out $(SIGNOFF_OUT)/early_mbist_top
 
 ci-floorplan: tile-check
+
+# Slow-corner paths through the crossbar arbiters and the merge lookup
+.PHONY: top-units
+top-units: $(TOP_DIR)/3_place.def
+	UNITS_DEF=$(TOP_DIR)/3_place.def openroad -no_init -exit flow/report_units.tcl > $(TOP_DIR)/units.rpt 2>&1
+	@grep -A2 "^===\|slack" $(TOP_DIR)/units.rpt | grep "===\|Startpoint\|slack"

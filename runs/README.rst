@@ -20,6 +20,8 @@ Run                     Level       Stage reached       WNS (ps)  TNS (ps)  Hold
 `scan_order_1`_ (tile)  mbist_tile  detailed placement  +85.8     0         -14        0.100     n/a  3,849, 60.8%
 `scan_order_1`_ (top)   mbist_top   detailed placement  +38.3     0         -14        0.099     n/a  4,592, 43.4%
 `regions_1`_            mbist_top   detailed placement  +23.4     0         -7.6       0.093     n/a  4,700, 43.5%
+`place_3`_ (tile)       mbist_tile  detailed placement  +111.4    0         -14.2      0.098     n/a  3,857, 60.9%
+`place_3`_ (top)        mbist_top   detailed placement  +9.6      0         -8.5       0.095     n/a  4,722, 43.5%
 ======================  ==========  ==================  ========  ========  =========  ========  ===  =======================
 
 .. _tile_place_1: tile_place_1.rst
@@ -30,3 +32,4 @@ Run                     Level       Stage reached       WNS (ps)  TNS (ps)  Hold
 .. _place_2: place_2.rst
 .. _scan_order_1: scan_order_1.rst
 .. _regions_1: regions_1.rst
+.. _place_3: place_3.rst
