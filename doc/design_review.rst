@@ -132,16 +132,19 @@ a requirement, and a minor one costs margin or miscounts a figure.
        ``clk_bist`` edge, clear part of a configuration write's address or
        data while ``cfg_valid`` was still high.
      - serious
-     - Both sides of each crossing take the AND of the two resets, catch it
-       asynchronously and pass it through flip-flops of their own clock on
-       assertion and release. Each side stays in reset until both domains
-       are out, and ``cfg_valid`` clears on the same edge as its address
-       and data.
+     - Both sides of each crossing take the AND of the two resets and
+       catch it asynchronously in two flip-flops. A third flip-flop without
+       asynchronous reset then drives every register of the side, so the
+       assertion reaches them all on one edge and ``cfg_valid`` clears
+       with its address and data. The ``clk_bist`` side leaves reset only
+       after it has seen the ``clk_host`` side go into reset and come out.
      - ``+test=reset_bist`` and ``+test=reset_host``, each with a 1 ns
        pulse mid-unload and followed by a command in the first cycle after
-       the reset, and ``+test=reset_host`` cutting ``WRITE`` commands at
-       ten offsets. A partial clear near a ``clk_bist`` edge shows in no
-       simulation and still needs a check of the reset structure (open).
+       the reset, ``+test=reset_host`` cutting ``WRITE`` commands at ten
+       offsets, and ``+test=reset_bist`` at a 0.6 ns ``clk_bist`` period,
+       which failed before the ``clk_bist`` side waited. That the raw
+       resets reach only the synchronizers' first stages is left to the
+       sign-off crossings check, not run yet.
    * - DR-12
      - A ``STOP`` emptied the merge buffers while about 20 records per tile
        were still on their way, and the last of them then waited up to 64
