@@ -7,25 +7,33 @@ include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
 include tb/bench.mk
+include tests/tests.mk
 
 LEVELS := mbist_tile mbist_top
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help ci ci-function ci-flow ci-equiv ci-early ci-floorplan
+.PHONY: help ci ci-function ci-function-tile ci-function-top ci-flow ci-equiv ci-early ci-floorplan signoff
 
 help:
 	@echo "make ci          checks run on every landing (README, Testing)"
 	@echo "make bench       the testbench in Verilator"
 	@echo "make model       the protocol models (outside CI)"
+	@echo "make scan-sim    scan shift simulation of both levels' netlists"
+	@echo "make xcheck      four-state simulation: no control output unknown after reset"
 	@echo "make tile-place  the tile through detailed placement"
 	@echo "make top-place   the top through detailed placement"
+	@echo "make signoff     both levels rebuilt to GDS, then sign-off and the project's checks"
 
 # Continuous integration
 ci: ci-function ci-flow ci-equiv ci-early ci-floorplan
 
-ci-function:
+ci-function: ci-function-tile ci-function-top
+
+ci-function-tile:
 	signoff lock
 	signoff run signoff/mbist_tile.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_mbist_tile
+
+ci-function-top:
 	signoff run signoff/mbist_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_mbist_top
 
 ci-flow: tile-place
@@ -43,3 +51,17 @@ ci-floorplan: tile-check
 top-units: $(TOP_DIR)/3_place.def
 	UNITS_DEF=$(TOP_DIR)/3_place.def openroad -no_init -exit flow/report_units.tcl > $(TOP_DIR)/units.rpt 2>&1
 	@grep -A2 "^===\|slack" $(TOP_DIR)/units.rpt | grep "===\|Startpoint\|slack"
+
+# Sign-off
+# Both levels are built again from nothing, each is signed off whole, the
+# tile first because the top's run needs its verdict, and then the
+# project's own checks run. Every step runs, and any failure fails the
+# target at the end.
+signoff:
+	rm -rf $(TILE_DIR) $(TOP_DIR)
+	$(MAKE) --no-print-directory tile-route tile-abstract top-route top-power-sources
+	@status=0; \
+	signoff run -j $(THREADS) signoff/mbist_tile.toml || status=1; \
+	signoff run -j $(THREADS) signoff/mbist_top.toml || status=1; \
+	$(MAKE) --no-print-directory clock-check || status=1; \
+	exit $$status

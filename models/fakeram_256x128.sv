@@ -29,18 +29,6 @@ module fakeram_256x128 (
     end
   end
 
-  function automatic bit name_contains(string text, string part);
-    if (part.len() == 0) begin
-      return 1'b1;
-    end
-    for (int start = 0; start + part.len() <= text.len(); start++) begin
-      if (text.substr(start, start + part.len() - 1) == part) begin
-        return 1'b1;
-      end
-    end
-    return 1'b0;
-  endfunction
-
   // The fault list is scanned again only after the testbench changes it
   task automatic refresh_faults();
     for (int word = 0; word < WORDS; word++) begin
@@ -48,7 +36,7 @@ module fakeram_256x128 (
       stuck_zero[word] = '0;
     end
     foreach (stuck_faults[index]) begin
-      if (name_contains(instance_name, stuck_faults[index].instance_text)
+      if (instance_matches(instance_name, stuck_faults[index].instance_text)
           && stuck_faults[index].address < WORDS
           && stuck_faults[index].bit_index < BITS) begin
         if (stuck_faults[index].value) begin

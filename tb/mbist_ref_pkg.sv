@@ -441,25 +441,34 @@ package mbist_ref_pkg;
     // Groups repeats of one key into the records that the merge buffers
     // write. Without hold a bank's stamp counts cycles since the start
     // pulse, so stamps stand for arrival times. A repeat may also be
-    // pushed out by four other keys arriving at its capture bank first,
-    // which is flagged as well.
+    // pushed out of a full buffer by four new entries of other keys at its
+    // capture bank, which is flagged as well. Only the first record of a
+    // group takes an entry, because a hit takes none. As long as nothing
+    // is flagged no entry has been pushed out, so these first records are
+    // all the entries taken.
     function void build_expected();
       logic [127:0] by_key[int][$];
-      int arrivals[CAPTURE_BANKS][longint];
+      int entries[CAPTURE_BANKS][longint];
 
       merge_hits = 0;
       foreach (expected[c]) expected[c].delete();
       foreach (raw[t, b]) begin
-        foreach (raw[t][b][i]) begin
-          logic [127:0] record;
-          int c;
-          record = raw[t][b][i];
-          c = capture_bank(t, b, record_address(record));
-          by_key[record_key(record)].push_back(record);
-          if (arrivals[c].exists(longint'(record_stamp(record)))) begin
-            arrivals[c][longint'(record_stamp(record))]++;
-          end else begin
-            arrivals[c][longint'(record_stamp(record))] = 1;
+        foreach (raw[t][b][i]) by_key[record_key(raw[t][b][i])].push_back(raw[t][b][i]);
+      end
+
+      // New entries by capture bank and arrival
+      foreach (by_key[key]) begin
+        longint first;
+        int c;
+        c = capture_bank(record_tile(by_key[key][0]), record_bank(by_key[key][0]), record_address(by_key[key][0]));
+        first = -(MERGE_AGE + arrival_spread + 1);
+        foreach (by_key[key][i]) begin
+          longint stamp;
+          stamp = longint'(record_stamp(by_key[key][i]));
+          if (stamp - first > MERGE_AGE + arrival_spread) begin
+            first = stamp;
+            if (entries[c].exists(stamp)) entries[c][stamp]++;
+            else entries[c][stamp] = 1;
           end
         end
       end
@@ -484,14 +493,9 @@ package mbist_ref_pkg;
             first = stamp;
           end else begin
             int others;
-            others = 0;
+            others = -1;
             for (longint s = first - arrival_spread; s <= stamp + arrival_spread; s++) begin
-              if (arrivals[c].exists(s)) others += arrivals[c][s];
-            end
-            foreach (repeats[j]) begin
-              longint own;
-              own = longint'(record_stamp(repeats[j]));
-              if (own >= first - arrival_spread && own <= stamp + arrival_spread) others--;
+              if (entries[c].exists(s)) others += entries[c][s];
             end
             if (stamp - first > MERGE_AGE - arrival_spread || others > 3) begin
               note($sformatf("merge of %s into stamp %0d is timing dependent", record_text(record), first));

@@ -113,6 +113,13 @@ module mbist_tb;
   longint unsigned tile_operations[4][4];
   longint unsigned tile_active[4][4];
 
+  // Snapshot values kept across a test
+  longint unsigned kept_stall[4];
+  longint unsigned kept_operations[4][4];
+  longint unsigned kept_active[4][4];
+  longint unsigned kept_writes[4];
+  longint unsigned kept_run;
+
   // Records last unloaded by check_capture, in entry order
   logic [127:0] captured[4][$];
 
@@ -861,6 +868,56 @@ module mbist_tb;
       plant(3, 3, 1, 30, 1'b1);
       run_and_check("March Y, March C-, March A and a programmable list", 4'b1111);
       clear_faults();
+
+      // Snapshot of this test, kept through the next one
+      plain_command(OPCODE_SNAPSHOT);
+      read_counters(1'b1);
+      kept_stall = tile_stall;
+      kept_operations = tile_operations;
+      kept_active = tile_active;
+      kept_writes = top_capture_writes;
+      kept_run = top_run_cycles;
+
+      // A full programmable list on every tile over three backgrounds. The
+      // r1 of element 1 fails everywhere below the element window, element 2
+      // reads what element 1 must not have written, and the last operation
+      // of the long element 3 leaves the background for element 4 to read.
+      // A stuck cell of tile 0 fails the second operation of element 6.
+      foreach (s[t]) begin
+        s[t] = new();
+        s[t].algorithm = 8;
+        s[t].backgrounds = 32'h07;
+        s[t].window_address = 32'h6764;
+        s[t].window_element = 32'h72;
+        s[t].program_length = 8;
+        s[t].program_element[0] = element_word(1'b0, "w0");
+        s[t].program_element[1] = element_word(1'b0, "r1");
+        s[t].program_element[2] = element_word(1'b0, "r1");
+        s[t].program_element[3] = element_word(1'b0, "r0,w1,r1,w0,r0,w1,r1,w0");
+        s[t].program_element[4] = element_word(1'b1, "r0,w1");
+        s[t].program_element[5] = element_word(1'b0, "r1,w0");
+        s[t].program_element[6] = element_word(1'b1, "w0,r0");
+        s[t].program_element[7] = element_word(1'b0, "r0,w1");
+        configure_tile(t, s[t]);
+      end
+      plant(0, 0, 101, 9, 1'b1);
+      plant(2, 1, 102, 40, 1'b0);
+      run_and_check("a full programmable list over three backgrounds", 4'b0000);
+      clear_faults();
+
+      // A write with bit 2 set is no snapshot
+      write_register(broadcast_address(TILE_BACKGROUNDS), 32'h04);
+      foreach (model.setting[t]) model.setting[t].backgrounds = 32'h04;
+      read_counters(1'b1);
+      for (int t = 0; t < 4; t++) begin
+        if (tile_stall[t] != kept_stall[t]) fail($sformatf("tile %0d snapshot of STALL_CYCLES changed to %0d", t, tile_stall[t]));
+        for (int b = 0; b < 4; b++) begin
+          if (tile_operations[t][b] != kept_operations[t][b] || tile_active[t][b] != kept_active[t][b]) begin
+            fail($sformatf("tile %0d bank %0d snapshots changed to %0d and %0d", t, b, tile_operations[t][b], tile_active[t][b]));
+          end
+        end
+      end
+      if (top_capture_writes != kept_writes || top_run_cycles != kept_run) fail("top snapshots changed without SNAPSHOT");
     endtask
 
     // Stuck cells under March B, whose repeats a few cycles apart merge
@@ -932,6 +989,28 @@ module mbist_tb;
       run_and_check("repeats at the merge age limit", 4'b1111);
       model.arrival_spread = ARRIVAL_SPREAD;
       if (model.merge_hits != 2) fail($sformatf("merge age case: the model merges %0d repeats, expected 2", model.merge_hits));
+      clear_faults();
+
+      // Every entry of every merge buffer holds a key until its repeat. In
+      // bank 1, addresses 224, 229, 234 and 239 share one capture bank, and
+      // the up and down read elements repeat them 63, 53, 43 and 33 cycles
+      // apart, so the four keys fill the buffer whatever its position.
+      for (int t = 0; t < 4; t++) begin
+        tile_setting list;
+        list = new();
+        list.algorithm = 8;
+        list.bank_enable = 32'h2;
+        list.program_length = 3;
+        list.program_element[0] = element_word(1'b0, "w0");
+        list.program_element[1] = element_word(1'b0, "r0");
+        list.program_element[2] = element_word(1'b1, "r0");
+        configure_tile(t, list);
+        for (int k = 0; k < 4; k++) plant(t, 1, 224 + 5 * k, 4 * t + k, 1'b1);
+      end
+      model.arrival_spread = 0;
+      run_and_check("repeats in every merge buffer entry", 4'b1111);
+      model.arrival_spread = ARRIVAL_SPREAD;
+      if (model.merge_hits != 16) fail($sformatf("merge entry case: the model merges %0d repeats, expected 16", model.merge_hits));
       clear_faults();
     endtask
 
@@ -1633,11 +1712,12 @@ module mbist_tb;
         s[t].program_length = 0;
         s[t].program_element[0] = element_word(1'b0, "w0");
       end
+      s[2].program_length = 1;
       s[3].algorithm = 5;
       s[3].program_length = 2;
       s[3].backgrounds = 0;
       foreach (s[t]) configure_tile(t, s[t]);
-      run_and_check("an empty programmable list or background set", 4'b1111);
+      run_and_check("an empty or single-element programmable list or background set", 4'b1111);
 
       // START and STOP back to back
       faulty_setup();

@@ -1,0 +1,97 @@
+# Checks of the placed netlists and of the RTL in the simulator
+
+BUILD ?= build
+VERIF_DIR := $(BUILD)/verif
+VERIF_THREADS ?= 4
+
+SRAM_MODELS_TILE := tb/sram_fault_pkg.sv models/fakeram_256x64.sv models/fakeram7_128x64.sv \
+  models/fakeram7_256x32.sv
+SRAM_MODELS_TOP := $(SRAM_MODELS_TILE) models/fakeram_256x128.sv
+VERIF_ENV := SIM_CMD='$(SIM_CMD)' THREADS=$(VERIF_THREADS)
+
+.PHONY: scan-sim scan-sim-case xcheck xcheck-case
+
+
+# Scan shift simulation
+# Each level's final netlist is taken, or its placed one before routing.
+# It is copied first, because the flow may rewrite it while the check
+# runs. The top's bench includes the tile's netlist, so the tile chains
+# are shifted through the top's wiring as well.
+SCAN_DIR := $(VERIF_DIR)/scan
+SCAN_TILE_NETLIST ?= $(firstword $(wildcard $(BUILD)/mbist_tile/final.v) $(BUILD)/mbist_tile/3_place.v)
+SCAN_TOP_NETLIST ?= $(firstword $(wildcard $(BUILD)/mbist_top/final.v) $(BUILD)/mbist_top/3_place.v)
+SCAN_TILE_CHAINS := $(shell sed -n 's/^export SCAN_CHAINS *= *//p' flow/mbist_tile/config.mk)
+SCAN_TOP_CHAINS := $(shell sed -n 's/^export SCAN_CHAINS *= *//p' flow/mbist_top/config.mk)
+, := ,
+
+# $(1) work folder, $(2) netlist, $(3) module, $(4) chains, $(5) more options
+scan_trace = (set -o pipefail; python3 tests/scan/scan_chains.py --netlist $(2) --top $(3) --chains '$(4)' \
+  --out $(1) $(5) | tee $(1)/trace.log)
+
+scan-sim:
+	@test -n "$(SCAN_TILE_CHAINS)" -a -n "$(SCAN_TOP_CHAINS)" || { echo "FAIL: no SCAN_CHAINS in flow/*/config.mk"; exit 1; }
+	@for netlist in $(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST); do \
+	  test -f $$netlist || { echo "FAIL: no $$netlist"; exit 1; }; \
+	done
+	@rm -rf $(SCAN_DIR)
+	@mkdir -p $(SCAN_DIR)/tile $(SCAN_DIR)/top
+	@cp $(SCAN_TILE_NETLIST) $(SCAN_DIR)/tile/netlist.v
+	@cp $(SCAN_TOP_NETLIST) $(SCAN_DIR)/top/netlist.v
+	@failed=0; \
+	echo "mbist_tile, $(SCAN_TILE_NETLIST)"; \
+	$(call scan_trace,$(SCAN_DIR)/tile,$(SCAN_DIR)/tile/netlist.v,mbist_tile,$(SCAN_TILE_CHAINS)) || failed=1; \
+	$(VERIF_ENV) tools/scan_shift.sh $(SCAN_DIR)/tile $(SRAM_MODELS_TILE) $(SCAN_DIR)/tile/netlist.v || failed=1; \
+	echo "mbist_top, $(SCAN_TOP_NETLIST)"; \
+	$(call scan_trace,$(SCAN_DIR)/top,$(SCAN_DIR)/top/netlist.v,mbist_top,$(SCAN_TOP_CHAINS),\
+	  --block mbist_tile=$(SCAN_DIR)/tile/chains.json --block-netlist $(SCAN_DIR)/tile/netlist.v \
+	  --block-instances u_tile_0$(,)u_tile_1$(,)u_tile_2$(,)u_tile_3) || failed=1; \
+	$(VERIF_ENV) tools/scan_shift.sh $(SCAN_DIR)/top $(SRAM_MODELS_TOP) $(SCAN_DIR)/tile/netlist.v \
+	  $(SCAN_DIR)/top/netlist.v || failed=1; \
+	if [ $$failed -ne 0 ]; then echo "scan-sim FAILED"; exit 1; fi; \
+	echo "scan-sim passed: every chain of both levels shifts its pattern"
+
+# The bad case is the tile with the scan inputs of two flip-flops of
+# chain 1 swapped, which cuts ten flip-flops out into a loop. Both the trace
+# and the simulation must judge it, and a run that fails for another
+# reason fails here too.
+SCAN_CASE_DIR := $(VERIF_DIR)/scan_case
+
+scan-sim-case:
+	@test -f $(SCAN_TILE_NETLIST) || { echo "FAIL: no $(SCAN_TILE_NETLIST)"; exit 1; }
+	@rm -rf $(SCAN_CASE_DIR)
+	@mkdir -p $(SCAN_CASE_DIR)/good
+	@cp $(SCAN_TILE_NETLIST) $(SCAN_CASE_DIR)/good/netlist.v
+	@$(call scan_trace,$(SCAN_CASE_DIR)/good,$(SCAN_CASE_DIR)/good/netlist.v,mbist_tile,$(SCAN_TILE_CHAINS)) > /dev/null
+	@python3 tests/scan/bad_netlist.py --netlist $(SCAN_CASE_DIR)/good/netlist.v \
+	  --chains $(SCAN_CASE_DIR)/good/chains.json --chain 1 --places 10,20 --out $(SCAN_CASE_DIR)/netlist.v
+	@! $(call scan_trace,$(SCAN_CASE_DIR),$(SCAN_CASE_DIR)/netlist.v,mbist_tile,$(SCAN_TILE_CHAINS))
+	@! $(VERIF_ENV) tools/scan_shift.sh $(SCAN_CASE_DIR) $(SRAM_MODELS_TILE) $(SCAN_CASE_DIR)/netlist.v
+	@grep -q "^  chain 1: [0-9]* flip-flops traced" $(SCAN_CASE_DIR)/trace.log \
+	  || { echo "the trace did not judge the bad case"; exit 1; }
+	@grep -q "^scan_out\[1\] cycle" $(SCAN_CASE_DIR)/sim.log && tail -1 $(SCAN_CASE_DIR)/sim.log | grep -q "SCAN FAIL" \
+	  || { echo "the simulation did not judge the bad case"; exit 1; }
+	@echo "scan-sim failed on the bad case, as it should"
+
+
+# Four-state simulation of the RTL after reset
+XCHECK_DIR := $(VERIF_DIR)/xcheck
+XCHECK_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/mbist_top.json'))['files']))")
+
+xcheck:
+	@test -n "$(XCHECK_RTL)" || { echo "FAIL: no RTL files in designs/mbist_top.json"; exit 1; }
+	@rm -rf $(XCHECK_DIR)
+	@$(VERIF_ENV) tools/xcheck.sh $(XCHECK_DIR) $(SRAM_MODELS_TOP) $(XCHECK_RTL) tests/xcheck/xcheck_tb.sv
+
+# The bad case takes the reset of rec_valid out of the tile link
+XCHECK_CASE_DIR := $(VERIF_DIR)/xcheck_case
+
+xcheck-case:
+	@rm -rf $(XCHECK_CASE_DIR)
+	@mkdir -p $(XCHECK_CASE_DIR)
+	@sed '/if (reset) begin/,/end else/{/rec_valid <= 1.b0;/d}' rtl/tile/mbist_link.sv > $(XCHECK_CASE_DIR)/mbist_link.sv
+	@! cmp -s rtl/tile/mbist_link.sv $(XCHECK_CASE_DIR)/mbist_link.sv || { echo "FAIL: the patch did not apply"; exit 1; }
+	@! $(VERIF_ENV) tools/xcheck.sh $(XCHECK_CASE_DIR) $(SRAM_MODELS_TOP) \
+	  $(patsubst rtl/tile/mbist_link.sv,$(XCHECK_CASE_DIR)/mbist_link.sv,$(XCHECK_RTL)) tests/xcheck/xcheck_tb.sv
+	@grep -q "rec_valid of tiles 3 to 0 is" $(XCHECK_CASE_DIR)/sim.log \
+	  || { echo "the four-state simulation did not judge the bad case"; exit 1; }
+	@echo "xcheck failed on the bad case, as it should"
