@@ -71,3 +71,19 @@ to_ns = "virus_to_ns"
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["rec_data[96]", "rec_data[97]", "rec_data[98]", "rec_data[99]", "rec_data[100]", "rec_data[101]"]
+reason = "the merge count field of a record is zero on every link and counts only in the top's merge buffers"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no tile register is wider than 20 bits; the widest is a programmable element"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile's reset input is already synchronous, so the tile has no reset bypass for test_mode to select; the port keeps the tile's interface equal to the plan's"
