@@ -8,6 +8,7 @@ include flow/flow.mk
 include model/model.mk
 include tb/bench.mk
 include tests/tests.mk
+include tests/targets/targets.mk
 
 LEVELS := mbist_tile mbist_top
 SIGNOFF_OUT := build/signoff

@@ -66,6 +66,11 @@ reason = "scan chains are stitched after global placement"
 workload = "test=virus_workload"
 from_ns = "virus_from_ns"
 to_ns = "virus_to_ns"
+# The requirement's power per SRAM less the macro's own Liberty power on the
+# virus run (3.10 mW each), rounded up to 0.1 mW; the 256x32 macro's own
+# power already exceeds its 2.5 mW, so it gets nothing (tests/targets)
+macro_mw.fakeram_256x64 = 0.9
+macro_mw.fakeram7_128x64 = 0.9
 
 # The rest of the RTL around the tile, for the testbench only
 [[macro]]

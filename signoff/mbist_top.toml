@@ -91,3 +91,6 @@ reason = "scan chains are stitched after global placement"
 workload = "test=virus_workload"
 from_ns = "virus_from_ns"
 to_ns = "virus_to_ns"
+# The requirement's 6 mW per capture SRAM less its own Liberty power on the
+# virus run (3.21 to 3.24 mW), rounded up to 0.1 mW (tests/targets)
+macro_mw.fakeram_256x128 = 2.8
