@@ -98,12 +98,21 @@ set_input_delay {*}$host -min 0 [get_ports {scan_in[19]}]
 set_output_delay {*}$host -max $scan_outside [get_ports {scan_out[19]}]
 set_output_delay {*}$host -min 0 [get_ports {scan_out[19]}]
 
-# Asynchronous resets
-# rst_bist_n and rst_host_n are asserted at any time and enter through the reset synchronizers (or their
-# bypass in test_mode), so a wire and buffer delay of one clk_bist period bounds them and hold is not checked.
-set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_bist_n rst_host_n}]
-# An asynchronous reset input has no clock edge to hold against.
-set_false_path -hold -from [get_ports {rst_bist_n rst_host_n}]
+# Resets
+if {$mode eq "func"} {
+    # rst_bist_n and rst_host_n are asserted at any time and enter through the reset synchronizers, so a
+    # wire and buffer delay of one clk_bist period bounds them and hold is not checked.
+    set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_bist_n rst_host_n}]
+    # An asynchronous reset input has no clock edge to hold against.
+    set_false_path -hold -from [get_ports {rst_bist_n rst_host_n}]
+} else {
+    # In test_mode the synchronizers are bypassed and the tester drives each reset as a synchronous input
+    # of its own domain, so each reset gets the input budget of its clock.
+    set_input_delay {*}$bist -max 50 [get_ports rst_bist_n]
+    set_input_delay {*}$bist -min 0 [get_ports rst_bist_n]
+    set_input_delay {*}$host -max 400 [get_ports rst_host_n]
+    set_input_delay {*}$host -min 0 [get_ports rst_host_n]
+}
 
 # Clock crossings
 # clk_bist and clk_host are asynchronous, and every crossing goes through a synchronizer, a held-data

@@ -54,6 +54,21 @@ output_ns = [0.0, 0.2]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# In test_mode the tester drives each reset as a synchronous input of its domain
+[[timing.port]]
+name = "rst_bist_n"
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.05]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_host_n"
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
