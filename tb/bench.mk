@@ -18,7 +18,7 @@ BENCH_FLAGS := --binary --timing -O1 --x-initial unique -Wno-fatal -Wno-lint -Wn
 BENCH_SOURCES := $(shell grep -v '^-f' tb/bench.f) \
                  $(shell sed -n 's/^-f //p' tb/bench.f | xargs cat) \
                  $(shell sed -n 's/^-f //p' tb/bench.f) \
-                 tb/bench.f tb/clock_gate_model.sv
+                 tb/bench.f $(wildcard tb/cells/*.sv)
 
 .PHONY: bench bench-build
 
@@ -45,5 +45,5 @@ bench-build: $(BENCH_DIR)/mbist_tb
 $(BENCH_DIR)/mbist_tb: $(BENCH_SOURCES) tb/bench.mk
 	mkdir -p $(BENCH_DIR)
 	$(VERILATOR) $(BENCH_FLAGS) -Mdir $(BENCH_DIR)/obj -o ../mbist_tb \
-	  tb/clock_gate_model.sv -f tb/bench.f > $(BENCH_DIR)/build.log 2>&1 \
+	  $(wildcard tb/cells/*.sv) -f tb/bench.f > $(BENCH_DIR)/build.log 2>&1 \
 	  || (tail -30 $(BENCH_DIR)/build.log; exit 1)

@@ -28,8 +28,24 @@ module mbist_reset_sync (
     stage3_n <= stage2_n;
   end
 
+  // Test-mode bypass
   // In test mode the reset port drives the domain directly, so scan
-  // patterns control it
-  assign reset_out_n = test_mode ? reset_in_n : stage3_n;
+  // patterns control it. The select is built from fixed cells, because
+  // synthesis otherwise folds it into a gate whose consensus term keeps a
+  // path from the raw reset open while test_mode is low.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_L u_select_inverter (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_L u_select (
+    .A1 (test_mode),
+    .A2 (reset_in_n),
+    .B1 (test_mode_n),
+    .B2 (stage3_n),
+    .Y  (reset_out_n)
+  );
 
 endmodule

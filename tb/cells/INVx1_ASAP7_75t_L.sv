@@ -1,0 +1,9 @@
+// Behavioural ASAP7 inverter for the development build of the testbench
+module INVx1_ASAP7_75t_L (
+  input  logic A,
+  output logic Y
+);
+
+  assign Y = ~A;
+
+endmodule
