@@ -109,3 +109,27 @@ to_ns = "virus_to_ns"
 # The requirement's 6 mW per capture SRAM less its own Liberty power on the
 # virus run (3.21 to 3.24 mW), rounded up to 0.1 mW (tests/targets)
 macro_mw.fakeram_256x128 = 2.8
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_bist_n", "rst_host_n"]
+modes = ["func"]
+reason = "each reset is caught by the asynchronous first stages of its synchronizers and reaches its domain through their synchronous last stage"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_bist_n", "rst_host_n"]
+modes = ["shift", "capture"]
+reason = "in test_mode the synchronizers are bypassed and the tester drives each reset as a synchronous input of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_command_crossing.request_toggle", "u_command_crossing.response_toggle", "u_command_crossing.alive", "u_unload_fifo.write_gray", "u_unload_fifo.read_gray", "u_host_crossing_reset_sync.stage3_n"]
+gated_by = ["release_delay[3]", "u_bist_crossing_reset_sync.stage3_n", "u_host_crossing_reset_sync.stage3_n"]
+reason = "request and response toggles, the clk_bist side's out-of-reset flag, the Gray-coded FIFO pointers and the clk_host side's crossing reset each pass a two-stage synchronizer, cleared by the crossing reset of its side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_command_crossing.held_header", "u_command_crossing.held_data", "u_command_crossing.held_status", "u_command_crossing.held_read_data", "u_unload_fifo.g_slot[*].word"]
+reason = "held words are taken only in the cycle after the synchronized toggle changes, and FIFO words only behind the synchronized Gray write pointer"
