@@ -34,6 +34,8 @@
   "bench": {
     "top": "mbist_tb",
     "files": [
+      "tb/cells/AO22x1_ASAP7_75t_L.sv",
+      "tb/cells/INVx1_ASAP7_75t_L.sv",
       "rtl/common/mbist_sync.sv",
       "rtl/common/mbist_reset_sync.sv",
       "rtl/common/mbist_sram_256x128.sv",
