@@ -468,13 +468,18 @@ The crossings follow these rules.
 - Both sides of both crossings are reset from the AND of the two active-low
   reset ports, so each side stays in reset until both domains are out of
   reset.
-- Each side catches that reset asynchronously, so a pulse shorter than a
-  clock period (1 ns on ``rst_bist_n``, say) is never missed. The caught
-  reset then passes two flip-flops of the side's own clock on assertion as
-  well as on release, so every register of the side enters and leaves
-  reset on the same edge, and stays in reset for at least two of its
-  edges. After the 1 ns pulse both pointers of the unload FIFO start again
-  from zero.
+- Each side catches that reset asynchronously in two flip-flops, so a
+  pulse shorter than a clock period (1 ns on ``rst_bist_n``, say) is never
+  missed. A third flip-flop of the side's own clock, without asynchronous
+  reset, then drives the side, so every register of the side enters and
+  leaves reset on the same edge and stays in reset for at least two of
+  its edges. After the 1 ns pulse both pointers of the unload FIFO start
+  again from zero.
+- The ``clk_bist`` side leaves reset only after it has seen the
+  ``clk_host`` side go into reset and come out again, through a
+  synchronizer of the ``clk_host`` side's reset. Without that wait a short
+  ``rst_bist_n`` pulse let the fast side leave reset while the slow side
+  still held an old request toggle, and the last ``START`` ran again.
 - Because a side enters reset on one edge, a configuration write that is
   being sent to the tiles when ``rst_host_n`` falls goes out whole or not at
   all. ``cfg_valid`` is cleared on the same edge as ``cfg_addr`` and
@@ -487,7 +492,10 @@ No port accepts a transfer while the logic behind it is in reset.
 ``rec_ready`` register and the tile's copy are reset low, and
 ``cfg_valid`` stays low while the configuration master is in reset. In
 ``test_mode`` the synchronizers are bypassed, so the reset ports control
-their domains directly during scan.
+their domains directly during scan. The bypass select is an AND-OR cell
+and an inverter instantiated in the synchronizer, because synthesis
+otherwise folded it into a gate with a consensus term through which the
+raw reset still reached the domain with ``test_mode`` low.
 
 Size
 ----
