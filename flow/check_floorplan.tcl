@@ -92,16 +92,20 @@ proc edge_of { box } {
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 if { $level eq "mbist_tile" } {
-  set handle [open $::env(CHECK_SYNTH_AREA) r]
-  set text [read $handle]
-  close $handle
-  if { ![regexp {area\s+([0-9.]+)} $text -> synth_area] } {
-    error "no area in $::env(CHECK_SYNTH_AREA)"
+  # Placed cells after the scan swap and repair, taps and fill left out, as
+  # in the stage summaries
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master isEndCap] || [$master isFiller] || [string match TAPCELL* [$master getName]] } {
+      continue
+    }
+    set cell_area [expr { $cell_area + [um [$master getWidth]] * [um [$master getHeight]] }]
   }
-  set utilization [expr { 100.0 * $synth_area / ($core_width * $core_height) }]
+  set utilization [expr { 100.0 * $cell_area / ($core_width * $core_height) }]
   lassign [dict get $target utilization_pct] low high
   judge utilization [expr { $utilization >= $low && $utilization <= $high }] \
-    [format "%.1f%% of the core (synthesized %.0f um2 in %.1f x %.1f um)" $utilization $synth_area $core_width $core_height]
+    [format "%.1f%% of the core (%.0f um2 placed in %.1f x %.1f um)" $utilization $cell_area $core_width $core_height]
   set aspect [expr { $core_width / $core_height }]
   lassign [dict get $target aspect] low high
   judge aspect_ratio [expr { $aspect >= $low && $aspect <= $high }] [format %.2f $aspect]

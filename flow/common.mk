@@ -35,3 +35,27 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place_post.tcl
 export LEVEL_BUILD_DIR = $(abspath $(WORK_HOME)/..)
+
+# Clock tree
+# LVT buffers, skew bounded so the tree builder does not spend it on
+# timing, and our own routing rule on every clock net (cts_post.tcl), so
+# the builder applies none. Timing repair waits for the port budgets,
+# which follow the tree.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -root_buf BUFx12_ASAP7_75t_L -apply_ndr none -max_skew 20
+export SKIP_CTS_REPAIR_TIMING = 1
+export MIN_CLK_ROUTING_LAYER = M5
+
+# Hold margin, in ps
+# Flat timing reads hold inside a block 4 to 6 ps worse than the block
+# alone, and routing takes a few more.
+export HOLD_SLACK_MARGIN = 8
+
+# Routing
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_post.tcl
+export SKIP_REPORT_METRICS = 1
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report_post.tcl
+# The fakeram views have no layout of their own.
+export GDS_ALLOW_EMPTY = fakeram.*

@@ -107,7 +107,7 @@ endef
 define layout_rules
 $(1)_ORFS = $(ORFS_MAKE) DESIGN_CONFIG=$(FLOW_ROOT)/$(FLOW_SRC)/$(1)/config.mk \
   WORK_HOME=$(FLOW_ROOT)/$(BUILD)/$(1)/orfs SYNTH_NETLIST_FILES=$(FLOW_ROOT)/$(BUILD)/$(1)/synth.v \
-  SDC_FILE=$(FLOW_ROOT)/$(2) $(3)
+  SDC_FILE=$(FLOW_ROOT)/$(2) LEVEL_SDC=$(FLOW_ROOT)/$(2) $(3)
 $(1)_RESULTS = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 $(1)_LOGS = $(BUILD)/$(1)/orfs/logs/asap7/$(1)/base
 
@@ -135,33 +135,73 @@ $(BUILD)/$(1)/3_place.def: $(BUILD)/$(1)/place.stamp
 	$$(call write_defs,$(1),3_3_place_gp 3_place)
 	@grep -h "GPL-1019" $$($(1)_LOGS)/3_3_place_gp.log | tail -1
 	@paste $(BUILD)/$(1)/3_3_place_gp_summary.txt $(BUILD)/$(1)/3_5_place_dp_summary.txt
+
+$(BUILD)/$(1)/cts.stamp: FORCE $(BUILD)/$(1)/3_place.def
+	$$(call write_stamp,$$@,$(BUILD)/$(1)/place.stamp $(FLOW_SRC)/cts_pre.tcl $(FLOW_SRC)/cts_post.tcl \
+	  $(FLOW_SRC)/report_stage.tcl $$(wildcard $(FLOW_SRC)/$(1)/clock_*.tcl))
+
+$(BUILD)/$(1)/4_cts.def: $(BUILD)/$(1)/cts.stamp
+	@echo "clock tree of $(1)"
+	@rm -f $$($(1)_RESULTS)/4_*
+	@$$($(1)_ORFS) do-cts > $(BUILD)/$(1)/cts.log 2>&1 || $$(call show_failure,$(BUILD)/$(1)/cts.log)
+	$$(call write_defs,$(1),4_cts)
+	@cat $(BUILD)/$(1)/4_cts_summary.txt
+
+$(BUILD)/$(1)/grt.stamp: FORCE $(BUILD)/$(1)/4_cts.def
+	$$(call write_stamp,$$@,$(BUILD)/$(1)/cts.stamp $(FLOW_SRC)/global_route_post.tcl)
+
+$(BUILD)/$(1)/5_1_grt_summary.txt: $(BUILD)/$(1)/grt.stamp
+	@echo "global route of $(1)"
+	@rm -f $$($(1)_RESULTS)/5_*
+	@$$($(1)_ORFS) do-grt > $(BUILD)/$(1)/grt.log 2>&1 || $$(call show_failure,$(BUILD)/$(1)/grt.log)
+	@grep -h "Total" $(BUILD)/$(1)/grt.log | tail -1
+	@cat $$@
+
+$(BUILD)/$(1)/route.stamp: FORCE $(BUILD)/$(1)/5_1_grt_summary.txt
+	$$(call write_stamp,$$@,$(BUILD)/$(1)/grt.stamp $(FLOW_SRC)/final_report_post.tcl)
+
+$(BUILD)/$(1)/final.def: $(BUILD)/$(1)/route.stamp
+	@echo "detailed route, fill and GDS of $(1)"
+	@rm -f $$($(1)_RESULTS)/5_2* $$($(1)_RESULTS)/5_3* $$($(1)_RESULTS)/5_route* $$($(1)_RESULTS)/6_*
+	@$$($(1)_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	  > $(BUILD)/$(1)/route.log 2>&1 || $$(call show_failure,$(BUILD)/$(1)/route.log)
+	@$$($(1)_ORFS) do-finish do-gds > $(BUILD)/$(1)/finish.log 2>&1 || $$(call show_failure,$(BUILD)/$(1)/finish.log)
+	@cp $$($(1)_RESULTS)/6_final.gds $(BUILD)/$(1)/final.gds
+	@cp $$($(1)_RESULTS)/6_final.v $(BUILD)/$(1)/final.v
+	@cp $$($(1)_RESULTS)/6_final.spef $(BUILD)/$(1)/final.spef
+	@cp $$($(1)_RESULTS)/6_final.def $$@
+	@grep -h "DRT-0199" $$($(1)_LOGS)/5_2_route.log | tail -1
+	@cat $(BUILD)/$(1)/6_final_summary.txt
 endef
 
 $(eval $(call layout_rules,mbist_tile,$(TILE_SDC),,))
 $(eval $(call layout_rules,mbist_top,$(TOP_SDC),TILE_VIEWS_DIR=$(FLOW_ROOT)/$(TILE_VIEWS_DIR),$(TILE_VIEWS)))
 
 
-# Abstract of the placed tile
-# A LEF and one Liberty view per corner (slow, typical, fast), each written
-# in a session of its own.
-$(TILE_DIR)/abstract.stamp: FORCE $(TILE_DIR)/3_place.def
-	$(call write_stamp,$@,$(TILE_DIR)/place.stamp $(TILE_DIR)/3_place.def $(TILE_SDC) \
+# Views of the routed tile
+# A LEF abstract and netlist, and for each corner (slow, typical, fast) a
+# Liberty view, a SPEF and the clock latency at the registers, each corner
+# written in a session of its own.
+$(TILE_DIR)/abstract.stamp: FORCE $(TILE_DIR)/final.def
+	$(call write_stamp,$@,$(TILE_DIR)/route.stamp $(TILE_DIR)/final.def $(TILE_SDC) \
 	  $(FLOW_SRC)/write_abstract.tcl)
 
 # $(1) corner, $(2) its Liberty files, $(3) further settings
 define write_tile_view
-	@VIEW_CORNER=$(1) VIEW_LIBS='$(2)' VIEW_ODB=$(mbist_tile_RESULTS)/3_place.odb VIEW_SDC=$(TILE_SDC) \
+	@VIEW_CORNER=$(1) VIEW_LIBS='$(2)' VIEW_ODB=$(mbist_tile_RESULTS)/6_final.odb VIEW_SDC=$(TILE_SDC) \
 	VIEW_NAME=mbist_tile VIEW_OUT=$(TILE_VIEWS_DIR) SDC_SKIP_DRIVERS=1 PLATFORM_DIR=$(PLATFORM_DIR) $(3) \
 	  $(PNR_CMD) $(FLOW_SRC)/write_abstract.tcl > $(TILE_VIEWS_DIR)/abstract_$(1).log 2>&1 \
 	  || $(call show_failure,$(TILE_VIEWS_DIR)/abstract_$(1).log)
 endef
 
 $(TILE_VIEWS) &: $(TILE_DIR)/abstract.stamp
-	@echo "abstract of mbist_tile"
+	@echo "views of mbist_tile"
+	@rm -rf $(TILE_VIEWS_DIR)
 	@mkdir -p $(TILE_VIEWS_DIR)
 	$(call write_tile_view,slow,$(SLOW_CELL_LIBS) $(TILE_MACRO_LIBS),VIEW_LEF=$(TILE_VIEWS_DIR)/mbist_tile.lef)
 	$(call write_tile_view,typical,$(TYPICAL_CELL_LIBS) $(TILE_MACRO_LIBS),)
 	$(call write_tile_view,fast,$(FAST_CELL_LIBS) $(TILE_MACRO_LIBS),)
+	@cat $(TILE_VIEWS_DIR)/*_latency.txt | grep -v "^#"
 
 
 # Floorplan and scan targets
@@ -170,20 +210,20 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 TILE_LEFS := $(CELL_LEFS) $(foreach name,fakeram_256x64 fakeram7_128x64 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(name).lef)
 TOP_LEFS := $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TILE_VIEWS_DIR)/mbist_tile.lef
 
-# $(1) level, $(2) LEF files, $(3) DEF, $(4) synthesis area report, $(5) log
+# $(1) level, $(2) LEF files, $(3) DEF, $(4) log
 define check_floorplan
 	@echo "floorplan check of $(1) on $(3)"
 	@CHECK_LEVEL=$(1) CHECK_DEF=$(3) CHECK_LEFS='$(2)' \
-	CHECK_SETTINGS='$(FLOW_SRC)/common.mk $(FLOW_SRC)/$(1)/config.mk' CHECK_SYNTH_AREA=$(4) \
-	  $(PNR_CMD) $(FLOW_SRC)/check_floorplan.tcl > $(or $(5),$(BUILD)/$(1)/check_floorplan.log) 2>&1; \
-	status=$$?; grep -v "^generated-by\|^read\|^\[" $(or $(5),$(BUILD)/$(1)/check_floorplan.log); exit $$status
+	CHECK_SETTINGS='$(FLOW_SRC)/common.mk $(FLOW_SRC)/$(1)/config.mk' \
+	  $(PNR_CMD) $(FLOW_SRC)/check_floorplan.tcl > $(or $(4),$(BUILD)/$(1)/check_floorplan.log) 2>&1; \
+	status=$$?; grep -v "^generated-by\|^read\|^\[" $(or $(4),$(BUILD)/$(1)/check_floorplan.log); exit $$status
 endef
 
 .PHONY: tile-check top-check floorplan-check-case
 tile-check: $(TILE_DIR)/3_place.def
-	$(call check_floorplan,mbist_tile,$(TILE_LEFS),$<,$(TILE_DIR)/synth_area.rpt)
+	$(call check_floorplan,mbist_tile,$(TILE_LEFS),$<)
 top-check: $(TOP_DIR)/3_place.def
-	$(call check_floorplan,mbist_top,$(TOP_LEFS),$<,$(TOP_DIR)/synth_area.rpt)
+	$(call check_floorplan,mbist_top,$(TOP_LEFS),$<)
 
 # The check must miss targets on a tile with known floorplan faults, and
 # only a miss counts: a check that cannot run fails here too.
@@ -197,7 +237,7 @@ floorplan-check-case:
 
 .PHONY: check-case-run
 check-case-run:
-	$(call check_floorplan,mbist_tile,$(TILE_LEFS),tests/cases/floorplan_tile_bad.def,tests/cases/floorplan_tile_bad_area.rpt,$(CHECK_CASE_LOG))
+	$(call check_floorplan,mbist_tile,$(TILE_LEFS),tests/cases/floorplan_tile_bad.def,$(CHECK_CASE_LOG))
 
 # Equivalence of the placed netlist with the RTL
 # $(1) level, $(2) Liberty files, $(3) clocks
@@ -228,11 +268,66 @@ tile-image: $(TILE_DIR)/3_place.def
 top-image: $(TOP_DIR)/3_place.def
 	$(call save_image,mbist_top,$(TOP_LEFS))
 
-.PHONY: tile-synth tile-floorplan tile-place tile-abstract top-synth top-floorplan top-place
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-abstract
 tile-synth: $(TILE_DIR)/synth.v
 tile-floorplan: $(TILE_DIR)/2_floorplan.def
 tile-place: $(TILE_DIR)/3_place.def
+tile-cts: $(TILE_DIR)/4_cts.def
+tile-grt: $(TILE_DIR)/5_1_grt_summary.txt
+tile-route: $(TILE_DIR)/final.def
 tile-abstract: $(TILE_VIEWS)
+
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route
 top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/2_floorplan.def
 top-place: $(TOP_DIR)/3_place.def
+top-cts: $(TOP_DIR)/4_cts.def
+top-grt: $(TOP_DIR)/5_1_grt_summary.txt
+top-route: $(TOP_DIR)/final.def
+
+
+# Clock targets over both levels, from flat timing
+# The specification's clk_bist targets: the farthest tile flip-flop sees
+# 575 to 615 ps at the slow corner, and every clk_bist register of both
+# levels lies within 100 ps at the slow and the fast corner.
+CLOCK_TARGETS := CHECK_INSERTION='575 615' CHECK_INSERTION_CORNER=slow CHECK_SKEW_MAX=100
+
+# $(1) corner, $(2) its cell libraries, $(3) top netlist, $(4) top SPEF, $(5) log
+define clock_check
+	@CHECK_CORNER=$(1) CHECK_LIBS='$(2) $(TILE_MACRO_LIBS) $(TOP_SRAM_LIBS)' \
+	CHECK_NETLISTS='$(TILE_DIR)/final.v $(3)' CHECK_TOP=mbist_top CHECK_SDC=$(TOP_SDC) \
+	CHECK_TOP_SPEF='$(4)' CHECK_BLOCK=mbist_tile CHECK_BLOCK_SPEF=$(TILE_DIR)/final.spef $(CLOCK_TARGETS) \
+	  $(PNR_CMD) $(FLOW_SRC)/clock_check.tcl > $(5) 2>&1; \
+	status=$$?; grep -v "^generated-by\|^read\|^\[" $(5); exit $$status
+endef
+
+.PHONY: clock-check clock-check-case
+clock-check: $(TOP_DIR)/final.def
+	@echo "clock targets of both levels, flat"
+	$(call clock_check,slow,$(SLOW_CELL_LIBS),$(TOP_DIR)/final.v,$(TOP_DIR)/final.spef,$(TOP_DIR)/clock_check_slow.log)
+	$(call clock_check,fast,$(FAST_CELL_LIBS),$(TOP_DIR)/final.v,$(TOP_DIR)/final.spef,$(TOP_DIR)/clock_check_fast.log)
+
+# The check must miss its targets on the top's placed netlist, which has no
+# clock tree yet, and only a miss counts.
+clock-check-case: $(TOP_DIR)/3_place.def $(TILE_DIR)/final.def
+	@mkdir -p $(BUILD)/flow
+	@! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-check-case-run
+	@grep -q "^[1-9][0-9]* of the clock targets missed" $(BUILD)/flow/clock_check_case.log \
+	  || { echo "the clock check did not judge the bad case"; exit 1; }
+	@echo "the clock check missed targets on the bad case, as it should"
+
+.PHONY: clock-check-case-run
+clock-check-case-run:
+	$(call clock_check,slow,$(SLOW_CELL_LIBS),$(TOP_DIR)/3_place.v,,$(BUILD)/flow/clock_check_case.log)
+
+
+# Bump feed points of the top for sign-off's IR drop
+# Bumps stand on a 50 um grid, and each pad is 20 um wide.
+$(TOP_DIR)/power_sources.toml: $(TOP_DIR)/final.def
+	@SOURCES_ODB=$(mbist_top_RESULTS)/6_final.odb SOURCES_OUT=$@ BUMP_PITCH=50.0 BUMP_PAD=20.0 \
+	  $(PNR_CMD) $(FLOW_SRC)/power_sources.tcl > $(TOP_DIR)/power_sources.log 2>&1 \
+	  || $(call show_failure,$(TOP_DIR)/power_sources.log)
+	@grep FLW-0960 $(TOP_DIR)/power_sources.log
+
+.PHONY: top-power-sources
+top-power-sources: $(TOP_DIR)/power_sources.toml

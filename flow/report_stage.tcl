@@ -16,7 +16,7 @@ foreach inst [$block getInsts] {
   set area [expr { [to_um [$master getWidth]] * [to_um [$master getHeight]] }]
   if { [$master isBlock] } {
     set macro_area [expr { $macro_area + $area }]
-  } elseif { ![$master isEndCap] && ![string match TAPCELL* [$master getName]] } {
+  } elseif { ![$master isEndCap] && ![$master isFiller] && ![regexp {^(TAPCELL|DECAP)} [$master getName]] } {
     set std_area [expr { $std_area + $area }]
     incr cell_count
     if { [regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt] } {
@@ -27,7 +27,13 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr { [to_um [$core dx]] * [to_um [$core dy]] }]
 
-estimate_parasitics -placement
+if { [info exists ::env(STAGE_PARASITICS)] } {
+  if { $::env(STAGE_PARASITICS) ne "none" } {
+    estimate_parasitics -$::env(STAGE_PARASITICS)
+  }
+} else {
+  estimate_parasitics -placement
+}
 
 set summary [open $out_dir/${stage}_summary.txt w]
 puts $summary "stage                 $stage"
@@ -41,6 +47,20 @@ foreach corner $::env(CORNERS) {
   puts $summary "setup_ws_${corner}_ps    [format %.1f [worst_slack -max -corner $corner]]"
   puts $summary "setup_tns_${corner}_ps   [format %.1f [total_negative_slack -max -corner $corner]]"
   puts $summary "hold_ws_${corner}_ps     [format %.1f [worst_slack -min -corner $corner]]"
+}
+
+# Clock latency at the registers, per clock and corner, once the tree is built
+foreach clock [all_clocks] {
+  if { ![get_property $clock is_propagated] } {
+    continue
+  }
+  foreach corner $::env(CORNERS) {
+    with_output_to_variable text [list report_clock_latency -clock $clock -corner $corner]
+    if { [regexp {([-0-9.]+)\s+([-0-9.]+)\s+latency} $text -> low high] } {
+      puts $summary [format "latency_%s_%s_ps  %.1f to %.1f, spread %.1f" [get_name $clock] $corner \
+        $low $high [expr { $high - $low }]]
+    }
+  }
 }
 close $summary
 

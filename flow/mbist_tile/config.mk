@@ -12,11 +12,13 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 LEVEL_SCRIPTS := $(FLOW_SCRIPTS)/mbist_tile
 
 export MAX_ROUTING_LAYER = M6
+export CLOCK_NDR_LAYERS = M5:M6
 
 # Outline
-# The core holds the synthesized cells and SRAMs at 54% and is 1.6 times
-# as wide as it is tall.
-export CORE_UTILIZATION = 54
+# The core is 1.6 times as wide as it is tall. The scan swap, taps and
+# placement repair add about 14% to the synthesized area, so 47.5% of the
+# synthesized cells and SRAMs gives 54% at detailed placement.
+export CORE_UTILIZATION = 47.5
 export CORE_ASPECT_RATIO = 0.625
 export CORE_MARGIN = 1.08
 

@@ -9,11 +9,14 @@ SRAM_LIBS = $(SRAM_NAMES:%=$(PLATFORM_DIR)/lib/NLDM/%.lib)
 SLOW_MACRO_LIBS = $(SRAM_LIBS) $(TILE_VIEWS_DIR)/mbist_tile_slow.lib
 FAST_MACRO_LIBS = $(SRAM_LIBS) $(TILE_VIEWS_DIR)/mbist_tile_fast.lib
 MACRO_LEFS = $(SRAM_NAMES:%=$(PLATFORM_DIR)/lef/%.lef) $(TILE_VIEWS_DIR)/mbist_tile.lef
+# The GDS is merged with the routed tile's own.
+export ADDITIONAL_GDS = $(TILE_VIEWS_DIR)/../final.gds
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 LEVEL_SCRIPTS := $(FLOW_SCRIPTS)/mbist_top
 
 export MAX_ROUTING_LAYER = M7
+export CLOCK_NDR_LAYERS = M5:M7
 
 # Outline
 export DIE_AREA = 0 0 600 200
@@ -43,3 +46,28 @@ export PDN_TCL = $(LEVEL_SCRIPTS)/pdn.tcl
 export SCAN_CHAINS = clk_bist:16,17,18 clk_host:19
 
 export PLACE_DENSITY = 0.55
+
+# Clock tree
+# The tree is built without regard to the data paths and without skew on
+# purpose (-max_skew 0), because the tiles' registers, which it cannot see,
+# share the window of the top's own. With a skew bound the later timing
+# repairs also change the tree: at a bound of 60 ps they spread the top's
+# registers from 87 to 165 ps at global routing.
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -root_buf BUFx12_ASAP7_75t_L -apply_ndr none -max_skew 0 -no_timing
+# The tree is padded after it is built (clock_padding.tcl): the tile clock
+# pins so that the tiles' registers fall in the window of the top's own,
+# then the root so that the farthest tile flip-flop sees the insertion
+# delay of the specification (ps, slow corner). The padding is judged on
+# placement estimates, which read the tree about 30 ps slower than the
+# extracted routes (flat timing, clock_check_1), so it aims that much
+# higher.
+export CLOCK_PADDING_TCL = $(LEVEL_SCRIPTS)/clock_padding.tcl
+export CLOCK_INSERTION_TARGET = 595
+export CLOCK_ESTIMATE_MARGIN = 30
+export CLOCK_LEAF_WINDOW = 40
+export CLOCK_LEAF_ROUNDS = 3
+export CLOCK_SRAM_BUFFER = BUFx8_ASAP7_75t_L
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report_pre.tcl

@@ -13,8 +13,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # um with VDD and VSS alternating. pdngen's default via arrays above M6
 # break the deck's cut spacing, so M6 to M7 and M8 to M9 get explicit cut
 # pitches.
+# M8 and M9 carry no signals. With one 1.6 um M8 strap a net every
+# 10.8 um and one 2 um M9 strap a bump the grid dropped 3% under the tiles
+# (signoff_top_1). M8 allows 2 um at most, and straps of 1 um and more
+# must stand more than 1 um apart, so M8 has a 1.6 um strap of each net
+# every 5.4 um, and each bump column has two 2 um M9 straps 6.4 um apart,
+# under its 20 um pad. pdngen left out two of four straps at 3.2 um.
 set bump_pitch 50.0
 set m9_width 2.0
+set m9_straps 2
+set m9_strap_pitch 6.4
 set core_left [to_um [[[ord::get_db_block] getCoreArea] xMin]]
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -22,9 +30,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr { $bump_pitch - $m9_width }] \
-  -pitch [expr { 2 * $bump_pitch }] -offset [expr { $bump_pitch / 2.0 - $core_left }]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
+for { set strap 0 } { $strap < $m9_straps } { incr strap } {
+  set shift [expr { ($strap - ($m9_straps - 1) / 2.0) * $m9_strap_pitch }]
+  add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr { $bump_pitch - $m9_width }] \
+    -pitch [expr { 2 * $bump_pitch }] -offset [expr { $bump_pitch / 2.0 - $core_left + $shift }]
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

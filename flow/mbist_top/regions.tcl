@@ -19,7 +19,11 @@ proc make_region { name x_low y_low x_high y_high insts } {
 
 # Merge buffers
 # Each capture SRAM's merge buffer (MERGE_PATTERN, in name order) goes into
-# the column that its SRAM faces, so the one-cycle lookup stays short.
+# the column that its SRAM faces, so the one-cycle lookup stays short. The
+# pattern finds registers and clock gates only, because synthesis names no
+# gate after its module. The logic that feeds them and the SRAM's inputs is
+# taken in by its fan-in, or the placer leaves it outside the column and
+# every entry bit crosses the column's edge twice.
 set srams {}
 foreach inst [block_macros] {
   if { [lsearch -exact $::env(PARTITION_MASTERS) [[$inst getMaster] getName]] < 0 } {
@@ -36,6 +40,51 @@ foreach inst [$block getInsts] {
 if { [dict size $merge_groups] != [llength $srams] } {
   utl::error FLW 917 "[dict size $merge_groups] merge buffers for [llength $srams] capture SRAMs"
 }
+
+# Fan-in through logic, up to registers, macros, ports and wide nets
+proc logic_fan_in { seeds max_fanout } {
+  set found [dict create]
+  set pending $seeds
+  while { [llength $pending] } {
+    set inst [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { ![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+           || [llength [$net getITerms]] > $max_fanout } {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        set cell [$driver getInst]
+        set master [$cell getMaster]
+        if { [$driver isOutputSignal] && ![$master isSequential] && ![$master isBlock]
+             && ![dict exists $found $cell] } {
+          dict set found $cell 1
+          lappend pending $cell
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+set sram_names [lsort [lmap inst $srams { $inst getName }]]
+set owners [dict create]
+foreach index [lsort -integer [dict keys $merge_groups]] sram_name $sram_names {
+  set seeds [concat [dict get $merge_groups $index] [list [$block findInst $sram_name]]]
+  foreach cell [logic_fan_in $seeds 32] {
+    dict lappend owners $cell $index
+  }
+}
+set logic_count 0
+dict for { cell indexes } $owners {
+  if { [llength [lsort -unique $indexes]] == 1 } {
+    dict lappend merge_groups [lindex $indexes 0] $cell
+    incr logic_count
+  }
+}
+utl::info FLW 918 "$logic_count logic cells join the merge buffers"
+
 set merge_indexes [lsort -integer [dict keys $merge_groups]]
 foreach { west east } $srams { first second } $merge_indexes {
   set x_low [expr { [[$west getBBox] xMax] + $halo }]

@@ -1,0 +1,28 @@
+# Before the clock tree
+
+source [file join [file dirname [info script]] util.tcl]
+
+# The platform estimates clock wires at 51 ohm/um. The tree routes on M5,
+# which has 19.
+set_wire_rc -clock -layer M5
+
+# SRAM clock pins
+# The tree builder puts SRAMs on a macro tree of their own, clocked well
+# ahead of the registers, which costs hold buffers at every SRAM input. The
+# SRAM clock pins are taken off their nets here, and cts_post.tcl hangs
+# them on the register tree.
+set ::sram_clock_pins {}
+set partitions [expr { [info exists ::env(PARTITION_MASTERS)] ? $::env(PARTITION_MASTERS) : {} }]
+foreach inst [block_macros] {
+  if { [[$inst getMaster] getName] in $partitions } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$iterm isInputSignal] && [sta::is_clock [sta::db_to_sta_pin $iterm]] } {
+      lappend ::sram_clock_pins [list $iterm [$net getName]]
+      $iterm disconnect
+    }
+  }
+}
+utl::info FLW 940 "[llength $::sram_clock_pins] SRAM clock pins taken off the clock nets"
