@@ -5,24 +5,34 @@ Each run that decided something has a line here and a record of its own. Setup f
 at the slow corner and hold at the fast corner, from the flow's stage summaries
 (``build/<level>/<stage>_summary.txt``). Up to detailed placement the clocks are ideal and
 the wires estimated, so hold figures there only show where repair will be needed. Area is
-the standard-cell area (SRAMs and tiles apart) and utilization counts the SRAMs.
+the standard-cell area (SRAMs and tiles apart) and utilization counts the SRAMs. Overflow is
+global placement's up to detailed placement, and the global route's, in tracks short of
+room, from the clock tree on. Later stages time the extracted routes at each corner.
 
-======================  ==========  ==================  ========  ========  =========  ========  ===  =======================
-Run                     Level       Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2), utilization
-======================  ==========  ==================  ========  ========  =========  ========  ===  =======================
-`tile_place_1`_         mbist_tile  detailed placement  +78       0         -14        0.098     n/a  3,226, 60.4%
-`top_place_1`_          mbist_top   detailed placement  -846      -1,869    +0.2       0.098     n/a  4,580, 40.1%
-`top_place_2`_          mbist_top   detailed placement  -819      -1,764    -11        0.100     n/a  4,560, 40.1%
-`floorplan_check_1`_    mbist_tile  floorplan check     n/a       n/a       n/a        n/a       n/a  n/a
-`equiv_1`_              mbist_tile  equivalence         n/a       n/a       n/a        n/a       n/a  n/a
-`place_2`_ (tile)       mbist_tile  detailed placement  -5.5      -5.5      -14        0.100     n/a  3,855, 60.9%
-`place_2`_ (top)        mbist_top   detailed placement  -72.7     -1,059    -11        0.098     n/a  4,582, 43.4%
-`scan_order_1`_ (tile)  mbist_tile  detailed placement  +85.8     0         -14        0.100     n/a  3,849, 60.8%
-`scan_order_1`_ (top)   mbist_top   detailed placement  +38.3     0         -14        0.099     n/a  4,592, 43.4%
-`regions_1`_            mbist_top   detailed placement  +23.4     0         -7.6       0.093     n/a  4,700, 43.5%
-`place_3`_ (tile)       mbist_tile  detailed placement  +111.4    0         -14.2      0.098     n/a  3,857, 60.9%
-`place_3`_ (top)        mbist_top   detailed placement  +9.6      0         -8.5       0.095     n/a  4,722, 43.5%
-======================  ==========  ==================  ========  ========  =========  ========  ===  =======================
+=======================  ==========  ==================  ========  ========  =========  ========  ===  =======================
+Run                      Level       Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2), utilization
+=======================  ==========  ==================  ========  ========  =========  ========  ===  =======================
+`tile_place_1`_          mbist_tile  detailed placement  +78       0         -14        0.098     n/a  3,226, 60.4%
+`top_place_1`_           mbist_top   detailed placement  -846      -1,869    +0.2       0.098     n/a  4,580, 40.1%
+`top_place_2`_           mbist_top   detailed placement  -819      -1,764    -11        0.100     n/a  4,560, 40.1%
+`floorplan_check_1`_     mbist_tile  floorplan check     n/a       n/a       n/a        n/a       n/a  n/a
+`equiv_1`_               mbist_tile  equivalence         n/a       n/a       n/a        n/a       n/a  n/a
+`place_2`_ (tile)        mbist_tile  detailed placement  -5.5      -5.5      -14        0.100     n/a  3,855, 60.9%
+`place_2`_ (top)         mbist_top   detailed placement  -72.7     -1,059    -11        0.098     n/a  4,582, 43.4%
+`scan_order_1`_ (tile)   mbist_tile  detailed placement  +85.8     0         -14        0.100     n/a  3,849, 60.8%
+`scan_order_1`_ (top)    mbist_top   detailed placement  +38.3     0         -14        0.099     n/a  4,592, 43.4%
+`regions_1`_             mbist_top   detailed placement  +23.4     0         -7.6       0.093     n/a  4,700, 43.5%
+`place_3`_ (tile)        mbist_tile  detailed placement  +111.4    0         -14.2      0.098     n/a  3,857, 60.9%
+`place_3`_ (top)         mbist_top   detailed placement  +9.6      0         -8.5       0.095     n/a  4,722, 43.5%
+`tile_route_1`_          mbist_tile  GDS and views       +172.1    0         +6.5       0 tracks  0    4,388, 58.3%
+`top_route_1`_ (before)  mbist_top   global route        -678      -135,291  -20.7      25,188    n/a  8,357, 51.2%
+`top_route_1`_ (after)   mbist_top   GDS                 +51.6     0         +6.8       0 tracks  0    6,239, 49.4%
+`signoff_tile_1`_        mbist_tile  sign-off            +164.3    0         +6.7       0 tracks  0    4,450, 58.9%
+`clock_1`_               mbist_top   GDS, flat clocks    -122.7    -1,305    +7.6       0 tracks  0    6,453, 49.6%
+`signoff_top_1`_         mbist_top   sign-off            -29.3     -29.3     +3.5       0 tracks  0    6,398, 49.6%
+`gatesim_1`_             mbist_tile  gate-level runs     n/a       n/a       n/a        n/a       n/a  n/a
+`signoff_tile_2`_        mbist_tile  sign-off, PASS      +173.7    0         +6.8       0 tracks  0    4,450, 59.3%
+=======================  ==========  ==================  ========  ========  =========  ========  ===  =======================
 
 .. _tile_place_1: tile_place_1.rst
 .. _top_place_1: top_place_1.rst
@@ -33,3 +43,10 @@ Run                     Level       Stage reached       WNS (ps)  TNS (ps)  Hold
 .. _scan_order_1: scan_order_1.rst
 .. _regions_1: regions_1.rst
 .. _place_3: place_3.rst
+.. _tile_route_1: tile_route_1.rst
+.. _top_route_1: top_route_1.rst
+.. _signoff_tile_1: signoff_tile_1.rst
+.. _clock_1: clock_1.rst
+.. _signoff_top_1: signoff_top_1.rst
+.. _gatesim_1: gatesim_1.rst
+.. _signoff_tile_2: signoff_tile_2.rst

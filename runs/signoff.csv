@@ -1,0 +1,60 @@
+name,figure,value
+mbist_tile,bench_bank_ops_per_kcycle,1000
+mbist_tile,bench_busy_fraction_link0,1
+mbist_tile,bench_busy_fraction_link1,1
+mbist_tile,bench_busy_fraction_link2,1
+mbist_tile,bench_busy_fraction_link3,1
+mbist_tile,bench_held_fraction_tile0,0
+mbist_tile,bench_held_fraction_tile1,0
+mbist_tile,bench_held_fraction_tile2,0
+mbist_tile,bench_held_fraction_tile3,0
+mbist_tile,bench_issue_fraction_lowest,1
+mbist_tile,bench_records_per_kcycle,4000
+mbist_tile,bench_virus_from_ns,3052
+mbist_tile,bench_virus_to_ns,3731
+mbist_tile,bench_write_fraction_capture0,0.9987
+mbist_tile,bench_write_fraction_capture1,0.9987
+mbist_tile,bench_write_fraction_capture2,0.9987
+mbist_tile,bench_write_fraction_capture3,0.9987
+mbist_tile,cell_area_um2,4450.44
+mbist_tile,core_area_um2,11150.4
+mbist_tile,die_area_um2,11640.4
+mbist_tile,excepted_endpoints,0
+mbist_tile,exceptions,2
+mbist_tile,hold_slack_ns,0.006847
+mbist_tile,period_ns,0.909
+mbist_tile,power_mw,26.7683
+mbist_tile,setup_slack_ns,0.173721
+mbist_tile,synth_cells,17102
+mbist_tile,timed_endpoints,46911
+mbist_tile,wire_length_um,127644
+mbist_top,bench_bank_ops_per_kcycle,1000
+mbist_top,bench_busy_fraction_link0,1
+mbist_top,bench_busy_fraction_link1,1
+mbist_top,bench_busy_fraction_link2,1
+mbist_top,bench_busy_fraction_link3,1
+mbist_top,bench_held_fraction_tile0,0
+mbist_top,bench_held_fraction_tile1,0
+mbist_top,bench_held_fraction_tile2,0
+mbist_top,bench_held_fraction_tile3,0
+mbist_top,bench_issue_fraction_lowest,1
+mbist_top,bench_records_per_kcycle,4000
+mbist_top,bench_virus_from_ns,3052
+mbist_top,bench_virus_to_ns,3731
+mbist_top,bench_write_fraction_capture0,0.9987
+mbist_top,bench_write_fraction_capture1,0.9987
+mbist_top,bench_write_fraction_capture2,0.9987
+mbist_top,bench_write_fraction_capture3,0.9987
+mbist_top,cell_area_um2,6397.46
+mbist_top,core_area_um2,118156
+mbist_top,die_area_um2,120000
+mbist_top,excepted_endpoints,1854
+mbist_top,exceptions,8
+mbist_top,hold_slack_ns,0.004234
+mbist_top,max_delays_ns,0.909
+mbist_top,period_ns,0.909
+mbist_top,power_mw,158.56
+mbist_top,setup_slack_ns,-0.800204
+mbist_top,synth_cells,21007
+mbist_top,timed_endpoints,49115
+mbist_top,wire_length_um,459110
