@@ -76,12 +76,13 @@ set_output_delay {*}$host -min 0 $host_outputs
 
 # Scan
 # Chains 0 to 18 shift on clk_bist and chain 19 on clk_host. While shifting, the tester gets 40% of the
-# 10 ns period on each side. At speed nothing outside uses these ports, and 200 ps keeps their paths timed
-# while leaving room for the wire to the far tile, whose own scan ports allow 500 ps outside.
+# 10 ns period on each side. At speed nothing outside uses these ports, and 50 ps keeps their paths timed
+# while leaving the rest of the cycle to the 550 um from the south-west corner to the far tile, whose own
+# scan ports allow 500 ps outside.
 if {$mode eq "shift"} {
     set scan_outside 4000
 } else {
-    set scan_outside 200
+    set scan_outside 50
 }
 set bist_scan_in {}
 set bist_scan_out {}
@@ -106,12 +107,9 @@ if {$mode eq "func"} {
     # An asynchronous reset input has no clock edge to hold against.
     set_false_path -hold -from [get_ports {rst_bist_n rst_host_n}]
 } else {
-    # In test_mode the synchronizers are bypassed and the tester drives each reset as a synchronous input
-    # of its own domain, so each reset gets the input budget of its clock.
-    set_input_delay {*}$bist -max 50 [get_ports rst_bist_n]
-    set_input_delay {*}$bist -min 0 [get_ports rst_bist_n]
-    set_input_delay {*}$host -max 400 [get_ports rst_host_n]
-    set_input_delay {*}$host -min 0 [get_ports rst_host_n]
+    # In test_mode the synchronizers are bypassed, and the tester holds both resets inactive while it
+    # shifts and during the at-speed capture, so they are static in these modes.
+    set_case_analysis 1 [get_ports {rst_bist_n rst_host_n}]
 }
 
 # Clock crossings

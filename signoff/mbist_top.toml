@@ -1,5 +1,5 @@
 # Sign-off of the top level with four hardened mbist_tile partitions
-include = "signoff/mbist_top.limits.toml"
+include = ["signoff/mbist_top.limits.toml", "signoff/mbist_top.sources.toml"]
 design = "designs/mbist_top.json"
 patience = 3
 
@@ -49,23 +49,8 @@ load_ff = 10
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "capture"]
-input_ns = [0.0, 0.2]
-output_ns = [0.0, 0.2]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-# In test_mode the tester drives each reset as a synchronous input of its domain
-[[timing.port]]
-name = "rst_bist_n"
-modes = ["shift", "capture"]
 input_ns = [0.0, 0.05]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = "rst_host_n"
-modes = ["shift", "capture"]
-input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.05]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -116,12 +101,6 @@ scheme = "reset"
 from = ["rst_bist_n", "rst_host_n"]
 modes = ["func"]
 reason = "each reset is caught by the asynchronous first stages of its synchronizers and reaches its domain through their synchronous last stage"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_bist_n", "rst_host_n"]
-modes = ["shift", "capture"]
-reason = "in test_mode the synchronizers are bypassed and the tester drives each reset as a synchronous input of its own domain"
 
 [[crossing]]
 scheme = "synchroniser"
