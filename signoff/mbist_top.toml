@@ -80,6 +80,7 @@ name = "mbist_tile"
 lef = "build/mbist_tile/views/mbist_tile.lef"
 gds = "build/mbist_tile/final.gds"
 lib = { slow = "build/mbist_tile/views/mbist_tile_slow.lib", typical = "build/mbist_tile/views/mbist_tile_typical.lib", fast = "build/mbist_tile/views/mbist_tile_fast.lib" }
+report = "build/signoff/mbist_tile/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
