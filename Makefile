@@ -61,8 +61,14 @@ top-units: $(TOP_DIR)/3_place.def
 signoff:
 	rm -rf $(TILE_DIR) $(TOP_DIR)
 	$(MAKE) --no-print-directory tile-route tile-abstract top-route top-power-sources
+	@# The top's configuration reads the committed copy of the bump feed points
+	@diff <(grep -v '^#' $(TOP_DIR)/power_sources.toml) <(grep -v '^#' signoff/mbist_top.sources.toml) > /dev/null \
+	  || { echo "signoff/mbist_top.sources.toml differs from $(TOP_DIR)/power_sources.toml: copy it"; exit 1; }
 	@status=0; \
 	signoff run -j $(THREADS) signoff/mbist_tile.toml || status=1; \
 	signoff run -j $(THREADS) signoff/mbist_top.toml || status=1; \
 	$(MAKE) --no-print-directory clock-check || status=1; \
+	$(MAKE) --no-print-directory scan-sim || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory targets || status=1; \
 	exit $$status
