@@ -32,6 +32,7 @@ Run                      Level       Stage reached       WNS (ps)  TNS (ps)  Hol
 `signoff_top_1`_         mbist_top   sign-off            -29.3     -29.3     +3.5       0 tracks  0    6,398, 49.6%
 `gatesim_1`_             mbist_tile  gate-level runs     n/a       n/a       n/a        n/a       n/a  n/a
 `signoff_tile_2`_        mbist_tile  sign-off, PASS      +173.7    0         +6.8       0 tracks  0    4,450, 59.3%
+`signoff_top_2`_         mbist_top   sign-off, 5 fail    -23.5     -54.2     +4.7       0 tracks  0    6,512, 49.7%
 =======================  ==========  ==================  ========  ========  =========  ========  ===  =======================
 
 .. _tile_place_1: tile_place_1.rst
@@ -50,3 +51,4 @@ Run                      Level       Stage reached       WNS (ps)  TNS (ps)  Hol
 .. _signoff_top_1: signoff_top_1.rst
 .. _gatesim_1: gatesim_1.rst
 .. _signoff_tile_2: signoff_tile_2.rst
+.. _signoff_top_2: signoff_top_2.rst
