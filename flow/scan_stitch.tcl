@@ -118,16 +118,37 @@ foreach inst [$block getInsts] {
 # Chain ends
 # A chain that ended on the first stage of a synchronizer would put the
 # scan output on a crossing, so the last flip-flop that is none closes it.
+# The D input is followed back through gates, because a reset crossing
+# reaches its synchronizer through the test-mode bypass cells.
 proc crossing_first_stage { inst clock chained } {
-  set d_net [[$inst findITerm D] getNet]
-  if { $d_net eq "NULL" } {
-    return 0
-  }
-  foreach iterm [$d_net getITerms] {
-    set driver [$iterm getInst]
-    if { [$iterm isOutputSignal] && [dict exists $chained $driver] } {
-      return [expr { [dict get $chained $driver] ne $clock }]
+  set frontier [list [[$inst findITerm D] getNet]]
+  set visited {}
+  for { set depth 0 } { $depth < 8 } { incr depth } {
+    set next {}
+    foreach net $frontier {
+      if { $net eq "NULL" || [dict exists $visited $net] } {
+        continue
+      }
+      dict set visited $net 1
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isOutputSignal] } {
+          continue
+        }
+        set driver [$iterm getInst]
+        if { [dict exists $chained $driver] } {
+          if { [dict get $chained $driver] ne $clock } {
+            return 1
+          }
+          continue
+        }
+        foreach input [$driver getITerms] {
+          if { [$input isInputSignal] } {
+            lappend next [$input getNet]
+          }
+        }
+      }
     }
+    set frontier $next
   }
   return 0
 }
