@@ -39,8 +39,13 @@ Causes and next steps
 Crossings. The scan stitch keeps a synchronizer's first stage off the end
 of a chain only when a flip-flop of another clock drives its D pin
 directly. The first stage of the new synchronizer of the clk_host side's
-crossing reset is driven through the bypass cells, so the check in
-``flow/scan_stitch.tcl`` must follow D through combinational cells.
+crossing reset is driven through the bypass cells and two buffers. The
+check in ``flow/scan_stitch.tcl`` now follows D back through up to eight
+gates. A placement rebuilt with it ends chain 18 on
+``u_command_crossing.alive``, and the tile, whose one clock gives the check
+nothing to find, came out identical to the signed-off one (same DEF after
+placement and after routing). The top has not been run through sign-off
+again.
 
 Slack. Both paths run from a far tile to the south-west corner, about
 500 um. The configuration master sits with the packet engine's region at
