@@ -1,8 +1,8 @@
 // Configuration master on clk_bist. It carries out one command from the host crossing at a time:
 // tile register accesses over the cfg bus, top register accesses, START, STOP, SNAPSHOT and the
-// launch of an unload, and answers with a status and read data. Tile read data is taken when
-// the tile raises cfg_rvalid, two cycles after the request, and commands that would disturb a
-// capture answer BUSY.
+// launch of an unload, and answers with a status and read data. The tiles' answers are
+// registered as they arrive, and tile read data is taken one cycle after the tile raises
+// cfg_rvalid. Commands that would disturb a capture answer BUSY.
 module mbist_config_master (
   input  logic              clk,
   input  logic              reset,
@@ -65,13 +65,31 @@ module mbist_config_master (
   assign unload_first     = command_header[23:16];
   assign unload_count     = command_header[8:0];
 
+  // Tile answers
+  // They cross from the tiles to the configuration master in a cycle of their own, because the
+  // far tile is some 500 um away.
+  logic [3:0][31:0] tile_rdata;
+  logic [3:0]       tile_rvalid;
+
+  always_ff @(posedge clk) begin
+    tile_rdata <= cfg_rdata;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tile_rvalid <= 4'b0000;
+    end else begin
+      tile_rvalid <= cfg_rvalid;
+    end
+  end
+
   // Tile read data is zero except from the tile that answers
   logic [31:0] tile_read_data;
 
   always_comb begin
     tile_read_data = '0;
     for (int index = 0; index < 4; index++) begin
-      tile_read_data = tile_read_data | cfg_rdata[index];
+      tile_read_data = tile_read_data | tile_rdata[index];
     end
   end
 
@@ -181,7 +199,7 @@ module mbist_config_master (
         end
 
         TILE_READ: begin
-          if (|cfg_rvalid) begin
+          if (|tile_rvalid) begin
             response_valid <= 1'b1;
             response_data  <= tile_read_data;
             state          <= IDLE;
