@@ -15,6 +15,9 @@ SYNTH_CMD = $(GATESYN) $(TOOLS_DIR)/synth.tcl
 PNR_EXE = $(LAYPNR)
 PNR_CMD = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit
 
+# Router settings of a level, sourced before its floorplan
+TOP_ROUTER_SETTINGS = $(TOOLS_DIR)/router_top.tcl
+
 SIM_CMD = $(POPPY) sim
 
 # Equivalence of a netlist with the RTL, against the word-level copy that
