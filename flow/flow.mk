@@ -175,7 +175,8 @@ $(BUILD)/$(1)/final.def: $(BUILD)/$(1)/route.stamp
 endef
 
 $(eval $(call layout_rules,mbist_tile,$(TILE_SDC),,))
-$(eval $(call layout_rules,mbist_top,$(TOP_SDC),TILE_VIEWS_DIR=$(FLOW_ROOT)/$(TILE_VIEWS_DIR),$(TILE_VIEWS)))
+$(eval $(call layout_rules,mbist_top,$(TOP_SDC),TILE_VIEWS_DIR=$(FLOW_ROOT)/$(TILE_VIEWS_DIR) \
+  ROUTER_SETTINGS_TCL=$(FLOW_ROOT)/$(TOP_ROUTER_SETTINGS),$(TILE_VIEWS) $(TOP_ROUTER_SETTINGS)))
 
 
 # Views of the routed tile
