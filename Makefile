@@ -21,6 +21,8 @@ help:
 	@echo "make model       the protocol models (outside CI)"
 	@echo "make scan-sim    scan shift simulation of both levels' netlists"
 	@echo "make xcheck      four-state simulation: no control output unknown after reset"
+	@echo "make clock-check clock insertion and skew over both levels, flat"
+	@echo "make flat-timing setup and hold over both levels in every mode, flat"
 	@echo "make tile-place  the tile through detailed placement"
 	@echo "make top-place   the top through detailed placement"
 	@echo "make signoff     both levels rebuilt to GDS, then sign-off and the project's checks"
@@ -32,10 +34,10 @@ ci-function: ci-function-tile ci-function-top
 
 ci-function-tile:
 	signoff lock
-	signoff run signoff/mbist_tile.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_mbist_tile
+	signoff run signoff/mbist_tile.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_mbist_tile
 
 ci-function-top:
-	signoff run signoff/mbist_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_mbist_top
+	signoff run signoff/mbist_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_mbist_top
 
 ci-flow: tile-place
 
@@ -68,6 +70,7 @@ signoff:
 	signoff run -j $(THREADS) signoff/mbist_tile.toml || status=1; \
 	signoff run -j $(THREADS) signoff/mbist_top.toml || status=1; \
 	$(MAKE) --no-print-directory clock-check || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory targets || status=1; \

@@ -322,6 +322,46 @@ clock-check-case-run:
 	$(call clock_check,slow,$(SLOW_CELL_LIBS),$(TOP_DIR)/3_place.v,,$(BUILD)/flow/clock_check_case.log)
 
 
+# Flat setup and hold over both levels in every mode, at the slow and the
+# fast corner. $(1) mode, $(2) corner, $(3) cell libraries, $(4) top
+# netlist, $(5) top SPEF, $(6) log
+define flat_timing
+	@SIGNOFF_MODE=$(1) CHECK_CORNER=$(2) CHECK_LIBS='$(3) $(TILE_MACRO_LIBS) $(TOP_SRAM_LIBS)' \
+	CHECK_NETLISTS='$(TILE_DIR)/final.v $(4)' CHECK_TOP=mbist_top CHECK_SDC=$(TOP_SDC) \
+	CHECK_TOP_SPEF='$(5)' CHECK_BLOCK=mbist_tile CHECK_BLOCK_SPEF=$(TILE_DIR)/final.spef \
+	  $(PNR_CMD) $(FLOW_SRC)/flat_timing.tcl > $(6) 2>&1; \
+	status=$$?; grep "^ok\|^FAIL\|^Error\|missed" $(6); exit $$status
+endef
+
+FLAT_MODES = func shift capture
+
+.PHONY: flat-timing flat-timing-case
+flat-timing: $(TOP_DIR)/final.def
+	@echo "setup and hold of both levels, flat"
+	@status=0; \
+	for mode in $(FLAT_MODES); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing-run FLAT_MODE=$$mode || status=1; \
+	done; exit $$status
+
+.PHONY: flat-timing-run
+flat-timing-run:
+	$(call flat_timing,$(FLAT_MODE),slow,$(SLOW_CELL_LIBS),$(TOP_DIR)/final.v,$(TOP_DIR)/final.spef,$(TOP_DIR)/flat_timing_$(FLAT_MODE)_slow.log)
+	$(call flat_timing,$(FLAT_MODE),fast,$(FAST_CELL_LIBS),$(TOP_DIR)/final.v,$(TOP_DIR)/final.spef,$(TOP_DIR)/flat_timing_$(FLAT_MODE)_fast.log)
+
+# The check must fail on the top's placed netlist, which has no clock tree
+# and no hold buffers yet, and only a miss counts.
+flat-timing-case: $(TOP_DIR)/3_place.def $(TILE_DIR)/final.def
+	@mkdir -p $(BUILD)/flow
+	@! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing-case-run
+	@grep -q "^[1-9][0-9]* of the flat timing checks missed" $(BUILD)/flow/flat_timing_case.log \
+	  || { echo "the flat timing check did not judge the bad case"; exit 1; }
+	@echo "the flat timing check missed on the bad case, as it should"
+
+.PHONY: flat-timing-case-run
+flat-timing-case-run:
+	$(call flat_timing,func,fast,$(FAST_CELL_LIBS),$(TOP_DIR)/3_place.v,,$(BUILD)/flow/flat_timing_case.log)
+
+
 # Bump feed points of the top for sign-off's IR drop
 # Bumps stand on a 50 um grid, and each pad is 20 um wide.
 $(TOP_DIR)/power_sources.toml: $(TOP_DIR)/final.def
