@@ -593,8 +593,12 @@ Top
 The top die is about 600 x 200 um. The four tiles form a row along the north
 edge with plain channels of 10 um between them. With the estimated 140 um
 tile the row takes 4 x 140 + 3 x 10 = 590 um, which sets the die width. The
-row is centred on the die, so a smaller tile keeps its 10 um channels and
-leaves the spare width at the two ends. The south band holds the four
+tile row keeps its 10 um channels whatever the tile's width, and the spare
+width goes where the tiles draw their supply best. Each tile's centre should
+lie midway between a VDD and a VSS bump column (see Grid and IR drop), and
+with a tile pitch of about 146 um that cannot hold for all four, so the row
+is set where the worst distance from a tile centre to a column of each net
+is least. That puts the row against the core's west edge. The south band holds the four
 capture SRAMs (16.72 x 84 um, 5,618 um2 together) and about 4,600 um2 of
 top logic in the first placement, so it is sparse and leaves room for the record-path buses.
 
@@ -784,6 +788,18 @@ Bumps lie on a 50 um grid over the whole die, VDD and VSS alternating on M9,
 and sign-off feeds the grid at the M9 points under each 20 um bump pad.
 Via arrays between M6 and M7 and between M8 and M9 use the cut pitches that
 the ASAP7 rules need.
+
+The rules allow M8 and M9 straps of 2 um at most, so the top's upper grid is
+built from many of them. M8 has a 2 um strap of each net every 6.2 um, and
+each bump column has a bundle of eleven 2 um M9 straps 4.2 um apart, which
+fills most of the 50 um between columns. Only the five middle straps lie
+under the pad and are fed. Sign-off's drop analysis draws each tile's whole
+current at the tile's centre on every one of its M6 pins, so the current
+reaches that point along the thin M6 pins from the nearest M7 via and
+along M8 from the nearest bump column of its net. Over the tiles the M7
+straps therefore stand every 2.7 um, with a VDD and VSS pair astride each
+tile's centre, and the tile row is placed so that the tile centres lie as
+near as they can to midway between a VDD and a VSS column.
 
 The requirement is 3% static drop per rail at 1.25 times the virus power.
 Static drop is linear in the load current, so this is 3 / 1.25 = 2.4% at

@@ -175,8 +175,12 @@ $(BUILD)/$(1)/final.def: $(BUILD)/$(1)/route.stamp
 endef
 
 $(eval $(call layout_rules,mbist_tile,$(TILE_SDC),,))
+# Bumps stand on a 50 um grid over the top, and each pad is 20 um wide.
+BUMP_PITCH := 50.0
+BUMP_PAD := 20.0
+
 $(eval $(call layout_rules,mbist_top,$(TOP_SDC),TILE_VIEWS_DIR=$(FLOW_ROOT)/$(TILE_VIEWS_DIR) \
-  ROUTER_SETTINGS_TCL=$(FLOW_ROOT)/$(TOP_ROUTER_SETTINGS),$(TILE_VIEWS) $(TOP_ROUTER_SETTINGS)))
+  ROUTER_SETTINGS_TCL=$(FLOW_ROOT)/$(TOP_ROUTER_SETTINGS) BUMP_PITCH=$(BUMP_PITCH),$(TILE_VIEWS) $(TOP_ROUTER_SETTINGS)))
 
 
 # Views of the routed tile
@@ -254,19 +258,19 @@ tile-equiv: $(TILE_DIR)/3_place.def
 top-equiv: $(TOP_DIR)/3_place.def
 	$(call equiv_check,mbist_top,$(SLOW_CELL_LIBS) $(TOP_SRAM_LIBS) $(TILE_VIEWS_DIR)/mbist_tile_slow.lib,clk_bist clk_host)
 
-# Pictures, drawn by OpenROAD from the DEF
+# Pictures of the routed levels, drawn by OpenROAD from the DEF
 # $(1) level, $(2) LEF files
 define save_image
-	@QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(2)' IMAGE_DEF=$(BUILD)/$(1)/3_place.def \
-	IMAGE_PNG=$(BUILD)/$(1)/3_place.png openroad -no_init -exit $(FLOW_SRC)/save_image.tcl \
+	@QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(2)' IMAGE_DEF=$(BUILD)/$(1)/final.def \
+	IMAGE_PNG=$(BUILD)/$(1)/final.png openroad -no_init -exit $(FLOW_SRC)/save_image.tcl \
 	  > $(BUILD)/$(1)/image.log 2>&1 || $(call show_failure,$(BUILD)/$(1)/image.log)
-	@echo "wrote $(BUILD)/$(1)/3_place.png"
+	@echo "wrote $(BUILD)/$(1)/final.png"
 endef
 
 .PHONY: tile-image top-image
-tile-image: $(TILE_DIR)/3_place.def
+tile-image: $(TILE_DIR)/final.def
 	$(call save_image,mbist_tile,$(TILE_LEFS))
-top-image: $(TOP_DIR)/3_place.def
+top-image: $(TOP_DIR)/final.def
 	$(call save_image,mbist_top,$(TOP_LEFS))
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-abstract
@@ -363,9 +367,8 @@ flat-timing-case-run:
 
 
 # Bump feed points of the top for sign-off's IR drop
-# Bumps stand on a 50 um grid, and each pad is 20 um wide.
 $(TOP_DIR)/power_sources.toml: $(TOP_DIR)/final.def
-	@SOURCES_ODB=$(mbist_top_RESULTS)/6_final.odb SOURCES_OUT=$@ BUMP_PITCH=50.0 BUMP_PAD=20.0 \
+	@SOURCES_ODB=$(mbist_top_RESULTS)/6_final.odb SOURCES_OUT=$@ BUMP_PITCH=$(BUMP_PITCH) BUMP_PAD=$(BUMP_PAD) \
 	  $(PNR_CMD) $(FLOW_SRC)/power_sources.tcl > $(TOP_DIR)/power_sources.log 2>&1 \
 	  || $(call show_failure,$(TOP_DIR)/power_sources.log)
 	@grep FLW-0960 $(TOP_DIR)/power_sources.log

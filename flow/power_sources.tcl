@@ -1,9 +1,10 @@
 # Feed points of the bumps for sign-off's IR drop, from the routed top
 
 # Bumps lie on a BUMP_PITCH grid over the die, VDD and VSS alternating by
-# column, and each sits over an M9 strap of its own net. Sign-off is fed at
-# points along the strap under each pad, not at one point a bump, because
-# M9 is thin and one point reads the drop of the pad's whole current.
+# column, and each sits over a bundle of M9 straps of its own net. Sign-off
+# is fed at points along each strap under the pad, not at one point a bump,
+# because M9 is thin and one point reads the drop of the pad's whole
+# current. Straps of the bundle beyond the pad get no points.
 read_db $::env(SOURCES_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -35,6 +36,10 @@ foreach net_name {VDD VSS} {
         continue
       }
       set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+      set column [expr { (floor($x / $pitch) + 0.5) * $pitch }]
+      if { abs($x - $column) > $pad / 2.0 - 1.0 } {
+        continue
+      }
       foreach y $rows {
         foreach offset $offsets {
           set point_y [expr { $y + $offset }]

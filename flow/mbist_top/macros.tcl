@@ -24,15 +24,47 @@ if { [llength $srams] != 4 } {
 }
 
 # Tiles
-# West to east in name order, centred, with plain channels between them
-set row_width [expr { ([llength $tiles] - 1) * $::env(TILE_CHANNEL) }]
+# West to east in name order, with plain channels between them. The drop
+# analysis draws a tile's current at its centre, where both rails arrive
+# laterally from the nearest bump column of their own net. The row is set
+# within the core so that the worst of these distances is least, which puts
+# each tile centre as near as it can be to midway between a VDD and a VSS
+# column.
+set row_width 0.0
+set centres {}
 foreach inst $tiles {
-  set row_width [expr { $row_width + [to_um [[$inst getMaster] getWidth]] }]
+  set width [to_um [[$inst getMaster] getWidth]]
+  lappend centres [expr { $row_width + $width / 2.0 }]
+  set row_width [expr { $row_width + $width + $::env(TILE_CHANNEL) }]
 }
+set row_width [expr { $row_width - $::env(TILE_CHANNEL) }]
 if { $row_width > $core_right - $core_left } {
   utl::error FLW 914 "tile row of [format %.1f $row_width] um does not fit the core"
 }
-set x [expr { $centre - $row_width / 2.0 }]
+
+proc worst_column_distance { start centres pitch } {
+  set worst 0.0
+  foreach centre $centres {
+    set phase [expr { fmod($start + $centre - $pitch / 2.0, $pitch) }]
+    set worst [expr { max($worst, $pitch / 2.0 + abs($phase - $pitch / 2.0)) }]
+  }
+  return $worst
+}
+
+set pitch $::env(BUMP_PITCH)
+set step [expr { 10 * [to_um [[[lindex [$block getRows] 0] getSite] getWidth]] }]
+set centred [expr { $centre - $row_width / 2.0 }]
+set x $centred
+set best [worst_column_distance $x $centres $pitch]
+for { set start $core_left } { $start + $row_width <= $core_right } { set start [expr { $start + $step }] } {
+  set distance [worst_column_distance $start $centres $pitch]
+  if { $distance < $best - 0.01 || ($distance < $best + 0.01 && abs($start - $centred) < abs($x - $centred)) } {
+    set x $start
+    set best $distance
+  }
+}
+utl::info FLW 919 [format "tile row from x = %.2f um, tile centres at most %.1f um from a bump column of each net\
+  (%.1f um centred)" $x $best [worst_column_distance $centred $centres $pitch]]
 foreach inst $tiles {
   set master [$inst getMaster]
   place_macro -macro_name [$inst getName] -orientation R0 \
