@@ -9,7 +9,7 @@ from pathlib import Path
 
 # Cells that a scan path may pass between flip-flops, and the scan cells
 BUFFER_PATTERN = re.compile(r"^(BUF|HB)")
-INVERTER_PATTERN = re.compile(r"^INV")
+INVERTER_PATTERN = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP_PATTERN = re.compile(r"^SDFH")
 CLOCK_GATE_PATTERN = re.compile(r"^ICG")
 
