@@ -544,7 +544,13 @@ it. We keep the function as specified and correct the size here instead:
      - about 101,000 (4 x 18,371 + 27,231), with 20 SRAMs
 
 The placed counts include scan flip-flops, taps and repair buffers but not
-the clock trees yet. Each run's figures are in runs/.
+the clock trees yet. The routed layouts have 24,799 cells in the tile
+(``signoff_tile_3``) and 36,511 in the top (``top_route_2``), so 135,707
+are placed in all, against the estimate of about 122,000. Hold buffers
+make most of the difference, 5,807 in the tile and 11,107 in the top. Of
+their chains, 4,803 of 5,136 in the tile and 4,401 of 6,279 in the top end
+on a scan input, where one flip-flop's output meets the next one's scan
+input with little logic between. Each run's figures are in runs/.
 
 Floorplan
 ---------
