@@ -33,6 +33,11 @@ Run                      Level       Stage reached       WNS (ps)  TNS (ps)  Hol
 `gatesim_1`_             mbist_tile  gate-level runs     n/a       n/a       n/a        n/a       n/a  n/a
 `signoff_tile_2`_        mbist_tile  sign-off, PASS      +173.7    0         +6.8       0 tracks  0    4,450, 59.3%
 `signoff_top_2`_         mbist_top   sign-off, 5 fail    -23.5     -54.2     +4.7       0 tracks  0    6,512, 49.7%
+`top_route_2`_ (router)  mbist_top   GDS                 +61.8     0         +8.6       0 tracks  0    5,924, 49.2%
+`top_route_2`_ (grid)    mbist_top   GDS                 +93.7     0         +7.1       0 tracks  0    5,613, 48.9%
+`signoff_tile_3`_        mbist_tile  sign-off, PASS      +173.7    0         +6.8       0 tracks  0    4,450, 59.3%
+`signoff_top_3`_         mbist_top   sign-off, PASS      +118.9    0         +4.0       0 tracks  0    5,613, 48.9%
+`rtl_freeze`_            both        RTL freeze          n/a       n/a       n/a        n/a       n/a  n/a
 =======================  ==========  ==================  ========  ========  =========  ========  ===  =======================
 
 .. _tile_place_1: tile_place_1.rst
@@ -52,3 +57,7 @@ Run                      Level       Stage reached       WNS (ps)  TNS (ps)  Hol
 .. _gatesim_1: gatesim_1.rst
 .. _signoff_tile_2: signoff_tile_2.rst
 .. _signoff_top_2: signoff_top_2.rst
+.. _top_route_2: top_route_2.rst
+.. _signoff_tile_3: signoff_tile_3.rst
+.. _signoff_top_3: signoff_top_3.rst
+.. _rtl_freeze: rtl_freeze.rst

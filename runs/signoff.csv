@@ -39,22 +39,22 @@ mbist_top,bench_held_fraction_tile2,0
 mbist_top,bench_held_fraction_tile3,0
 mbist_top,bench_issue_fraction_lowest,1
 mbist_top,bench_records_per_kcycle,4000
-mbist_top,bench_virus_from_ns,3052
-mbist_top,bench_virus_to_ns,3731
+mbist_top,bench_virus_from_ns,3080
+mbist_top,bench_virus_to_ns,3759
 mbist_top,bench_write_fraction_capture0,0.9987
 mbist_top,bench_write_fraction_capture1,0.9987
 mbist_top,bench_write_fraction_capture2,0.9987
 mbist_top,bench_write_fraction_capture3,0.9987
-mbist_top,cell_area_um2,6397.46
+mbist_top,cell_area_um2,5612.54
 mbist_top,core_area_um2,118156
 mbist_top,die_area_um2,120000
-mbist_top,excepted_endpoints,1854
-mbist_top,exceptions,8
-mbist_top,hold_slack_ns,0.004234
+mbist_top,excepted_endpoints,850
+mbist_top,exceptions,9
+mbist_top,hold_slack_ns,0.004019
 mbist_top,max_delays_ns,0.909
 mbist_top,period_ns,0.909
-mbist_top,power_mw,158.56
-mbist_top,setup_slack_ns,-0.800204
-mbist_top,synth_cells,21007
-mbist_top,timed_endpoints,49115
-mbist_top,wire_length_um,459110
+mbist_top,power_mw,155.782
+mbist_top,setup_slack_ns,0.118866
+mbist_top,synth_cells,21293
+mbist_top,timed_endpoints,49879
+mbist_top,wire_length_um,423696
