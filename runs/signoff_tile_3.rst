@@ -1,5 +1,5 @@
 signoff_tile_3: the tile signed off again on its rebuilt GDS
-===========================================================
+============================================================
 
 A shared floorplan hook changed (it now sources a level's router settings,
 which the tile has none of), so ``make`` rebuilt the tile from the

@@ -47,20 +47,22 @@ layer resistances, on the floorplan's grid with the tiles (26.8 mW each) and
 the capture SRAMs (6 mW each) as the only loads (these runs are not part of
 the repository). The old grid read 2.20% there against 2.26% in sign-off.
 
-=================================================================  =======  =======
-Grid, VDD (VSS where given)                                        Drop     Change
-=================================================================  =======  =======
-old grid                                                           2.20%
-M8 straps of 2.0 um every 6.2 um                                   2.04%    -0.16
-tile row moved 16 um west                                          2.09%    -0.11
-both, and bundles of five M9 straps 4.2 um apart                   1.74%
-the same with bundles of eleven                                    1.65%
-the same with M6 resistance cut tenfold                            0.58%
-the same with M8 resistance cut tenfold                            0.86%
-the same with M7, M9 or the vias cut tenfold                       1.49 to 1.56%
-eleven M9 straps, M7 every 2.7 um over the tiles and a pair        1.33%
-astride each tile's centre                                         (1.42% VSS)
-=================================================================  =======  =======
+===========================================================  ==============
+Grid                                                         Drop
+===========================================================  ==============
+old grid                                                     2.20%
+M8 straps of 2.0 um every 6.2 um                             2.04%
+tile row moved 16 um west                                    2.09%
+both, and bundles of five M9 straps 4.2 um apart             1.74%
+the same with bundles of eleven                              1.65%
+eleven, M6 resistance cut tenfold                            0.58%
+eleven, M8 resistance cut tenfold                            0.86%
+eleven, M7, M9 or the vias cut tenfold                       1.49 to 1.56%
+eleven, M7 every 2.7 um over the tiles, pair at centres      1.33%
+the same, on VSS                                             1.42%
+===========================================================  ==============
+
+Every figure is for VDD except the last.
 
 The deck allows M8 and M9 straps of 2 um at most (M9.W.5), so wide M9
 straps under the pads were no option, and pdngen left out straps of a
