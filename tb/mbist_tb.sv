@@ -1297,6 +1297,13 @@ module mbist_tb;
         expect_tile(tile, TILE_ALGORITHM, model.setting[tile].algorithm, "WRITE cut by rst_host_n");
       end
       $display("rst_host_n during a WRITE: %0d of 10 writes landed", landed);
+
+      // The capture mode is configuration on clk_bist and is kept too. The
+      // pulse is longer than two clk_host cycles, so the idle engine cannot
+      // take the READ before the reset takes effect.
+      set_capture_mode(1'b1);
+      host_reset_then_read("rst_host_n with wrap mode set", 20ns, top_address(TOP_CAPTURE_MODE), 32'h1);
+      set_capture_mode(1'b0);
       clear_faults();
     endtask
 
