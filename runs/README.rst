@@ -39,6 +39,7 @@ Run                      Level       Stage reached       WNS (ps)  TNS (ps)  Hol
 `signoff_top_3`_         mbist_top   sign-off, PASS      +118.9    0         +4.0       0 tracks  0    5,613, 48.9%
 `rtl_freeze`_            both        RTL freeze          n/a       n/a       n/a        n/a       n/a  n/a
 `make_signoff_1`_        both        make signoff, PASS  +118.9    0         +4.0       0 tracks  0    5,613, 48.9%
+`make_signoff_2`_        both        make signoff, PASS  +118.9    0         +4.0       0 tracks  0    5,613, 48.9%
 =======================  ==========  ==================  ========  ========  =========  ========  ===  =======================
 
 .. _tile_place_1: tile_place_1.rst
@@ -63,3 +64,4 @@ Run                      Level       Stage reached       WNS (ps)  TNS (ps)  Hol
 .. _signoff_top_3: signoff_top_3.rst
 .. _rtl_freeze: rtl_freeze.rst
 .. _make_signoff_1: make_signoff_1.rst
+.. _make_signoff_2: make_signoff_2.rst
