@@ -30,3 +30,9 @@ uncertainty_ns = [0.010, 0.030]
 [[goal]]
 figure = "bench_bank_ops_per_kcycle"
 min = 1000
+
+# Outline frozen with the RTL: 54% utilization at RTL freeze gave a die of
+# 11,640 um2 (135.8 x 85.7 um, 1.58:1), and it may not grow
+[[goal]]
+figure = "die_area_um2"
+max = 11700
