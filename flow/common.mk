@@ -17,6 +17,7 @@ export ADDITIONAL_LEFS = $(MACRO_LEFS)
 
 # Floorplan
 export MAKE_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/parasitics.tcl
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.16
 export HOLD_BUF_CELL = BUFx2_ASAP7_75t_L
@@ -26,6 +27,7 @@ export SCAN_ENABLE_PORT = scan_en
 export SCAN_IN_PORT = scan_in
 export SCAN_OUT_PORT = scan_out
 export SCAN_ENABLE_FANOUT = 24
+export SCAN_GATE_DETOUR = 10
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_pre.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 
@@ -47,11 +49,15 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75
   -root_buf BUFx12_ASAP7_75t_L -apply_ndr none -max_skew 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export MIN_CLK_ROUTING_LAYER = M5
+export CLOCK_SRAM_BUFFER = BUFx8_ASAP7_75t_L
+export SRAM_CLOCK_LEAD = 20
 
 # Hold margin, in ps
-# Flat timing reads hold inside a block 4 to 6 ps worse than the block
-# alone, and routing takes a few more.
-export HOLD_SLACK_MARGIN = 8
+# The tile's register inputs near their hold limit read the same flat in
+# the top as alone (make hold-margin: 0.0 ps at most in every mode), and
+# sign-off's extraction read the top's hold 2.7 ps worse than the flow's
+# final report (signoff_top_3), so 4 ps are kept in hand.
+export HOLD_SLACK_MARGIN = 4
 
 # Routing
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_post.tcl

@@ -4,35 +4,13 @@
 source [file join [file dirname [info script]] util.tcl]
 
 # SRAM clock pins
-# Each SRAM clock pin joins the nearest leaf net of its own clock's tree
-# that no clock gate lies ahead of, so the SRAM is clocked with the
-# registers around it.
-proc ungated_leaf_nets { root_name } {
-  set block [ord::get_db_block]
-  set leaves {}
-  set pending [list [$block findNet $root_name]]
-  while { [llength $pending] } {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set has_registers 0
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      set master [[$iterm getInst] getMaster]
-      if { [regexp {^(BUF|INV|CKINV|CKBUF)} [$master getName]] } {
-        lappend pending [[[$iterm getInst] getFirstOutput] getNet]
-      } elseif { [$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]] } {
-        set has_registers 1
-      }
-    }
-    if { $has_registers } {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
-
+# An SRAM input must hold for 50 ps after the SRAM's clock, and a pin hung
+# on a leaf beside the registers that drive it came 30 to 70 ps after
+# them, which cost one to five hold buffers an input. Each SRAM clock pin
+# therefore gets a buffer of its own beside it, fed from the ungated tree
+# a level or more above the leaves, as deep as still clocks the SRAM
+# SRAM_CLOCK_LEAD ps ahead of the earliest register that drives its
+# inputs (slow corner).
 proc net_driver { net } {
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
@@ -42,58 +20,140 @@ proc net_driver { net } {
   return NULL
 }
 
-proc net_driver_center { net } {
-  set driver [net_driver $net]
-  if { $driver eq "NULL" } {
-    return {}
+proc input_iterms { inst } {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend inputs $iterm
+    }
   }
-  set box [$driver getBBox]
-  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  return $inputs
 }
 
-set strong_clock_buffer BUFx12_ASAP7_75t_L
-set leaf_cache [dict create]
+proc is_clock_buffer { inst } {
+  return [regexp {^(BUF|INV|CKINV|CKBUF)} [[$inst getMaster] getName]]
+}
+
+# Nets of the ungated tree from the nearest leaf up to the root
+proc tap_nets { root_name x y } {
+  set block [ord::get_db_block]
+  set best NULL
+  set best_distance 1e18
+  set pending [list [$block findNet $root_name]]
+  while { [llength $pending] } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set has_registers 0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if { [is_clock_buffer $inst] } {
+        lappend pending [[$inst getFirstOutput] getNet]
+      } elseif { [$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]] } {
+        set has_registers 1
+      }
+    }
+    set driver [net_driver $net]
+    if { $has_registers && $driver ne "NULL" } {
+      set box [$driver getBBox]
+      set distance [expr { abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y) }]
+      if { $distance < $best_distance } {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  if { $best eq "NULL" } {
+    utl::error FLW 941 "no leaf net of $root_name"
+  }
+  set nets [list $best]
+  set net $best
+  while { 1 } {
+    set driver [net_driver $net]
+    if { $driver eq "NULL" || ![is_clock_buffer $driver] } {
+      break
+    }
+    set net [[lindex [input_iterms $driver] 0] getNet]
+    lappend nets $net
+  }
+  return $nets
+}
+
+# Earliest clock arrival of the registers that drive an SRAM's inputs,
+# through at most a few inverters and buffers
+proc launch_arrival { sram clock_name } {
+  set earliest 1e18
+  foreach iterm [$sram getITerms] {
+    if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [sta::is_clock [sta::db_to_sta_pin $iterm]] } {
+      continue
+    }
+    set net [$iterm getNet]
+    for { set depth 0 } { $depth < 4 && $net ne "NULL" } { incr depth } {
+      set driver [net_driver $net]
+      if { $driver eq "NULL" } {
+        break
+      }
+      set clock_pin [$driver findITerm CLK]
+      if { $clock_pin ne "NULL" && [[$driver getMaster] isSequential] } {
+        set earliest [expr { min($earliest, [midway_arrival [sta::db_to_sta_pin $clock_pin] slow $clock_name]) }]
+        break
+      }
+      set inputs [input_iterms $driver]
+      if { [llength $inputs] != 1 } {
+        break
+      }
+      set net [[lindex $inputs 0] getNet]
+    }
+  }
+  return $earliest
+}
+
+estimate_parasitics -placement
+set sram_buffer [[ord::get_db] findMaster $::env(CLOCK_SRAM_BUFFER)]
 foreach entry $::sram_clock_pins {
   lassign $entry iterm root_name
-  if { ![dict exists $leaf_cache $root_name] } {
-    dict set leaf_cache $root_name [ungated_leaf_nets $root_name]
+  set sram [$iterm getInst]
+  set pin [sta::db_to_sta_pin $iterm]
+  set clock_name $root_name
+  if { ![llength [get_clocks -quiet $clock_name]] } {
+    utl::error FLW 943 "[$sram getName] is clocked by $root_name, which is no clock"
   }
   set pin_box [$iterm getBBox]
   set x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
   set y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
-  set best NULL
-  set best_distance 1e18
-  foreach net [dict get $leaf_cache $root_name] {
-    set center [net_driver_center $net]
-    if { $center eq "" } {
-      continue
-    }
-    set distance [expr { abs([lindex $center 0] - $x) + abs([lindex $center 1] - $y) }]
-    if { $distance < $best_distance } {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if { $best eq "NULL" } {
-    utl::error FLW 941 "no leaf net of $root_name for [[$iterm getInst] getName]"
-  }
-  $iterm connect $best
 
-  # An SRAM clock pin loads its leaf like some 40 flip-flops, which slowed
-  # the edges of its neighbours past the limit at the typical corner. Where
-  # the leaf is short the leaf's driver takes the strongest size of the
-  # tree. At the top the leaf reaches into a merge column, so the SRAM gets
-  # a buffer of its own beside its pin (CLOCK_SRAM_BUFFER).
-  set driver [net_driver $best]
-  if { [info exists ::env(CLOCK_SRAM_BUFFER)] } {
-    insert_buffer -buffer_cell $::env(CLOCK_SRAM_BUFFER) -load_pins [list [sta::db_to_sta_pin $iterm]] \
-      -location [list [to_um $x] [to_um $y]] -buffer_name sram_clock_buffer -net_name sram_clock
-  } elseif { [[$driver getMaster] getName] ne $strong_clock_buffer } {
-    $driver swapMaster [[ord::get_db] findMaster $strong_clock_buffer]
+  set buffer [odb::dbInst_create [ord::get_db_block] $sram_buffer "sram_clock_buffer_[$sram getName]"]
+  $buffer setLocation [expr { $x - [$sram_buffer getWidth] }] [expr { $y - [$sram_buffer getHeight] / 2 }]
+  $buffer setPlacementStatus PLACED
+  set buffer_net [odb::dbNet_create [ord::get_db_block] "sram_clock_[$sram getName]"]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm Y] connect $buffer_net
+  $iterm connect $buffer_net
+  set buffer_input [$buffer findITerm A]
+
+  set nets [tap_nets $root_name $x $y]
+  set target [expr { [launch_arrival $sram $clock_name] - $::env(SRAM_CLOCK_LEAD) }]
+  foreach net $nets {
+    $buffer_input connect $net
+    estimate_parasitics -placement
+    set arrival [midway_arrival $pin slow $clock_name]
+    if { $arrival <= $target } {
+      break
+    }
+    $buffer_input disconnect
   }
-  utl::info FLW 942 [format "%s clock on %s, driver %s %.1f um away" [[$iterm getInst] getName] \
-    [$best getName] [$driver getName] [to_um $best_distance]]
+  if { [$buffer_input getNet] eq "NULL" } {
+    $buffer_input connect [lindex $nets end]
+    estimate_parasitics -placement
+    set arrival [midway_arrival $pin slow $clock_name]
+  }
+  utl::info FLW 942 [format "%s clock from %s, %d levels above its leaf, at %.1f ps (aimed at %.1f or earlier)" \
+    [$sram getName] [[$buffer_input getNet] getName] [lsearch -exact $nets [$buffer_input getNet]] $arrival $target]
 }
+global_connect
 
 # Level's own padding of the tree
 if { [info exists ::env(CLOCK_PADDING_TCL)] } {

@@ -2,10 +2,6 @@
 
 source [file join [file dirname [info script]] util.tcl]
 
-# The platform estimates clock wires at 51 ohm/um. The tree routes on M5,
-# which has 19.
-set_wire_rc -clock -layer M5
-
 # SRAM clock pins
 # The tree builder puts SRAMs on a macro tree of their own, clocked well
 # ahead of the registers, which costs hold buffers at every SRAM input. The

@@ -113,7 +113,7 @@ $(1)_LOGS = $(BUILD)/$(1)/orfs/logs/asap7/$(1)/base
 
 $(BUILD)/$(1)/floorplan.stamp: FORCE $(BUILD)/$(1)/synth.v $(4)
 	$$(call write_stamp,$$@,$(BUILD)/$(1)/synth.v $(2) $(4) $(FLOW_SRC)/common.mk $(FLOW_SRC)/util.tcl \
-	  $(FLOW_SRC)/floorplan_pre.tcl $(FLOW_SRC)/scan_swap.tcl $(FLOW_SRC)/write_def.tcl \
+	  $(FLOW_SRC)/floorplan_pre.tcl $(FLOW_SRC)/scan_swap.tcl $(FLOW_SRC)/write_def.tcl $(FLOW_SRC)/parasitics.tcl \
 	  $$(wildcard $(FLOW_SRC)/$(1)/*),\
 	  '$(PNR_DONT_USE_CELLS)' '$$(TOOL_VERSIONS)')
 
@@ -375,3 +375,30 @@ $(TOP_DIR)/power_sources.toml: $(TOP_DIR)/final.def
 
 .PHONY: top-power-sources
 top-power-sources: $(TOP_DIR)/power_sources.toml
+
+
+# Hold margin of the tile: how much worse its register inputs near their
+# hold limit are flat in the top than alone, at the fast corner
+HOLD_NEAR_PS = 30
+
+# $(1) mode
+define hold_margin
+	@SIGNOFF_MODE=$(1) HOLD_ROLE=block HOLD_BLOCK_SLACKS=$(TOP_DIR)/hold_block_$(1).txt HOLD_NEAR_PS=$(HOLD_NEAR_PS) \
+	CHECK_LIBS='$(FAST_CELL_LIBS) $(TILE_MACRO_LIBS)' CHECK_BLOCK=mbist_tile CHECK_BLOCK_NETLIST=$(TILE_DIR)/final.v \
+	CHECK_BLOCK_SDC=$(TILE_SDC) CHECK_BLOCK_SPEF=$(TILE_DIR)/final.spef \
+	  $(PNR_CMD) $(FLOW_SRC)/hold_margin.tcl > $(TOP_DIR)/hold_block_$(1).log 2>&1 \
+	  || $(call show_failure,$(TOP_DIR)/hold_block_$(1).log)
+	@SIGNOFF_MODE=$(1) HOLD_ROLE=flat HOLD_BLOCK_SLACKS=$(TOP_DIR)/hold_block_$(1).txt HOLD_NEAR_PS=$(HOLD_NEAR_PS) \
+	CHECK_CORNER=fast CHECK_LIBS='$(FAST_CELL_LIBS) $(TILE_MACRO_LIBS) $(TOP_SRAM_LIBS)' \
+	CHECK_NETLISTS='$(TILE_DIR)/final.v $(TOP_DIR)/final.v' CHECK_TOP=mbist_top CHECK_SDC=$(TOP_SDC) \
+	CHECK_TOP_SPEF='$(TOP_DIR)/final.spef' CHECK_BLOCK=mbist_tile CHECK_BLOCK_SPEF=$(TILE_DIR)/final.spef \
+	  $(PNR_CMD) $(FLOW_SRC)/hold_margin.tcl > $(TOP_DIR)/hold_flat_$(1).log 2>&1 \
+	  || $(call show_failure,$(TOP_DIR)/hold_flat_$(1).log)
+	@grep "^$(1) " $(TOP_DIR)/hold_flat_$(1).log
+endef
+
+.PHONY: hold-margin
+hold-margin: $(TOP_DIR)/final.def
+	$(call hold_margin,func)
+	$(call hold_margin,shift)
+	$(call hold_margin,capture)

@@ -41,9 +41,16 @@ proc output_net { iterm } {
 # Chain order
 # SCAN_CHAINS gives each clock with the scan port bits of its chains, such
 # as clk_bist:0,1,2,3. Seen from the scan pins, a clock's flip-flops are
-# cut into sectors of equal count, one a chain. Each chain runs out through
-# one half of its sector and back through the other, ring by ring, so that
-# it starts and ends by its pins.
+# cut into sectors of equal count, one a chain.
+#
+# A hop between two clock gates' branches of the tree sees their skew and
+# the derates of both uncommon paths, and nearly every such hop needed a
+# hold buffer when chains went by location alone. So each chain is walked
+# from its scan input to the nearest flip-flop behind the same clock gate,
+# and goes to another gate's only where that saves more than
+# SCAN_GATE_DETOUR um. The FIFO entries, each behind a gate of its own,
+# are interleaved over the same area, so the walk trades some scan wire
+# for far fewer such hops.
 proc pin_centre { name } {
   set bterm [[ord::get_db_block] findBTerm $name]
   if { $bterm eq "NULL" } {
@@ -54,16 +61,87 @@ proc pin_centre { name } {
     [to_um [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
 }
 
-proc ring_walk { flops ring_width outward } {
-  set walk {}
-  foreach flop $flops {
-    lassign $flop inst angle radius
-    set ring [expr { int($radius / $ring_width) }]
-    lappend walk [list $inst $ring [expr { $ring % 2 ? -$angle : $angle }]]
+proc clock_gate { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  if { $net ne "NULL" } {
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+        return [[$iterm getInst] getName]
+      }
+    }
   }
-  set walk [lsort -real -index 2 $walk]
-  set walk [lsort -integer [expr { $outward ? "-increasing" : "-decreasing" }] -index 1 $walk]
-  return [lmap flop $walk { lindex $flop 0 }]
+  return ""
+}
+
+# Each flop is {inst x y gate}. Cells of a square grid hold the flops not
+# yet walked, and the search widens ring by ring until no closer one can
+# remain.
+proc gate_walk { flops start_x start_y detour } {
+  set cell_size 2.0
+  set grid [dict create]
+  foreach flop $flops {
+    lassign $flop inst x y gate
+    dict lappend grid [list [expr { int(floor($x / $cell_size)) }] [expr { int(floor($y / $cell_size)) }]] $flop
+  }
+  set left [llength $flops]
+  set x $start_x
+  set y $start_y
+  set gate "\x00"
+  set order {}
+  while { $left } {
+    set column [expr { int(floor($x / $cell_size)) }]
+    set row [expr { int(floor($y / $cell_size)) }]
+    set best_any {}
+    set best_any_distance 1e18
+    set best_same {}
+    set best_same_distance 1e18
+    for { set ring 0 } { 1 } { incr ring } {
+      set bound [expr { min($best_same_distance, $best_any_distance + $detour) }]
+      if { ($ring - 1) * $cell_size > $bound } {
+        break
+      }
+      set keys {}
+      for { set i [expr { -$ring }] } { $i <= $ring } { incr i } {
+        if { abs($i) == $ring } {
+          for { set j [expr { -$ring }] } { $j <= $ring } { incr j } {
+            lappend keys [list [expr { $column + $i }] [expr { $row + $j }]]
+          }
+        } else {
+          lappend keys [list [expr { $column + $i }] [expr { $row - $ring }]] \
+            [list [expr { $column + $i }] [expr { $row + $ring }]]
+        }
+      }
+      foreach key $keys {
+        if { ![dict exists $grid $key] } {
+          continue
+        }
+        foreach flop [dict get $grid $key] {
+          set distance [expr { abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y) }]
+          if { $distance < $best_any_distance } {
+            set best_any $flop
+            set best_any_distance $distance
+          }
+          if { [lindex $flop 3] eq $gate && $distance < $best_same_distance } {
+            set best_same $flop
+            set best_same_distance $distance
+          }
+        }
+      }
+    }
+    set next [expr { $best_same_distance <= $best_any_distance + $detour ? $best_same : $best_any }]
+    lassign $next inst x y gate
+    set key [list [expr { int(floor($x / $cell_size)) }] [expr { int(floor($y / $cell_size)) }]]
+    set members [dict get $grid $key]
+    set members [lreplace $members [lsearch -exact $members $next] [lsearch -exact $members $next]]
+    if { [llength $members] } {
+      dict set grid $key $members
+    } else {
+      dict unset grid $key
+    }
+    lappend order $inst
+    incr left -1
+  }
+  return $order
 }
 
 set chained {}
@@ -84,9 +162,8 @@ foreach entry $::env(SCAN_CHAINS) {
     set inst [sta::sta_to_db_inst $cell]
     if { [string match SDFH* [[$inst getMaster] getName]] } {
       lassign [inst_center $inst] x y
-      set dx [expr { $x - $origin_x }]
-      set dy [expr { $y - $origin_y }]
-      lappend flops [list $inst [expr { atan2($dy, $dx) }] [expr { hypot($dx, $dy) }]]
+      set angle [expr { atan2($y - $origin_y, $x - $origin_x) }]
+      lappend flops [list $inst $x $y [clock_gate $inst] $angle]
       dict set chained $inst $clock
     }
   }
@@ -94,16 +171,14 @@ foreach entry $::env(SCAN_CHAINS) {
     utl::error FLW 931 "clock $clock has [llength $flops] scan flip-flops for [llength $bits] chains"
   }
 
-  set flops [lsort -real -index 1 $flops]
+  set flops [lsort -real -index 4 $flops]
   set count [llength $flops]
   set chain_index 0
   foreach bit $bits {
     set first [expr { $chain_index * $count / [llength $bits] }]
     set last [expr { ($chain_index + 1) * $count / [llength $bits] - 1 }]
-    set sector [lrange $flops $first $last]
-    set half [expr { [llength $sector] / 2 }]
-    set order [concat [ring_walk [lrange $sector 0 [expr { $half - 1 }]] $ring_width 1] \
-      [ring_walk [lrange $sector $half end] $ring_width 0]]
+    lassign [pin_centre "$::env(SCAN_IN_PORT)\[$bit\]"] start_x start_y
+    set order [gate_walk [lrange $flops $first $last] $start_x $start_y $::env(SCAN_GATE_DETOUR)]
     lappend chains [list $bit $clock $order]
     incr chain_index
   }
@@ -202,10 +277,17 @@ foreach chain $chains {
     set previous $in_net
   }
   set hops 0.0
+  set gate_changes 0
+  set last_gate [clock_gate [lindex $order 0]]
   lassign [pin_centre $in_name] last_x last_y
   foreach inst $order {
     lassign [inst_center $inst] x y
     set hops [expr { $hops + abs($x - $last_x) + abs($y - $last_y) }]
+    set gate [clock_gate $inst]
+    if { $gate ne $last_gate } {
+      incr gate_changes
+    }
+    set last_gate $gate
     lassign [list $x $y] last_x last_y
     set si [$inst findITerm SI]
     $si disconnect
@@ -248,7 +330,7 @@ foreach chain $chains {
   lassign [pin_centre $out_name] x y
   set hops [expr { $hops + abs($x - $last_x) + abs($y - $last_y) }]
   utl::info FLW 934 "chain $bit: [llength $order] flip-flops, $in_name to $out_name,\
-    [format %.0f $hops] um from pin to pin"
+    [format %.0f $hops] um from pin to pin, $gate_changes changes of clock gate"
 }
 
 # Scan enable tree

@@ -89,3 +89,12 @@ proc block_macros { } {
 proc compare_inst_names { a b } {
   return [string compare [$a getName] [$b getName]]
 }
+
+# Midway between early and late clock arrival at a pin (ps)
+proc midway_arrival { pin corner clock_name } {
+  with_output_to_variable text [list report_arrival -scene $corner $pin]
+  if { ![regexp "\\($clock_name \\^\\) r\\s+(\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late] } {
+    utl::error FLW 951 "no $clock_name arrival at [get_full_name $pin]"
+  }
+  return [expr { ($early + $late) / 2.0 }]
+}

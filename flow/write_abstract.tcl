@@ -32,7 +32,8 @@ write_timing_model -corner $corner -library_name ${name}_$corner $out/${name}_$c
 # largest of the midway between early and late arrival
 set latencies {}
 foreach pin [all_registers -clock_pins] {
-  if { [get_property [get_property $pin instance] is_macro] } {
+  set cell [get_property $pin instance]
+  if { [get_property $cell is_macro] || [get_property $cell is_memory] } {
     continue
   }
   with_output_to_variable text [list report_arrival $pin]

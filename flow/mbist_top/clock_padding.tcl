@@ -10,16 +10,17 @@ repair_clock_tree -no_timing -rounds 4
 # arrival. Each buffer is inserted, timed and kept while the target is still
 # more than half a buffer away.
 set padding_cell BUFx4_ASAP7_75t_L
+set padding_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set root_padding_cell BUFx2_ASAP7_75t_L
+set root_padding_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L}
 set corner slow
 set clock_name clk_bist
 
-proc midway_arrival { pin corner clock_name } {
-  with_output_to_variable text [list report_arrival -scene $corner $pin]
-  if { ![regexp "\\($clock_name \\^\\) r\\s+(\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late] } {
-    utl::error FLW 951 "no $clock_name arrival at [get_full_name $pin]"
-  }
-  return [expr { ($early + $late) / 2.0 }]
+# SRAMs are clocked ahead of the registers on purpose (cts_post.tcl), and
+# the timer counts them as registers but not as macros.
+proc is_block_or_memory { pin } {
+  set cell [get_property $pin instance]
+  return [expr { [get_property $cell is_macro] || [get_property $cell is_memory] }]
 }
 
 proc pin_location { pin } {
@@ -51,7 +52,7 @@ estimate_parasitics -placement
 proc leaf_arrivals { clock_name corner } {
   set leaves [dict create]
   foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
-    if { [get_property [get_property $pin instance] is_macro] } {
+    if { [is_block_or_memory $pin] } {
       continue
     }
     set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
@@ -95,19 +96,46 @@ for { set round 0 } { $round < $::env(CLOCK_LEAF_ROUNDS) } { incr round } {
 # Window of the top's own registers
 set arrivals {}
 foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
-  if { ![get_property [get_property $pin instance] is_macro] } {
+  if { ![is_block_or_memory $pin] } {
     lappend arrivals [midway_arrival $pin $corner $clock_name]
   }
 }
 set top_low [tcl::mathfunc::min {*}$arrivals]
 set top_high [tcl::mathfunc::max {*}$arrivals]
-set tile_pin_target [expr { ($top_low + $top_high) / 2.0 - ($tile_low + $tile_high) / 2.0 }]
-utl::info FLW 953 [format "top registers %.1f to %.1f ps, tile latency %.1f to %.1f ps, tile pins aimed at %.1f ps" \
-  $top_low $top_high $tile_low $tile_high $tile_pin_target]
+set target [expr { $::env(CLOCK_INSERTION_TARGET) + $::env(CLOCK_ESTIMATE_MARGIN) }]
+
+# A whole buffer is a step of 8 to 10 ps, so the last one of each padding
+# is sized to come nearest the aim.
+proc size_nearest { inst masters aim measure } {
+  set best_master [[$inst getMaster] getName]
+  set best_error [expr { abs($aim - [{*}$measure]) }]
+  foreach master $masters {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
+    set error [expr { abs($aim - [{*}$measure]) }]
+    if { $error < $best_error } {
+      set best_master $master
+      set best_error $error
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $best_master]
+  estimate_parasitics -placement
+  return $best_master
+}
 
 # Tile clock pins
-# Each tile's window is centred on the top's by buffers just south of its
-# clock pin.
+# The tiles' own window is much narrower than the top's, so each tile
+# can sit anywhere inside the top's window without widening the skew over
+# both levels. Its farthest flip-flop is aimed at the insertion target,
+# and only where that would leave the top's window is the tile held at
+# its edge. The padding buffers stand just south of each clock pin.
+set tile_pin_low [expr { $top_low - $tile_low }]
+set tile_pin_high [expr { $top_high - $tile_high }]
+set tile_pin_target [expr { max($tile_pin_low, min($tile_pin_high, $target - $tile_high)) }]
+utl::info FLW 953 [format "top registers %.1f to %.1f ps, tile latency %.1f to %.1f ps, tile pins aimed at %.1f ps\
+  (%.1f to %.1f keeps the tiles inside the top's window)" \
+  $top_low $top_high $tile_low $tile_high $tile_pin_target $tile_pin_low $tile_pin_high]
+
 set tile_pins {}
 foreach inst [block_macros] {
   if { [[$inst getMaster] getName] ni $::env(PARTITION_MASTERS) } {
@@ -131,7 +159,17 @@ foreach inst [block_macros] {
       utl::error FLW 954 "padding of [$inst getName] does not converge"
     }
   }
-  utl::info FLW 955 [format "%s: %d buffers, clock pin at %.1f ps" [$inst getName] $count $arrival]
+
+  set best_master none
+  if { $count } {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set last [sta::sta_to_db_inst [get_property $driver instance]]
+    set best_master [size_nearest $last $padding_sizes $tile_pin_target \
+      [list midway_arrival $pin $corner $clock_name]]
+    set arrival [midway_arrival $pin $corner $clock_name]
+  }
+  utl::info FLW 955 [format "%s: %d buffers, the last %s, clock pin at %.1f ps" [$inst getName] $count \
+    $best_master $arrival]
 }
 
 # Insertion delay
@@ -146,14 +184,14 @@ proc farthest_tile_arrival { tile_pins corner clock_name tile_high } {
 }
 
 # Each goes right before the tree's first buffer, so that the port still
-# drives the long wire to it and a step stays near one buffer's delay.
+# drives the long wire to it and a step stays near one buffer's delay. A
+# buffer that leaves the farthest tile flip-flop further from the aim than
+# it was is taken out again.
 set block [ord::get_db_block]
 set port_net [[$block findBTerm $clock_name] getNet]
 set count 0
 set farthest [farthest_tile_arrival $tile_pins $corner $clock_name $tile_high]
-set step 0.0
-set target [expr { $::env(CLOCK_INSERTION_TARGET) + $::env(CLOCK_ESTIMATE_MARGIN) }]
-while { $target - $farthest > $step / 2.0 } {
+while { $farthest < $target } {
   set before $farthest
   set root_pins [lmap iterm [$port_net getITerms] { sta::db_to_sta_pin $iterm }]
   lassign [pin_location [lindex $root_pins 0]] x y
@@ -161,11 +199,27 @@ while { $target - $farthest > $step / 2.0 } {
     -buffer_name clock_padding_root_$count -net_name clock_padding_root_$count
   estimate_parasitics -placement
   set farthest [farthest_tile_arrival $tile_pins $corner $clock_name $tile_high]
-  set step [expr { $farthest - $before }]
+  if { $farthest - $target > $target - $before } {
+    set added [[[lindex [$port_net getITerms] 0] getInst] getName]
+    if { ![string match clock_padding_root* $added] } {
+      utl::error FLW 959 "the clock port drives $added, not the padding just added"
+    }
+    remove_buffers $added
+    estimate_parasitics -placement
+    set farthest [farthest_tile_arrival $tile_pins $corner $clock_name $tile_high]
+    break
+  }
   incr count
-  if { $count > 60 || $step <= 0 } {
+  if { $count > 60 || $farthest <= $before } {
     utl::error FLW 956 "padding at the clock port does not converge"
   }
 }
-utl::info FLW 957 [format "clock port: %d buffers, farthest tile flip-flop at %.1f ps (aimed at %.1f)" $count \
-  $farthest $target]
+set best_master none
+if { $count } {
+  set last [[lindex [$port_net getITerms] 0] getInst]
+  set best_master [size_nearest $last $root_padding_sizes $target \
+    [list farthest_tile_arrival $tile_pins $corner $clock_name $tile_high]]
+  set farthest [farthest_tile_arrival $tile_pins $corner $clock_name $tile_high]
+}
+utl::info FLW 957 [format "clock port: %d buffers, the last %s, farthest tile flip-flop at %.1f ps (aimed at %.1f)" \
+  $count $best_master $farthest $target]

@@ -56,18 +56,18 @@ export PLACE_DENSITY = 0.55
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -root_buf BUFx12_ASAP7_75t_L -apply_ndr none -max_skew 0 -no_timing
 # The tree is padded after it is built (clock_padding.tcl): the tile clock
-# pins so that the tiles' registers fall in the window of the top's own,
-# then the root so that the farthest tile flip-flop sees the insertion
-# delay of the specification (ps, slow corner). The padding is judged on
-# placement estimates, which read the tree about 30 ps slower than the
-# extracted routes (flat timing, clock_check_1), so it aims that much
-# higher.
+# pins so that the farthest tile flip-flop sees the insertion delay of the
+# specification (ps, slow corner) while the tiles' registers stay in the
+# window of the top's own, then the root if the tree is still short. The
+# padding is judged on placement estimates. With the extraction rules
+# loaded (parasitics.tcl) they read the farthest tile flip-flop at 627.9 ps
+# where flat timing of the routed levels gave 627.1 ps, so the margin that
+# stands for the difference is 1 ps.
 export CLOCK_PADDING_TCL = $(LEVEL_SCRIPTS)/clock_padding.tcl
 export CLOCK_INSERTION_TARGET = 595
-export CLOCK_ESTIMATE_MARGIN = 30
+export CLOCK_ESTIMATE_MARGIN = 1
 export CLOCK_LEAF_WINDOW = 40
 export CLOCK_LEAF_ROUNDS = 3
-export CLOCK_SRAM_BUFFER = BUFx8_ASAP7_75t_L
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report_pre.tcl
