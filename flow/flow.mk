@@ -402,3 +402,31 @@ hold-margin: $(TOP_DIR)/final.def
 	$(call hold_margin,func)
 	$(call hold_margin,shift)
 	$(call hold_margin,capture)
+
+
+# Top wires over and beside the tiles, from both routed DEFs
+EXPOSURE_LEFS = $(TOP_LEFS) $(filter-out $(CELL_LEFS),$(TILE_LEFS))
+
+# $(1) top DEF, $(2) log, $(3) further settings
+define tile_exposure
+	@EXPOSURE_LEFS='$(EXPOSURE_LEFS)' EXPOSURE_TOP_DEF=$(1) EXPOSURE_TILE_DEF=$(TILE_DIR)/final.def $(3) \
+	  openroad -no_init -no_splash -exit $(FLOW_SRC)/tile_exposure.tcl > $(2) 2>&1; \
+	status=$$?; grep -v "^\[INFO ODB\|^read\|^$$" $(2); exit $$status
+endef
+
+.PHONY: tile-exposure tile-exposure-case
+tile-exposure: $(TOP_DIR)/final.def $(TILE_DIR)/final.def
+	$(call tile_exposure,$(TOP_DIR)/final.def,$(TOP_DIR)/tile_exposure.log,EXPOSURE_MAX_NETS_OVER=0)
+
+# The report must stop on a top without tiles (the tile's own DEF), and
+# only that stop counts.
+tile-exposure-case: $(TILE_DIR)/final.def
+	@mkdir -p $(BUILD)/flow
+	@! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) tile-exposure-case-run
+	@grep -q "FLW-0963" $(BUILD)/flow/tile_exposure_case.log \
+	  || { echo "the exposure report did not stop on the top without tiles"; exit 1; }
+	@echo "the exposure report stopped on a top without tiles, as it should"
+
+.PHONY: tile-exposure-case-run
+tile-exposure-case-run:
+	$(call tile_exposure,$(TILE_DIR)/final.def,$(BUILD)/flow/tile_exposure_case.log,)

@@ -223,3 +223,27 @@ if { $count } {
 }
 utl::info FLW 957 [format "clock port: %d buffers, the last %s, farthest tile flip-flop at %.1f ps (aimed at %.1f)" \
   $count $best_master $farthest $target]
+
+# Final trim
+# A root buffer moves every register by 12 to 16 ps. The tiles' last
+# padding buffers are sized once more, each tile aimed at the target again
+# but still no later than the top's latest register.
+set arrivals {}
+foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
+  if { ![is_block_or_memory $pin] } {
+    lappend arrivals [midway_arrival $pin $corner $clock_name]
+  }
+}
+set tile_pin_target [expr { min([tcl::mathfunc::max {*}$arrivals], $target) - $tile_high }]
+foreach pin $tile_pins {
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  set last [sta::sta_to_db_inst [get_property $driver instance]]
+  if { ![string match clock_padding_* [$last getName]] } {
+    continue
+  }
+  set master [size_nearest $last $padding_sizes $tile_pin_target [list midway_arrival $pin $corner $clock_name]]
+  utl::info FLW 960 [format "%s: last padding %s, clock pin at %.1f ps (aimed at %.1f)" [get_full_name $pin] $master \
+    [midway_arrival $pin $corner $clock_name] $tile_pin_target]
+}
+utl::info FLW 957 [format "farthest tile flip-flop at %.1f ps (aimed at %.1f)" \
+  [farthest_tile_arrival $tile_pins $corner $clock_name $tile_high] $target]

@@ -40,6 +40,9 @@ export HOST_CORNER_SIZE = 100.0 40.0
 export FOOTPRINT_TCL = $(LEVEL_SCRIPTS)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_SCRIPTS)/macros.tcl
 export PDN_TCL = $(LEVEL_SCRIPTS)/pdn.tcl
+# Routing blockages keep the top's signals off the tiles. They are drawn
+# after the power grid, between its straps.
+export POST_PDN_TCL = $(LEVEL_SCRIPTS)/tile_blockage.tcl
 
 # Scan chains: clock, then the scan port bits that it owns. Bits 0 to 15
 # pass through the tiles in the RTL.
@@ -60,12 +63,13 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75
 # specification (ps, slow corner) while the tiles' registers stay in the
 # window of the top's own, then the root if the tree is still short. The
 # padding is judged on placement estimates. With the extraction rules
-# loaded (parasitics.tcl) they read the farthest tile flip-flop at 627.9 ps
-# where flat timing of the routed levels gave 627.1 ps, so the margin that
-# stands for the difference is 1 ps.
+# loaded (parasitics.tcl) they read the farthest tile flip-flop 0.8 ps
+# later and 3.8 ps earlier than flat timing of the routed levels in two
+# layouts (627.9 against 627.1 ps, 600.2 against 604.0 ps), so the padding
+# aims 1.5 ps, rounded to 2, below the target.
 export CLOCK_PADDING_TCL = $(LEVEL_SCRIPTS)/clock_padding.tcl
 export CLOCK_INSERTION_TARGET = 595
-export CLOCK_ESTIMATE_MARGIN = 1
+export CLOCK_ESTIMATE_MARGIN = -2
 export CLOCK_LEAF_WINDOW = 40
 export CLOCK_LEAF_ROUNDS = 3
 
