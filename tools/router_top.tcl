@@ -1,7 +1,11 @@
 # Router settings of the top
 
-# The router's repair buffers nets into and over hardened blocks against
-# crosstalk, which no limit of the specification or of sign-off asks for.
-# After global routing it put 9,265 buffers on 7,396 nets of the top and
-# strung them in chains of up to 30 on the long wires.
+# The router's crosstalk repair is off at the top. No top signal runs over
+# a tile: the tile abstract closes M1 to M6 and routing blockages close M7
+# between the grid's straps (tile_blockage.tcl). The nearest top wires pass
+# the tiles' M3 pins end-on, with no parallel run (make tile-exposure), a
+# coupling under 0.004 fF a pin. With the blockages in place the repair
+# still buffered 7,485 nets with 9,307 buffers, so it answers no coupling
+# to the tiles, and its chains of up to 30 buffers cost the top its setup
+# slack.
 set_signoff_parts -noise_cures 0
