@@ -20,6 +20,10 @@ TOP_ROUTER_SETTINGS = $(TOOLS_DIR)/router_top.tcl
 
 SIM_CMD = $(POPPY) sim
 
+# Virus workload on the final netlists, with its power window's activity
+# as SAIF (see virus_activity.sh)
+ACTIVITY_CMD = SIM_CMD='$(SIM_CMD)' $(TOOLS_DIR)/virus_activity.sh
+
 # Equivalence of a netlist with the RTL, against the word-level copy that
 # synthesis writes (see equiv.sh)
 EQUIV_CMD = EQCHECK=$(EQCHECK) $(TOOLS_DIR)/equiv.sh
