@@ -9,6 +9,7 @@ include model/model.mk
 include tb/bench.mk
 include tests/tests.mk
 include tests/targets/targets.mk
+include flow/handoff.mk
 
 LEVELS := mbist_tile mbist_top
 SIGNOFF_OUT := build/signoff
@@ -26,6 +27,7 @@ help:
 	@echo "make tile-place  the tile through detailed placement"
 	@echo "make top-place   the top through detailed placement"
 	@echo "make signoff     both levels rebuilt to GDS, then sign-off and the project's checks"
+	@echo "make handoff     hand-off views of both levels with a manifest, in build/handoff"
 
 # Continuous integration
 ci: ci-function ci-flow ci-equiv ci-early ci-floorplan
