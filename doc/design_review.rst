@@ -26,8 +26,14 @@ a requirement, and a minor one costs margin or miscounts a figure.
      - Each issued read reserves an entry, freed in S4 when no record is
        made. The hold compares the reserved count with ``FIFO_DEPTH`` - 2,
        derived cycle by cycle in the plan.
-     - ``+test=overflow``, tile assertions that no FIFO is written while
-       full and no count passes ``FIFO_DEPTH``, record-path model
+     - ``+test=collision``, where three links get a quarter of one capture
+       bank through a whole r0 element, so each running FIFO climbs to the
+       mark again and again, with ``STALL_CYCLES`` checked at a snapshot
+       against ``RUN_CYCLES`` less ``BANK_ACTIVE_CYCLES`` and the log
+       compared record for record with the reference model,
+       ``+test=overflow`` with bursts of three records a cycle per
+       tile, tile assertions that no FIFO is written while full and no count
+       passes ``FIFO_DEPTH``, record-path model
    * - DR-2
      - The hold released only when every FIFO held at most one record, and
        new records took about eight cycles to arrive. Each link was busy 64

@@ -918,6 +918,38 @@ module mbist_tb;
         end
       end
       if (top_capture_writes != kept_writes || top_run_cycles != kept_run) fail("top snapshots changed without SNAPSHOT");
+
+      // An idle bank leaves its SRAM alone. The first test leaves every word
+      // at the complement, with a w0 at address 0 as the next operation of
+      // each bank while it waits. The second test only reads the complement
+      // back, so no read may fail.
+      foreach (s[t]) begin
+        s[t] = new();
+        s[t].algorithm = 8;
+        s[t].program_length = 2;
+        s[t].program_element[0] = element_word(1'b0, "w0");
+        s[t].program_element[1] = element_word(1'b0, "w1");
+        configure_tile(t, s[t]);
+      end
+      run_and_check("w0 and w1 ahead of an idle spell", 4'b1111);
+      wait_bist_cycles(200);
+      foreach (s[t]) begin
+        s[t].program_length = 1;
+        s[t].program_element[0] = element_word(1'b0, "r1");
+        configure_tile(t, s[t]);
+      end
+      start_test();
+      wait_idle("r1 after an idle spell");
+      read_counters(1'b0);
+      for (int t = 0; t < 4; t++) begin
+        if (top_link_beats[t] != 0) fail($sformatf("r1 after an idle spell: tile %0d sent %0d records", t, top_link_beats[t]));
+        for (int b = 0; b < 4; b++) begin
+          if (tile_operations[t][b] != bank_words(b)) fail($sformatf("r1 after an idle spell: tile %0d bank %0d issued %0d operations", t, b, tile_operations[t][b]));
+        end
+      end
+      for (int c = 0; c < 4; c++) begin
+        if (top_capture_writes[c] != 0) fail($sformatf("r1 after an idle spell: capture bank %0d written %0d times", c, top_capture_writes[c]));
+      end
     endtask
 
     // Stuck cells under March B, whose repeats a few cycles apart merge
@@ -1012,20 +1044,65 @@ module mbist_tb;
       model.arrival_spread = ARRIVAL_SPREAD;
       if (model.merge_hits != 16) fail($sformatf("merge entry case: the model merges %0d repeats, expected 16", model.merge_hits));
       clear_faults();
+
+      // The age limit in every entry. An entry is only written out by age
+      // once it is the oldest, so each capture bank gets one lone key per
+      // background, repeating 63 cycles later (address 224), and four
+      // backgrounds walk it through all four entries. The cells are stuck at
+      // 1 in a bit that every background sets to 0.
+      for (int t = 0; t < 4; t++) begin
+        tile_setting list;
+        list = new();
+        list.algorithm = 8;
+        list.bank_enable = 32'h1;
+        list.backgrounds = 32'h0F;
+        list.program_length = 3;
+        list.program_element[0] = element_word(1'b0, "w0");
+        list.program_element[1] = element_word(1'b0, "r0");
+        list.program_element[2] = element_word(1'b1, "r0");
+        configure_tile(t, list);
+        plant(t, 0, 224, 8 * t, 1'b1);
+      end
+      model.arrival_spread = 0;
+      run_and_check("the age limit in every merge buffer entry", 4'b1111);
+      model.arrival_spread = ARRIVAL_SPREAD;
+      if (model.merge_hits != 16) fail($sformatf("age limit case: the model merges %0d repeats, expected 16", model.merge_hits));
+      for (int c = 0; c < 4; c++) begin
+        if (captured[c].size() != 4) fail($sformatf("age limit case: capture bank %0d holds %0d records, expected 4", c, captured[c].size()));
+      end
+      clear_faults();
     endtask
 
     // Tile t fails only in its bank t, so at each address all four tiles
     // send to one capture bank
     static task automatic test_collision();
-      tile_setting s;
+      tile_setting     s;
+      longint          count_offset;
+      longint unsigned start_cycle;
 
+      // The links of tiles 0, 1 and 3 get a quarter of their capture bank
+      // through the r0 element, so rec_ready stays low most of the time and
+      // the FIFO of the one running bank climbs to the mark again and again.
+      // A snapshot in the middle checks the stall counts.
+      measure_count_offset(count_offset);
       for (int t = 0; t < 4; t++) begin
         s = write_then_read(1'b0);
         s.bank_enable = 32'(1 << t);
         s.mode = 32'h1;
         configure_tile(t, s);
       end
-      run_and_check("every read failing in bank t of tile t", 4'b0000);
+      model.run();
+      start_test();
+      start_cycle = accept_cycle;
+      while (bist_cycles < start_cycle + 420) @(posedge clk_bist);
+      plain_command(OPCODE_SNAPSHOT);
+      read_stall_snapshot();
+      check_stall_count("collision", count_offset, 16'h8021);
+      if (tile_stall[0] == 0) fail("collision: tile 0 was not held by the snapshot");
+      $display("collision: snapshot at RUN_CYCLES %0d, stalls %0d %0d %0d %0d", top_run_cycles, tile_stall[0], tile_stall[1],
+               tile_stall[2], tile_stall[3]);
+      wait_idle("every read failing in bank t of tile t");
+      check_capture("every read failing in bank t of tile t", 4'b0000);
       for (int t = 0; t < 4; t++) begin
         if (t != 2 && tile_stall[t] == 0) fail($sformatf("collision: tile %0d was never held", t));
       end
@@ -1062,6 +1139,7 @@ module mbist_tb;
       logic [127:0]    first_unload[$];
       logic [127:0]    kept[$];
       longint unsigned start_cycle;
+      longint          count_offset;
 
       for (int t = 0; t < 4; t++) begin
         s = write_then_read(t % 2 == 1);
@@ -1115,7 +1193,118 @@ module mbist_tb;
       check_capture("records issued before STOP", 4'b0000);
       for (int i = 0; i < int'(pointer[7:0]) + (pointer[8] ? 256 : 0) && i < first_unload.size(); i++) kept.push_back(first_unload[i]);
       void'(compare_records("UNLOAD right behind STOP", 0, kept, model.expected[0]));
+
+      // Back-pressure on a burst. The top 16 addresses of every read element
+      // make records in banks 0, 1 and 3, three per cycle against one per
+      // link, so the FIFOs pass the mark and the tiles are held while the
+      // input buffers and crossbar back up. The bursts end with the
+      // elements of bank 0 and fall into the first background of bank 2.
+      // The stall count at a snapshot is checked against the offset of a
+      // run without holds.
+      measure_count_offset(count_offset);
+      for (int t = 0; t < 4; t++) begin
+        s = new();
+        s.algorithm = 8;
+        s.backgrounds = 32'h03;
+        s.mode = 32'h1;
+        s.window_address = 32'hFFF0;
+        s.window_element = 32'h31;
+        s.program_length = 4;
+        s.program_element[0] = element_word(1'b0, "w0");
+        s.program_element[1] = element_word(1'b0, "r0");
+        s.program_element[2] = element_word(1'b0, "w1");
+        s.program_element[3] = element_word(1'b0, "r1");
+        configure_tile(t, s);
+      end
+      model.run();
+      start_test();
+      start_cycle = accept_cycle;
+      while (bist_cycles < start_cycle + 520) @(posedge clk_bist);
+      plain_command(OPCODE_SNAPSHOT);
+      read_stall_snapshot();
+      check_stall_count("burst", count_offset, 16'hBBBB);
+      if (tile_stall[0] == 0) fail("burst: tile 0 was not held by the first snapshot");
+      $display("burst: first snapshot at RUN_CYCLES %0d, stalls %0d %0d %0d %0d", top_run_cycles, tile_stall[0], tile_stall[1],
+               tile_stall[2], tile_stall[3]);
+      plain_command(OPCODE_SNAPSHOT);
+      read_stall_snapshot();
+      check_stall_count("burst", count_offset, 16'hBBBB);
+      $display("burst: second snapshot at RUN_CYCLES %0d, stalls %0d %0d %0d %0d", top_run_cycles, tile_stall[0], tile_stall[1],
+               tile_stall[2], tile_stall[3]);
+      wait_idle("burst");
+      check_capture("burst", 4'b0000);
+      if (top_full_cycles == 0) fail("burst: the four input buffers never held a record together");
+      $display("burst: FULL_CYCLES %0d, stalls %0d %0d %0d %0d", top_full_cycles, tile_stall[0], tile_stall[1], tile_stall[2], tile_stall[3]);
     endtask
+
+    // Snapshot values for the stall check
+    static task automatic read_stall_snapshot();
+      logic [31:0] data;
+      read_top(TOP_RUN_CYCLES + TOP_SNAPSHOT_OFFSET, data);
+      top_run_cycles = data;
+      for (int t = 0; t < 4; t++) begin
+        read_tile(t, TILE_STALL_CYCLES + TILE_SNAPSHOT_OFFSET, data);
+        tile_stall[t] = data;
+        for (int b = 0; b < 4; b++) begin
+          read_tile(t, TILE_BANK_ACTIVE + b + TILE_SNAPSHOT_OFFSET, data);
+          tile_active[t][b] = data;
+        end
+      end
+    endtask
+
+    // With no fails and every bank looping, every bank runs unheld from the
+    // start pulse on, so at a snapshot RUN_CYCLES less each bank's
+    // BANK_ACTIVE_CYCLES is one offset, the delay of the start pulse and
+    // the snapshot into the tiles. The snapshot falls where the low byte of
+    // the counts is above 0xC0, to see their byte carries.
+    static task automatic measure_count_offset(output longint offset);
+      tile_setting     s;
+      longint unsigned start_cycle;
+      clear_faults();
+      s = new();
+      s.algorithm = 5;
+      s.mode = 32'h4;
+      configure_all(s);
+      start_test();
+      start_cycle = accept_cycle;
+      while (bist_cycles < start_cycle + 215) @(posedge clk_bist);
+      plain_command(OPCODE_SNAPSHOT);
+      read_counters(1'b1);
+      offset = longint'(top_run_cycles) - longint'(tile_active[0][0]);
+      $display("count offset: RUN_CYCLES %0d, BANK_ACTIVE_CYCLES %0d, offset %0d", top_run_cycles, tile_active[0][0], offset);
+      if (tile_active[0][0] % 256 < 192) fail($sformatf("count offset: snapshot at %0d active cycles misses the upper quarter of the low byte", tile_active[0][0]));
+      for (int t = 0; t < 4; t++) begin
+        if (tile_stall[t] != 0) fail($sformatf("count offset: tile %0d STALL_CYCLES %0d without fails", t, tile_stall[t]));
+        for (int b = 0; b < 4; b++) begin
+          if (tile_active[t][b] != tile_operations[t][b]) begin
+            fail($sformatf("count offset: tile %0d bank %0d BANK_ACTIVE_CYCLES %0d and BANK_OPERATIONS %0d at a snapshot", t, b,
+                           tile_active[t][b], tile_operations[t][b]));
+          end
+        end
+      end
+      check_stall_count("count offset", offset, 16'hFFFF);
+      plain_command(OPCODE_STOP);
+      wait_idle("count offset");
+    endtask
+
+    // A bank that runs from the start pulse to the snapshot was either
+    // active or held in every cycle, so the stall count is exact. Note that
+    // BANK_ACTIVE_CYCLES counts the operation register, a cycle after the
+    // issue, while STALL_CYCLES counts the hold register itself, so a
+    // snapshot right after a held cycle finds the stall count one ahead.
+    static function automatic void check_stall_count(string what, longint offset, bit [15:0] running_banks);
+      for (int t = 0; t < 4; t++) begin
+        for (int b = 0; b < 4; b++) begin
+          longint expected;
+          if (!running_banks[4 * t + b]) continue;
+          expected = longint'(top_run_cycles) - longint'(tile_active[t][b]) - offset;
+          if (longint'(tile_stall[t]) != expected && longint'(tile_stall[t]) != expected + 1) begin
+            fail($sformatf("%s: tile %0d STALL_CYCLES %0d, expected %0d from RUN_CYCLES %0d and bank %0d BANK_ACTIVE_CYCLES %0d", what, t,
+                           tile_stall[t], expected, top_run_cycles, b, tile_active[t][b]));
+          end
+        end
+      end
+    endfunction
 
     // Capture banks filled exactly, then overfilled in stop and wrap mode
     static task automatic test_capture_full();
