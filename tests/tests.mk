@@ -95,3 +95,21 @@ xcheck-case:
 	@grep -q "rec_valid of tiles 3 to 0 is" $(XCHECK_CASE_DIR)/sim.log \
 	  || { echo "the four-state simulation did not judge the bad case"; exit 1; }
 	@echo "xcheck failed on the bad case, as it should"
+
+# The command crossing's alive flag against a copy with it tied to 1: the
+# two may differ only in when bist_ready rises, and never while the clk_bist
+# side is still in reset, as long as clk_bist gives at least four edges a
+# clk_host period. With three the proof must fail, and only that fail counts.
+FORMAL_DIR := $(abspath $(BUILD))/formal
+
+.PHONY: alive-proof
+alive-proof:
+	@mkdir -p $(FORMAL_DIR)
+	@cd tests/formal && for task in spec spec_test slow_test cover_spec; do \
+	  sby -f --prefix $(FORMAL_DIR)/alive alive.sby $$task > $(FORMAL_DIR)/$$task.log 2>&1; \
+	  grep -q "DONE (PASS" $(FORMAL_DIR)/$$task.log || { echo "FAIL alive proof, task $$task"; tail -5 $(FORMAL_DIR)/$$task.log; exit 1; }; \
+	  echo "alive proof, task $$task: pass"; \
+	done
+	@cd tests/formal && ! sby -f --prefix $(FORMAL_DIR)/alive alive.sby slow > $(FORMAL_DIR)/slow.log 2>&1
+	@grep -q "DONE (FAIL" $(FORMAL_DIR)/slow.log || { echo "the alive proof did not fail with three clk_bist edges"; exit 1; }
+	@echo "alive proof, task slow: fails, as it should with three clk_bist edges a clk_host period"
