@@ -16,14 +16,14 @@ mbist_tile,bench_write_fraction_capture0,0.9987
 mbist_tile,bench_write_fraction_capture1,0.9987
 mbist_tile,bench_write_fraction_capture2,0.9987
 mbist_tile,bench_write_fraction_capture3,0.9987
-mbist_tile,cell_area_um2,4450.44
+mbist_tile,cell_area_um2,4016.66
 mbist_tile,core_area_um2,11150.4
 mbist_tile,die_area_um2,11640.4
 mbist_tile,excepted_endpoints,0
 mbist_tile,exceptions,2
 mbist_tile,hold_slack_ns,0.006847
 mbist_tile,period_ns,0.909
-mbist_tile,power_mw,26.7683
+mbist_tile,power_mw,26.2057
 mbist_tile,setup_slack_ns,0.173721
 mbist_tile,synth_cells,17102
 mbist_tile,timed_endpoints,46911
@@ -45,16 +45,16 @@ mbist_top,bench_write_fraction_capture0,0.9987
 mbist_top,bench_write_fraction_capture1,0.9987
 mbist_top,bench_write_fraction_capture2,0.9987
 mbist_top,bench_write_fraction_capture3,0.9987
-mbist_top,cell_area_um2,5612.54
+mbist_top,cell_area_um2,4959.77
 mbist_top,core_area_um2,118156
 mbist_top,die_area_um2,120000
-mbist_top,excepted_endpoints,850
+mbist_top,excepted_endpoints,852
 mbist_top,exceptions,9
-mbist_top,hold_slack_ns,0.004019
+mbist_top,hold_slack_ns,0.006866
 mbist_top,max_delays_ns,0.909
 mbist_top,period_ns,0.909
-mbist_top,power_mw,155.782
-mbist_top,setup_slack_ns,0.118866
-mbist_top,synth_cells,21293
-mbist_top,timed_endpoints,49879
-mbist_top,wire_length_um,423696
+mbist_top,power_mw,151.896
+mbist_top,setup_slack_ns,0.05048
+mbist_top,synth_cells,21352
+mbist_top,timed_endpoints,49880
+mbist_top,wire_length_um,431668
