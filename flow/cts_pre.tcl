@@ -5,8 +5,8 @@ source [file join [file dirname [info script]] util.tcl]
 # SRAM clock pins
 # The tree builder puts SRAMs on a macro tree of their own, clocked well
 # ahead of the registers, which costs hold buffers at every SRAM input. The
-# SRAM clock pins are taken off their nets here, and cts_post.tcl hangs
-# them on the register tree.
+# SRAM clock pins are taken off their nets here, and cts_post.tcl feeds
+# each from the register tree through a buffer of its own.
 set ::sram_clock_pins {}
 set partitions [expr { [info exists ::env(PARTITION_MASTERS)] ? $::env(PARTITION_MASTERS) : {} }]
 foreach inst [block_macros] {

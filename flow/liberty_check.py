@@ -7,9 +7,9 @@ import re
 import sys
 from pathlib import Path
 
-# A view that is off by more than this at a port would take over half of
-# the 8 ps hold margin that the flow keeps for flat timing.
-TOLERANCE_PS = 5.0
+# A view that is off by more than this at a port would take half of the
+# 4 ps hold margin that the flow keeps.
+TOLERANCE_PS = 2.0
 
 
 def read_slacks(path):

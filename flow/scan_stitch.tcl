@@ -1,4 +1,4 @@
-# Scan chains by location, after the first global placement
+# Scan chains by clock gate and location, after the first global placement
 
 source [file join [file dirname [info script]] util.tcl]
 
