@@ -516,41 +516,46 @@ Size
      - about 44,000
      - tile plus top
    * - placed in all
-     - about 122,000
+     - about 120,000
      - 4 x 26,000 + 18,000, with 20 SRAMs
 
 The first synthesis of the tile, at ``FIFO_DEPTH`` 8, came to 14,548 cells.
 The FIFOs move the tile's size most: one more entry adds 3 x 118 + 86 = 440
 flip-flops per tile, with their clock gates and a wider read mux. At 10, the
-nearest to the estimate, the finished RTL synthesizes to 17,040 cells
-(7,602 registers), and the top's own logic to 21,633 cells. The tile is
-therefore about a third below its estimate and the top about a fifth above
-it. We keep the function as specified and correct the size here instead:
+nearest to the estimate, the frozen RTL synthesizes to 17,102 cells
+(7,602 registers), and the top's own logic to 21,352 cells (7,922
+registers). The tile is therefore about a third below its estimate and the
+top about a fifth above it. We keep the function as specified and correct
+the size here instead:
 
-.. list-table::
+.. list-table:: Cells of the signed-off layouts (``signoff_tile_4``, ``signoff_top_4``)
    :header-rows: 1
 
    * - Level
-     - Cells after synthesis
-     - Cells at detailed placement
+     - After synthesis
+     - At detailed placement
+     - Routed
    * - ``mbist_tile``
-     - 17,040
-     - 18,371
+     - 17,102
+     - 18,256
+     - 19,542
    * - ``mbist_top`` own logic
-     - 21,633
-     - 27,231
+     - 21,352
+     - 24,355
+     - 29,409
    * - placed in all
      -
-     - about 101,000 (4 x 18,371 + 27,231), with 20 SRAMs
+     - 97,379 (4 x 18,256 + 24,355)
+     - 107,577 (4 x 19,542 + 29,409), with 20 SRAMs
 
-The placed counts include scan flip-flops, taps and repair buffers but not
-the clock trees yet. The routed layouts have 24,799 cells in the tile
-(``signoff_tile_3``) and 36,511 in the top (``top_route_2``), so 135,707
-are placed in all, against the estimate of about 122,000. Hold buffers
-make most of the difference, 5,807 in the tile and 11,107 in the top. Of
-their chains, 4,803 of 5,136 in the tile and 4,401 of 6,279 in the top end
-on a scan input, where one flip-flop's output meets the next one's scan
-input with little logic between. Each run's figures are in runs/.
+The counts at detailed placement include scan flip-flops, taps and repair
+buffers but not the clock trees yet. The 107,577 routed cells lie below the
+estimate of about 120,000, now that the hold buffers have fallen from
+34,335 to 7,435 (849 in each tile and 4,039 in the top, ``hold_repair_1``).
+Most had sat on scan hops between two clock gates' branches and at SRAM
+inputs, and the scan order and the SRAM clocks now avoid both (see Test and
+Clocking). ``FIFO_DEPTH`` stays at 10, the largest the requirement
+allows and so the nearest to the estimate. Each run's figures are in runs/.
 
 Floorplan
 ---------
@@ -564,18 +569,21 @@ The tile is a rectangle of about 140 x 88 um (1.6:1). Its SRAMs cover
 6,617 um2, which at 54% utilization needs 12,253 um2. At 1.6:1 that is
 140.0 x 87.5 um, and the outline of 140 x 88 um (12,320 um2) gives 53.7%.
 The flow sizes the core from the synthesized area with the same 54% and
-1.6:1, so the outline follows the cell count. The placed outline of each
-run is recorded in runs/.
+1.6:1, so the outline follows the cell count. On the frozen RTL the die
+came to 135.8 x 85.7 um (11,640 um2, 1.58:1), with a core of 133.7 x 83.4 um,
+53.5% utilization at detailed placement, and 4,017 um2 of standard cells
+and 55.4% once routed (``signoff_tile_4``). The placed outline of each run is
+recorded in runs/.
 
 The four SRAMs stand in a row along the north edge as two mirrored pairs.
 Banks 0 and 1 face each other across one column of collar logic, banks 2
 and 3 across another, so each collar's S1 and S2 registers sit right at
 their macro's pins. Macros keep R0 or MY orientation, so their pins stay on
 M4 at a west or east edge. A fakeram input needs about 50 ps of hold at
-every corner, which takes about five buffers per input, so each pin edge
-keeps a strip of a few um free for them. A 256x64 macro has 74 inputs and
-needs about 370 such buffers. The FIFOs, the link arbiter and the
-configuration block fill the south half.
+every corner. Each SRAM is therefore clocked ahead of the registers that
+drive it (see Clocking), and each pin edge keeps a strip of a few um free
+for the few hold buffers left, 33 in a tile (``hold_repair_1``). The FIFOs,
+the link arbiter and the configuration block fill the south half.
 
 ::
 
@@ -589,24 +597,28 @@ configuration block fill the south half.
    south edge: cfg_* and scan, rec_* in the middle, cfg_rdata and tile_busy
 
 All 220 ports are on the south edge, with the 130 pins of the record link
-in the middle, where the link leaves towards the crossbar. At 0.4 um
-spacing the ports take about 90 um of the 140 um edge. The tile routes on
-M1 to M6.
+in the middle, where the link leaves towards the crossbar. At the 0.468 um
+pitch of the signed-off outline the ports take 102.5 um of the 135.8 um
+edge (``signoff_tile_4``). The tile routes on M1 to M6.
 
 Top
 ~~~
 
 The top die is about 600 x 200 um. The four tiles form a row along the north
 edge with plain channels of 10 um between them. With the estimated 140 um
-tile the row takes 4 x 140 + 3 x 10 = 590 um, which sets the die width. The
+tile the row takes 4 x 140 + 3 x 10 = 590 um, which sets the die width, and
+the signed-off tile of 135.8 um gives 573.3 um (``signoff_top_4``). The
 tile row keeps its 10 um channels whatever the tile's width, and the spare
 width goes where the tiles draw their supply best. Each tile's centre should
 lie midway between a VDD and a VSS bump column (see Grid and IR drop), and
 with a tile pitch of about 146 um that cannot hold for all four, so the row
 is set where the worst distance from a tile centre to a column of each net
-is least. That puts the row against the core's west edge. The south band holds the four
-capture SRAMs (16.72 x 84 um, 5,618 um2 together) and about 4,600 um2 of
-top logic in the first placement, so it is sparse and leaves room for the record-path buses.
+is least. That puts the row against the core's west edge, where the tile
+centres lie at most 44.0 um from a bump column of each net, against 47.9 um
+for a centred row (``top_route_3``). The south band holds the four capture
+SRAMs (16.72 x 84 um, 5,618 um2 together) and about 4,600 um2 of top logic
+in the first placement (4,960 um2 once routed, ``signoff_top_4``), so it is
+sparse and leaves room for the record-path buses.
 
 The capture SRAMs stand as two mirrored pairs, one on each side of the
 die's vertical centre line, and each pair faces a column with its two merge
@@ -623,8 +635,12 @@ also use M6 over the capture SRAMs.
 The packet engine, the reset synchronizers and the ``clk_bist`` entry sit
 at the south-west corner, with the host link pins on the south edge beside
 them. The top routes signals on M1 to M7, and M8 and M9 carry only the
-grid. Scripts find macros and ports by query, never by typed names or
-coordinates.
+grid. No top signal runs over a tile. The tile's abstract closes M1 to M6,
+and the top closes M7 over each tile with routing blockages between the
+straps of its grid. In ``top_route_3`` no top net lies over a tile, and
+the six that pass beside tile pins meet them end-on with no parallel run
+(``make tile-exposure``). Scripts find macros and ports by query, never by
+typed names or coordinates.
 
 Clocking
 --------
@@ -639,33 +655,45 @@ ports and to the leaf clusters of the south band.
    * - Target
      - Value
      - Where
+     - Measured (``top_route_3`` layout)
    * - insertion delay
      - 595 ps, accepted from 575 to 615 ps
      - from the ``clk_bist`` port to the farthest tile flip-flop, slow
        corner
+     - 597.6 ps
    * - skew
      - at most 100 ps
      - over every ``clk_bist`` register of both levels, slow and fast
        corners
+     - 52.0 ps slow, 48.3 ps fast
    * - clock routing
      - double width and double spacing
      - M5 to M7 (M5 and M6 in the tile)
+     - double spacing only, because M5 and M6 have no legal width at
+       twice the minimum
 
 The insertion delay matches the test chip's other clients of the same PLL.
 The tiles' trees are built first, and their insertion is taken from the
-tile's timing views, written one corner at a time. We expect a tile
-tree of roughly 200 ps, which leaves about 395 ps for the top from its port
-to each tile clock pin, but the real figures come from the views. The top
-then pads its branches so that the four tile clock pins see the same arrival,
-and its own registers fall inside the same 100 ps window. We aim for 40 ps
-of skew inside a tile, which leaves 60 ps for the spread between tile clock
+tile's timing views, written one corner at a time. The views give 168 to
+194 ps from the tile's clock pin to its registers at the slow corner (mean
+178 ps, ``signoff_tile_4``), which leaves about 400 ps for the top from its
+port to each tile clock pin. A tile's own window is much narrower than the
+top's, so the top pads each tile's branch until the tile's farthest
+flip-flop meets the insertion target, and holds a tile back only where its
+registers would leave the window of the top's own. We aim for 40 ps of
+skew inside a tile, which leaves 60 ps for the spread between tile clock
 pins and for the top's registers. The sign-off skew figure counts only one
 level's registers, so the skew across both levels comes from our own flat
-timing run.
+timing run (``make clock-check``). On the ``top_route_3`` layout the tiles'
+registers lie between 564.2 and 597.6 ps at the slow corner and the top's
+own between 545.5 and 590.9 ps, so the tiles sit inside the top's window.
 
-The SRAM clock pins hang on the register tree beside their collar
-registers, because a macro put on a separate macro tree is clocked earlier
-or later than the flip-flops that drive its pins.
+Each SRAM clock pin gets a buffer of its own, fed from the ungated tree a
+level or more above the leaves, so that the SRAM is clocked at least 20 ps
+(``SRAM_CLOCK_LEAD``) ahead of the earliest register that drives its
+inputs. An SRAM input needs about 50 ps of hold, and a clock pin hung on a
+leaf beside its collar registers came 30 to 70 ps after them, which cost
+one to five hold buffers an input (``hold_repair_1``).
 
 ``clk_host`` has a local tree around the packet engine and the
 ``clk_host`` sides of the crossings. It has no insertion target.
@@ -745,24 +773,36 @@ Test
 ----
 
 The design has full scan. The flow swaps each flip-flop for an ``SDFH``
-scan flip-flop after the floorplan and stitches the chains by location
-after global placement. ``SDFHx1`` has only an inverted output, so the
+scan flip-flop after the floorplan and stitches the chains after global
+placement. Each chain takes the flip-flops of one sector of the die, seen
+from its scan pins, and runs from each flip-flop to the nearest one behind
+the same clock gate. It moves to another gate's branch only where that
+saves more than 10 um of wire (``SCAN_GATE_DETOUR``). A hop between two
+gates' branches sees their skew and the derates of both uncommon clock
+paths at hold, and when the chains went by location alone nearly every
+such hop needed a hold buffer. The tile's chains now change gate 389 times
+instead of about 4,800, for 16.2 mm of scan wire instead of 9.1 mm
+(``hold_repair_1``). ``SDFHx1`` has only an inverted output, so the
 data inverts from one chain flop to the next, which the scan shift
 simulation allows for. No chain crosses a clock domain or a level, so no
 lockup latch is needed, and no chain ends on the first stage of a
 synchronizer.
 
-.. list-table:: Chains
+.. list-table:: Chains, with their lengths on the ``signoff_top_4`` layout (``make scan-sim``)
    :header-rows: 1
 
    * - ``scan_in`` and ``scan_out`` bit
      - Chain
+     - Flip-flops
    * - 4t + c (0 to 15)
      - chain c of tile t
+     - 1,900 (c = 0, 2) or 1,901 (c = 1, 3)
    * - 16 to 18
      - the top's ``clk_bist`` chains
+     - 2,545, 2,545 and 2,546
    * - 19
      - the top's ``clk_host`` chain
+     - 278
 
 ASAP7 scan flip-flops have no asynchronous reset, so every register except
 the reset synchronizers uses a synchronous reset. Clock gates are
@@ -777,7 +817,11 @@ Threshold voltages
 
 Flip-flops and clock buffers are LVT, logic is RVT and LVT, and SLVT is kept
 for the few paths that need it. SLVT may be at most 32% of the cells of
-each level.
+each level. ``make targets`` counts the placed cells of the final DEFs,
+fill, decap and taps left out, with each tile four times. On the signed-off
+layouts 709 of the 107,577 cells are SLVT (0.7%), one in each tile and 705
+in the top, which is 2.4% of its own cells (``signoff_tile_4``,
+``signoff_top_4``).
 
 Power
 -----
@@ -807,10 +851,12 @@ straps therefore stand every 2.7 um, with a VDD and VSS pair astride each
 tile's centre, and the tile row is placed so that the tile centres lie as
 near as they can to midway between a VDD and a VSS column.
 
-The requirement is 3% static drop per rail at 1.25 times the virus power.
-Static drop is linear in the load current, so this is 3 / 1.25 = 2.4% at
-the virus power that sign-off measures. The drop of a tile adds to the
-drop of the top at the tile's pins, so we share the 2.4% out.
+The requirement is 3% static drop per rail in the block's drop map at
+1.25 times the virus power, and the limit is shared between the levels,
+because the drop of a tile adds to the drop of the top at the tile's pins.
+The 3% is therefore the block's budget over both levels. Static drop is
+linear in the load current, so this is 3 / 1.25 = 2.4% at the virus power
+that sign-off measures, and we share the 2.4% out.
 
 .. list-table::
    :header-rows: 1
@@ -818,18 +864,27 @@ drop of the top at the tile's pins, so we share the 2.4% out.
    * - Level
      - Share at virus power
      - Fed from
+     - Measured, VDD and VSS
    * - ``mbist_tile``
      - 0.6%
      - its M6 pins
+     - 0.270% and 0.262% (``signoff_tile_4``)
    * - ``mbist_top``
      - 1.8%
      - the bumps, with each tile drawing its own run's power
+     - 1.424% and 1.667% (``signoff_top_4``)
    * - together
      - 2.4%
      - equal to 3% at 1.25 times the virus power
+     - 1.69% and 1.93%, so 2.12% and 2.41% at 1.25 times
 
 Our own script draws the drop maps at 1.25 times the virus power and names
-the worst instance and its location for each level.
+the worst instance and its location for each level (``make ir-maps``). On
+the signed-off layouts the tile's worst drop lies at bank 2's SRAM. The
+top's VDD drop is worst at the centre of ``u_tile_1``, and its VSS drop at
+a leaf buffer of the clock tree beside the crossbar at (370.4, 85.3) um.
+That buffer is also the worst of the top's own cells on VDD. At 1.25 times
+it sees 1.66% on VDD and 2.08% on VSS, within the top's share of 2.25%.
 
 SRAM power
 ~~~~~~~~~~
@@ -838,38 +893,47 @@ The requirement gives each SRAM's power at 1.1 GHz with an access every
 cycle. Sign-off already counts the macro's own Liberty power and adds
 ``power.macro_mw`` on top, so ``macro_mw`` is the requirement's figure less
 the macro's own Liberty power on the virus run, rounded up to 0.1 mW. Where
-the Liberty power already exceeds the figure, nothing is added. The final
-figures come from sign-off's per-instance power on the virus run, and that
-run does not exist yet.
+the Liberty power already exceeds the figure, nothing is added. Where the
+copies of a macro differ, the lowest is taken.
 
-Until then the Liberty files give a floor. Each fakeram view charges
-1.345 pJ on each clock edge, which is 2.96 mW at 1.1 GHz, plus 0.13 mW of
-leakage, so each macro shows at least 3.1 mW before its signal pins
-toggle.
+The figures below are sign-off's per-instance power on the virus run. Each
+fakeram view charges about 1.35 pJ on each clock edge, about 2.96 mW at
+1.1 GHz, plus 0.13 mW of leakage, so every macro shows about 3.1 mW before
+its signal pins toggle. The tile's SRAMs show 3.10 mW each, and the capture
+SRAMs 3.19 to 3.31 mW, where their pins add 0.10 to 0.22 mW. The Liberty
+views are typical only and ``macro_mw`` stands in for the macros' real
+power, so these figures, and the power and drop that rest on them, remain
+estimates. ``make targets`` derives ``macro_mw`` again from each sign-off
+run and fails when a configuration adds a different figure.
 
-.. list-table:: SRAM power (estimates until the virus run exists)
+.. list-table:: SRAM power on the virus run (``signoff_tile_4``, ``signoff_top_4``), estimates
    :header-rows: 1
 
    * - Macro
      - Requirement
      - Liberty power
      - ``macro_mw``
+     - Counted
    * - ``fakeram7_256x32``
      - 2.5 mW
-     - at least 3.1 mW
+     - 3.10 mW
      - none, the Liberty power already exceeds the figure
+     - 3.10 mW
    * - ``fakeram_256x64``
      - 4.0 mW
-     - at least 3.1 mW
-     - at most 0.9 mW
+     - 3.10 mW
+     - 0.9 mW
+     - 4.0 mW
    * - ``fakeram7_128x64``
      - 4.0 mW
-     - at least 3.1 mW
-     - at most 0.9 mW
+     - 3.10 mW
+     - 0.9 mW
+     - 4.0 mW
    * - ``fakeram_256x128``
      - 6.0 mW
-     - at least 3.1 mW
-     - at most 2.9 mW
+     - 3.19 to 3.31 mW
+     - 2.9 mW
+     - 6.1 to 6.2 mW
 
 Power virus
 ~~~~~~~~~~~
@@ -914,13 +978,18 @@ held half the time, and its collars would idle.)
 Full load lasts only while all four banks run read-write elements. The
 first element only writes (128 cycles for bank 2, 256 for the others), and
 bank 2 reaches its final read-only element after 1,152 cycles, where the
-tile makes more records than the link carries. The power window is
-therefore cycles 256 to 1,152 after the start pulse, about 233 ns to
-1,047 ns. The bench prints the window as ``virus_from_ns`` and
-``virus_to_ns``, and sign-off takes the activity over it. Within the window
-the bench requires each tile's held fraction to be near 0 and each link's
-busy fraction and each capture bank's write fraction to be near 1, and the
-throughput figures to read 1000 and 4000.
+tile makes more records than the link carries. The power window therefore
+lies within cycles 256 to 1,152 after the start pulse. The bench takes it
+from about cycle 300 to about cycle 1,080 of a second pass and prints it as
+``virus_from_ns`` and ``virus_to_ns``, and sign-off takes the activity over
+it. In ``signoff_tile_4`` and ``signoff_top_4`` that was 3,080 to 3,759 ns
+of the run, 679 ns or 747 cycles. Within the window the bench requires each
+tile's held fraction to be near 0 and each link's busy fraction and each
+capture bank's write fraction to be near 1, and the throughput figures to
+read 1000 and 4000. Both runs read a held fraction of 0, busy fractions of
+1.000, write fractions of 0.9987, 1000 and 4000, and sign-off put the
+power over the window at 26.21 mW for the tile and 151.9 mW for the whole
+top with its four tiles.
 
 The force pattern alternates between 0x5555...5555 and 0xAAAA...AAAA on
 each forced read of a bank, and banks 1 and 3 start with the opposite

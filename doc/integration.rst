@@ -1,0 +1,497 @@
+Ringsted-MBIST integration
+==========================
+
+``mbist_top`` is a hard block of 600 x 200 um in ASAP7. Four copies of the
+hardened tile ``mbist_tile`` stand along its north edge, and the capture
+SRAMs and the top's logic fill the south band. The chip drives it through
+one 32-bit packet link on ``clk_host`` and clocks the BIST from the PLL on
+``clk_bist``. This page gives what the chip team needs to place, feed, clock,
+time and test the block, and the rules for placing the tile in another top.
+The ports and their behaviour are specified in the Ringsted-MBIST interface.
+
+Figures measured on the layout carry the name of the run that made them, as
+the runs are named in the Runs table. The final layouts of both levels are
+signed off in ``signoff_tile_4`` and ``signoff_top_4``. Every check of the
+layouts passes there. The tile's run failed only on the comparison with the
+recorded figures, which the new layout had moved and part runs have since
+renewed, and the top's run failed only where it reads the tile's verdict.
+``top_route_3`` records the top's layout with the flat clock figures,
+and ``hold_repair_1`` the hold repair of both levels. Budgets and targets
+taken from the specification or the constraints carry no run name.
+
+Placement
+---------
+
+The block is placed in R0. Its core lies 1.08 um inside the die edge, and
+every signal pin is on the south edge, starting at the south-west corner.
+The supply pins are the M9 straps under the bumps (see `Power`_). The
+layout uses every layer from M1 to M9 over the whole outline, so the chip
+routes no signals across the block. The block asks for no keep-out
+outside its outline.
+
+Mirroring the block about its vertical axis, or rotating it by 180 degrees,
+would put each net's M9 straps under the other net's bumps, and a mirror
+about the horizontal axis would turn the pins to the north. Only R0 has
+been analysed.
+
+.. list-table:: Layers
+   :header-rows: 1
+
+   * - Layer
+     - ``mbist_top``
+     - ``mbist_tile``
+   * - M1
+     - cell pins, follow-pin rails
+     - cell pins, follow-pin rails
+   * - M2 to M4
+     - signals (M2 also rails), pins on M3
+     - signals (M2 also rails), pins on M3
+   * - M5, M6
+     - signals, clock nets, grid straps every 5.4 um in the south band
+     - signals, clock nets, grid straps every 5.4 um, M6 straps are the
+       supply pins
+   * - M7
+     - signals and clock nets except over the tiles (closed by routing
+       blockages), grid straps every 5.4 um (2.7 um over the tiles)
+     - not used
+   * - M8
+     - grid only, 2 um straps of each net every 6.2 um
+     - not used
+   * - M9
+     - grid only, the supply pins
+     - not used
+
+The SRAM macros block M1 to M4 and the tiles M1 to M6. Clock nets have
+double spacing on M5 to M7 (M5 and M6 in the tile) but the least width,
+because M5 and M6 have no legal width at twice the minimum.
+
+All 114 signal pins sit on M3 at y = 0, 0.018 um wide and 0.038 um deep,
+in the order below at a pitch of 0.576 um (16 M3 tracks). Bit 0 of each
+bus is the westernmost. The places are those of ``signoff_top_4``.
+
+.. list-table:: Signal pins, centre x in um
+   :header-rows: 1
+
+   * - Pins
+     - x
+   * - ``clk_bist``
+     - 4.005
+   * - ``rst_bist_n``
+     - 4.581
+   * - ``clk_host``
+     - 5.157
+   * - ``rst_host_n``
+     - 5.733
+   * - ``host_in_valid``
+     - 6.309
+   * - ``host_in_data[31:0]``
+     - 6.885 to 24.741
+   * - ``host_in_ready``
+     - 25.317
+   * - ``host_out_valid``
+     - 25.893
+   * - ``host_out_data[31:0]``
+     - 26.469 to 44.325
+   * - ``host_out_ready``
+     - 44.901
+   * - ``test_mode``
+     - 45.477
+   * - ``scan_en``
+     - 46.053
+   * - ``scan_in[19:0]``
+     - 46.629 to 57.573
+   * - ``scan_out[19:0]``
+     - 58.149 to 69.093
+
+Inputs are timed as driven by ``BUFx4_ASAP7_75t_R`` and the clocks by
+``BUFx8_ASAP7_75t_R``, every output carries 10 fF, and the slew limit is
+320 ps. A weaker driver or a heavier load outside needs a new check.
+
+Clocks
+------
+
+``clk_bist`` (909 ps) and ``clk_host`` (4 ns) are asynchronous and enter at
+the south-west corner on M3 (see the pin table). In ``shift`` both run at
+10 ns.
+
+``clk_bist`` comes from the PLL that also clocks the test chip's other
+clients. The specification asks for an insertion delay of 595 ps (575 to
+615 ps) at the slow corner from the ``clk_bist`` pin to the farthest tile
+flip-flop, and the chip's other clients of the PLL are built to 595 ps. This
+block presents 597.6 ps at the slow corner to its farthest tile flip-flop,
+within the band, and the chip must balance the PLL's distribution to the
+block's figure. ``make clock-check`` times both levels flat and gives these
+figures.
+
+.. list-table:: ``clk_bist`` arrival at the registers of both levels (``top_route_3``)
+   :header-rows: 1
+
+   * - Corner
+     - Earliest
+     - Latest
+     - Skew
+     - Required
+   * - slow
+     - 545.5 ps
+     - 597.6 ps (farthest tile flip-flop)
+     - 52.0 ps
+     - 575 to 615 ps, skew at most 100 ps
+   * - fast
+     - 316.3 ps
+     - 364.6 ps
+     - 48.3 ps
+     - skew at most 100 ps
+
+At the slow corner the tiles' registers lie between 564.2 and 597.6 ps and
+the top's own between 545.5 and 590.9 ps. At the fast corner they lie
+between 335.6 and 358.4 ps and between 316.3 and 364.6 ps. The typical
+corner is not timed flat. Sign-off puts the mean arrival at the top's own
+``clk_bist`` registers at 568.6 ps slow, 422.1 ps typical and 338.3 ps fast
+(``signoff_top_4``).
+
+``clk_host`` has a small tree of its own in the host corner and no
+insertion target. Its registers see it 95 to 113 ps after the pin at the
+slow corner (mean 103.4 ps), 77.1 ps typical and 62.4 ps fast
+(``signoff_top_4``).
+
+Host link
+---------
+
+The host ports meet a flip-flop beside the pins, and the constraints give
+the chip a share of each 4 ns ``clk_host`` cycle. Both budgets count from
+the mean ``clk_host`` arrival at those flip-flops, about 0.1 ns after the
+pin at the slow corner. Every minimum delay outside is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside the block
+     - Worst slack at the block (``signoff_top_4``)
+   * - ``host_in_valid``, ``host_in_data``, ``host_out_ready``
+     - at most 1.8 ns from the clock edge to the pin
+     - setup +1.39 ns slow, hold +61 ps slow and +21 ps fast
+   * - ``host_in_ready``, ``host_out_valid``, ``host_out_data``
+     - at most 1.6 ns from the pin to the capturing edge
+     - setup +1.97 ns slow, hold +140 ps slow and +68 ps fast
+
+The same budgets hold in ``shift``. The handshake is the plain valid and
+ready of the interface specification (Top ports), and the link has no
+other timing rule.
+
+Resets
+------
+
+``rst_bist_n`` and ``rst_host_n`` are active low. Each is caught
+asynchronously and released through a two-stage synchronizer in its own
+domain, so the chip may assert a reset at any time and for any length, and
+needs no synchronizer of its own. In ``func`` the path from each reset pin
+is bounded by one ``clk_bist`` period (909 ps), and recovery at the
+synchronizers has +697 ps of slack at the slow corner (``signoff_top_4``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - The chip must
+   * - ``rst_host_n`` alone
+     - the packet engine, both crossings and any request in service, but
+       not a running test, the configuration or the captured records
+     - expect the engine to take the first header by the fifth rising
+       ``clk_host`` edge after release
+   * - ``rst_bist_n`` alone
+     - every test, the tiles, the record path, the capture pointers,
+       counters and configuration, and both crossings
+     - expect status ``RESET`` to every command until the ``clk_bist``
+       side is out of reset, at most 8 ``clk_bist`` and 4 ``clk_host``
+       cycles after release
+   * - both, at power-up
+     - everything
+     - run both clocks while it releases the resets
+
+A reset takes effect on the second rising edge after the pin falls, so one
+more word can still move on the host link. Both sides of the crossings
+stay in reset until both domains are out of reset, and the ``clk_bist``
+side waits until it has seen the ``clk_host`` side leave reset. The
+``clk_host`` clock must therefore run whenever the ``clk_bist`` side is to
+come out of reset. The interface specification (Resets) gives the full
+behaviour.
+
+Test
+----
+
+``test_mode`` and ``scan_en`` are static in every mode, so the chip ties
+both low in functional use or drives them from its test controller, which
+holds ``test_mode`` for the whole of a test. With ``test_mode`` high the
+reset synchronizers are bypassed and each reset pin acts directly on its
+domain, so the tester holds both resets high while it shifts and captures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+     - Resets
+   * - ``shift``
+     - 1
+     - 1
+     - both at 10 ns or slower
+     - held high
+   * - ``capture``
+     - 1
+     - 0
+     - 909 ps and 4 ns
+     - held high
+
+In ``shift`` the tester gets 4 ns of the 10 ns period on each side of the
+scan pins. The design has full scan with ``SDFH`` flip-flops, whose output
+is inverted, so a bit leaves a chain inverted once for each flip-flop.
+No chain crosses a clock domain or a level, so there are no lockup latches.
+The eight flip-flops of the reset synchronizers are not on a chain. The
+lengths below come from ``make scan-sim``, which shifted every chain of
+both levels on the layout of ``signoff_top_4``.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - ``scan_in`` and ``scan_out`` bit
+     - Chain
+     - Clock
+     - Flip-flops
+     - At ``scan_out``
+   * - 4t, 4t + 2 (t = 0 to 3)
+     - chains 0 and 2 of tile t
+     - ``clk_bist``
+     - 1,900
+     - as shifted in
+   * - 4t + 1, 4t + 3
+     - chains 1 and 3 of tile t
+     - ``clk_bist``
+     - 1,901
+     - inverted
+   * - 16, 17
+     - top
+     - ``clk_bist``
+     - 2,545
+     - inverted
+   * - 18
+     - top
+     - ``clk_bist``
+     - 2,546
+     - as shifted in
+   * - 19
+     - top
+     - ``clk_host``
+     - 278
+     - as shifted in
+
+Bits 0 to 15 pass through the top to the tiles without a flip-flop of the
+top. The longest chain takes 2,546 shift cycles, 25.5 us at 100 MHz. The
+crossings between ``clk_bist`` and ``clk_host`` are only bounded in delay,
+so a capture that pulses both clocks must treat them as asynchronous.
+
+Power
+-----
+
+Bumps lie on a 50 um grid with pads of 20 um, in twelve columns of four.
+The columns alternate by net: VSS at x = 25, 125, ... 525 um and VDD at
+x = 75, 175, ... 575 um, with the rows at y = 25, 75, 125 and 175 um. Each
+column has a bundle of eleven 2 um M9 straps 4.2 um apart, and the five in
+the middle lie under the pad. The chip lands each bump on those five
+straps. Sign-off feeds the grid at 25 points under each pad, 600 a net.
+The block's grid from M9 down to the cells is its own, and the chip adds
+no straps over it.
+
+Power is from sign-off on the power virus (the bench run
+``+test=virus_workload``) at the typical corner and 0.7 V. VDD and VSS
+carry the same current. The bump figure is the mean over the 24 bumps of a
+net, and the current of a single bump was not analysed.
+
+.. list-table:: Power on each rail
+   :header-rows: 1
+
+   * - Load
+     - Power
+     - Current
+     - Mean per bump
+     - Run
+   * - virus
+     - 151.9 mW
+     - 217.0 mA
+     - 9.0 mA
+     - ``signoff_top_4``
+   * - 1.25 times the virus
+     - 189.9 mW
+     - 271.2 mA
+     - 11.3 mA
+     - ``signoff_top_4``
+
+Of the 151.9 mW, the four tiles draw 104.8 mW (26.21 mW each,
+``signoff_tile_4``), the capture SRAMs 24.6 mW and the top's logic and
+clock 22.5 mW. The SRAMs together account for 85.0 mW, which is an
+estimate (see `Estimates and gaps`_).
+
+The requirement allows 3% static drop per rail in the block's drop map at
+1.25 times the virus power, and the limit is shared between the levels,
+because the drop of a tile adds to the top's drop at the tile's pins. The
+3% is therefore the block's budget over both levels, split into a share of
+0.75% for the tile and 2.25% for the top. Static drop is linear in the
+load, so the figures at 1.25 times are sign-off's scaled by 1.25
+(``make ir-maps``).
+
+.. list-table:: Static drop, fed at the bumps (0.7 V)
+   :header-rows: 1
+
+   * - Level
+     - Virus, VDD and VSS
+     - 1.25 times, VDD and VSS
+     - Share at 1.25 times
+     - Run
+   * - ``mbist_tile``, from its M6 pins
+     - 0.270%, 0.262%
+     - 0.337%, 0.327%
+     - 0.75%
+     - ``signoff_tile_4``
+   * - ``mbist_top``, from the bumps
+     - 1.424%, 1.667%
+     - 1.780%, 2.084%
+     - 2.25%
+     - ``signoff_top_4``
+   * - both levels summed
+     - 1.694%, 1.929%
+     - 2.117%, 2.411% (14.8 mV, 16.9 mV)
+     - 3%
+     - ``signoff_tile_4``, ``signoff_top_4``
+
+The block's drop is counted from ideal supplies at the bump feed points.
+What the block presents to the chip is the static drop of both levels
+summed, 2.117% on VDD and 2.411% on VSS at 1.25 times the virus power. In
+``signoff_top_4`` the top's VDD drop is worst at the centre of
+``u_tile_1``, and its VSS drop at a clock leaf buffer beside the crossbar at
+(370.4, 85.3) um. That buffer is also the worst of the top's own cells on
+VDD, and sees 1.66% on VDD and 2.08% on VSS at 1.25 times. In the tile the worst drop lies at the
+SRAM of bank 2 (``signoff_tile_4``).
+
+.. image:: images/ir_mbist_top_VDD.png
+   :alt: VDD drop map of mbist_top at 1.25 times the virus power, tiles in grey, worst point at the centre of u_tile_1
+
+The map shows the top's VDD drop at 1.25 times the virus power, at full
+scale at the top's 2.25% share. The tiles are grey, and the cross marks
+the worst point at the centre of ``u_tile_1``.
+
+Views
+-----
+
+``make handoff`` builds the hand-off views of both levels into
+build/handoff, and its MANIFEST names each file with the step that wrote
+it. The tile comes as LEF abstract, Liberty at the slow, typical and fast
+corners, netlist, SPEF, SDC of each mode and GDS. The top comes as GDS
+with the tiles merged, LEF abstract, netlist, SPEF and SDC of each mode.
+The virus activity over the power window and the IR maps come with them.
+The tile's Liberty views agree with the flat tile within 0.6 ps at every
+port group (``make handoff``, which allows 2 ps).
+No timing model of the top is written, so the chip times the block flat
+from its netlists and SPEF, as ``make flat-timing`` does for both levels.
+The GDS holds no SRAM layout, because the fakeram macros are black boxes
+(see `Estimates and gaps`_).
+
+The tile in another top
+-----------------------
+
+The tile (``mbist_tile``) is 135.826 x 85.701 um (``signoff_tile_4``), and
+it is placed in R0. The points below are what this top does to meet the
+sign-off of the tile, and another top needs the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+   * - pins
+     - All 220 signal pins are on M3 on the south edge, 0.468 um apart
+       from x = 2.385 um (``cfg_rdata[0]``) to 104.877 um
+       (``scan_out[3]``, ``signoff_tile_4``). The record link is in the
+       middle with ``clk_bist`` at x = 67.905 um, the configuration ports
+       lie west of it and ``tile_busy``, ``tile_id``, reset and test ports
+       east of it.
+   * - orientation
+     - R0, with the pins facing the top's logic. Other orientations were
+       not analysed.
+   * - routing over it
+     - The abstract blocks M1 to M6 over the whole tile, so the top can
+       route over it on M7 and above only. This top closes M7 over each
+       tile with routing blockages between its grid straps, and no top
+       signal runs over a tile (``make tile-exposure``, ``top_route_3``).
+   * - keep-out
+     - Rows and the top's lower grid stay 2.16 um clear of the tile.
+   * - grid over it
+     - The supply pins are 16 VDD and 16 VSS straps on M6, 0.288 um wide
+       and 5.4 um apart, from x = 1.08 to 134.73 um. This top lands M7
+       straps on them every 2.7 um with a VDD and VSS pair astride the
+       tile's centre, because the top's drop analysis draws the tile's
+       current there.
+   * - power and drop
+     - 26.21 mW on the virus run, 0.270% and 0.262% of drop from its pins
+       (``signoff_tile_4``), so the top must keep its own drop at the tile
+       within 2.25% at 1.25 times the virus power.
+   * - clock
+     - The top's tree reaches the tile's clock pin earlier than the top's
+       own registers by about the tile's register latency, so that the
+       tile's registers fall inside the window of the top's own. From the
+       tile's clock pin the latency is 168.3 to 193.6 ps (mean 178.3 ps)
+       slow, 123.1 to 143.2 ps (131.0 ps) typical and 97.0 to 115.4 ps
+       (104.1 ps) fast (``signoff_tile_4``). The Liberty view carries the
+       same insertion for the top's tree builder.
+   * - port timing
+     - Every tile port is registered inside the tile. The top gets 500 ps
+       of the 909 ps cycle outside the tile, counted from the mean clock
+       arrival at the tile's registers, and must register each tile
+       output before any logic. In ``shift`` the scan ports get 5 ns
+       outside.
+   * - reset and ties
+     - ``rst_bist_n`` must be synchronous to ``clk_bist`` at the tile's
+       pin, from the top's synchronizer. ``tile_id`` is tied per instance,
+       and ``test_mode`` is not read inside the tile.
+   * - views
+     - LEF, Liberty (slow, typical, fast), netlist, SPEF and GDS from
+       ``make handoff``. The tile's flow writes the latency figures above
+       beside its views.
+
+Estimates and gaps
+------------------
+
+These figures are estimates.
+
+- SRAM timing. The fakeram Liberty views are typical only, so the SRAMs
+  carry a 10% derate at every corner, and paths through them are
+  estimates.
+- SRAM power. Sign-off counts each macro's own Liberty power on the virus
+  run and adds the requirement's figure less that power. Each macro thus
+  counts at the requirement's 4.0 mW (``fakeram_256x64`` and
+  ``fakeram7_128x64``) or 6.1 to 6.2 mW (``fakeram_256x128``), and the
+  256x32 macro at its Liberty power of 3.10 mW, above its 2.5 mW. The
+  power and the drop that rest on them are estimates.
+- Switching activity. It comes from a simulation without cell delays, so
+  glitch power is left out.
+- Tile current in the top. The top's drop analysis draws each tile's whole
+  current at the tile's centre on its M6 pins.
+
+These were not analysed.
+
+- Crosstalk and noise. Neither level was analysed for signal integrity.
+  The router's crosstalk repair is off at the top, because no top signal
+  runs over a tile and the six top nets beside tile pins meet them end-on
+  with no parallel run (``make tile-exposure``, ``top_route_3``).
+- Dynamic drop and electromigration. Only static drop was analysed.
+- Layout of the SRAMs. The fakeram macros have no layout, so the GDS, the
+  rule check and the connectivity check take them as their LEF pins.
+- Devices. ASAP7 has no LVS deck, so metal and vias were traced to the
+  cells' pins and no device was extracted.
+- Rule check coverage. The deck ran on a sample of windows (240 of 1,200
+  in the top, 36 of 126 in the tile), markers of rules that stock blocks
+  also break were not judged, and the kit has no antenna rules.
+- Extraction corners. One set of RC rules serves the slow and the fast
+  corner.
