@@ -28,6 +28,9 @@ help:
 	@echo "make top-place   the top through detailed placement"
 	@echo "make signoff     both levels rebuilt to GDS, then sign-off and the project's checks"
 	@echo "make handoff     hand-off views of both levels with a manifest, in build/handoff"
+	@echo "make hold-margin the tile's hold slack flat in the top against alone"
+	@echo "make tile-exposure  the top's wiring over and beside the tiles"
+	@echo "make alive-proof the command crossing's alive flag, proved (outside CI)"
 
 # Continuous integration
 ci: ci-function ci-flow ci-equiv ci-early ci-floorplan
@@ -73,6 +76,7 @@ signoff:
 	signoff run -j $(THREADS) signoff/mbist_top.toml || status=1; \
 	$(MAKE) --no-print-directory clock-check || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory tile-exposure || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory targets || status=1; \

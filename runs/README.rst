@@ -40,6 +40,10 @@ Run                      Level       Stage reached       WNS (ps)  TNS (ps)  Hol
 `rtl_freeze`_            both        RTL freeze          n/a       n/a       n/a        n/a       n/a  n/a
 `make_signoff_1`_        both        make signoff, PASS  +118.9    0         +4.0       0 tracks  0    5,613, 48.9%
 `make_signoff_2`_        both        make signoff, PASS  +118.9    0         +4.0       0 tracks  0    5,613, 48.9%
+`hold_repair_1`_         both        GDS, hold by cause  +36.3     0         +6.7       0 tracks  0    4,960, 48.4%
+`signoff_tile_4`_        mbist_tile  sign-off, record    +179.7    0         +6.6       0 tracks  0    4,017, 55.0%
+`top_route_3`_           mbist_top   GDS, flat clocks    +36.3     0         +6.7       0 tracks  0    4,960, 48.4%
+`signoff_top_4`_         mbist_top   sign-off, levels    +50.5     0         +6.9       0 tracks  0    4,960, 48.4%
 =======================  ==========  ==================  ========  ========  =========  ========  ===  =======================
 
 .. _tile_place_1: tile_place_1.rst
@@ -65,3 +69,7 @@ Run                      Level       Stage reached       WNS (ps)  TNS (ps)  Hol
 .. _rtl_freeze: rtl_freeze.rst
 .. _make_signoff_1: make_signoff_1.rst
 .. _make_signoff_2: make_signoff_2.rst
+.. _hold_repair_1: hold_repair_1.rst
+.. _signoff_tile_4: signoff_tile_4.rst
+.. _top_route_3: top_route_3.rst
+.. _signoff_top_4: signoff_top_4.rst
