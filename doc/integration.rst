@@ -11,10 +11,9 @@ The ports and their behaviour are specified in the Ringsted-MBIST interface.
 
 Figures measured on the layout carry the name of the run that made them, as
 the runs are named in the Runs table. The final layouts of both levels are
-signed off in ``signoff_tile_4`` and ``signoff_top_4``. Every check of the
-layouts passes there. The tile's run failed only on the comparison with the
-recorded figures, which the new layout had moved and part runs have since
-renewed, and the top's run failed only where it reads the tile's verdict.
+those of release 1.0 (commit ``2fb1b95``). They were checked whole in
+``signoff_tile_4`` and ``signoff_top_4``, and signed off whole with every
+project check from a clean checkout in ``make_signoff_4``.
 ``top_route_3`` records the top's layout with the flat clock figures,
 and ``hold_repair_1`` the hold repair of both levels. Budgets and targets
 taken from the specification or the constraints carry no run name.
@@ -391,8 +390,8 @@ it. The tile comes as LEF abstract, Liberty at the slow, typical and fast
 corners, netlist, SPEF, SDC of each mode and GDS. The top comes as GDS
 with the tiles merged, LEF abstract, netlist, SPEF and SDC of each mode.
 The virus activity over the power window and the IR maps come with them.
-The tile's Liberty views agree with the flat tile within 0.6 ps at every
-port group (``make handoff``, which allows 2 ps).
+The tile's Liberty views agree with the flat tile within 0.44 ps at every
+port group (``make handoff`` in ``release_1``, which allows 2 ps).
 No timing model of the top is written, so the chip times the block flat
 from its netlists and SPEF, as ``make flat-timing`` does for both levels.
 The GDS holds no SRAM layout, because the fakeram macros are black boxes
@@ -483,7 +482,7 @@ These were not analysed.
 
 - Crosstalk and noise. Neither level was analysed for signal integrity.
   The router's crosstalk repair is off at the top, because no top signal
-  runs over a tile and the six top nets beside tile pins meet them end-on
+  runs over a tile and the nine top nets beside tile pins meet them end-on
   with no parallel run (``make tile-exposure``, ``top_route_3``).
 - Dynamic drop and electromigration. Only static drop was analysed.
 - Layout of the SRAMs. The fakeram macros have no layout, so the GDS, the

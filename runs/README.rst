@@ -45,6 +45,8 @@ Run                      Level       Stage reached       WNS (ps)  TNS (ps)  Hol
 `top_route_3`_           mbist_top   GDS, flat clocks    +36.3     0         +6.7       0 tracks  0    4,960, 48.4%
 `signoff_top_4`_         mbist_top   sign-off, levels    +50.5     0         +6.9       0 tracks  0    4,960, 48.4%
 `make_signoff_3`_        mbist_tile  make signoff, PASS  +179.7    0         +6.6       0 tracks  0    4,017, 55.0%
+`make_signoff_4`_        both        make signoff, PASS  +50.5     0         +6.6       0 tracks  0    4,960, 48.4%
+`release_1`_             both        release 1.0, PASS   +50.5     0         +6.6       0 tracks  0    4,960, 48.4%
 =======================  ==========  ==================  ========  ========  =========  ========  ===  =======================
 
 .. _tile_place_1: tile_place_1.rst
@@ -75,3 +77,5 @@ Run                      Level       Stage reached       WNS (ps)  TNS (ps)  Hol
 .. _top_route_3: top_route_3.rst
 .. _signoff_top_4: signoff_top_4.rst
 .. _make_signoff_3: make_signoff_3.rst
+.. _make_signoff_4: make_signoff_4.rst
+.. _release_1: release_1.rst

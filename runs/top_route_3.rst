@@ -20,12 +20,13 @@ M7, over each tile between the grid's straps, after the grid is built (400 block
 this layout::
 
   layer  nets_over  length_over  pin_nets  pin_run_max  run_max_um
-  M2     0          0.000        3         0.000        0.000
-  M4     0          0.000        3         0.000        0.000
+  M2     0          0.000        4         0.000        0.000
+  M4     0          0.000        5         0.000        0.000
   (every other layer 0)
-  [INFO FLW-0966] 0 top nets over the tiles, 6 beside their signal pins
+  [INFO FLW-0966] 0 top nets over the tiles, 9 beside their signal pins
 
-The six nets pass the tiles' M3 pins end-on, 42 nm or more away, with no parallel run, under
+The nine nets pass the tiles' M3 pins end-on, with no parallel run. In the scratch layout
+where the blockages were tried the nearest such wire stood 42 nm from a pin, under
 0.004 fF of coupling a pin by hand. In a scratch run with the blockages in place and the
 repair on, the repair still buffered 7,485 nets with 9,307 buffers and left setup at
 -53.5 ps at global route, so it answers no coupling into the tiles, and it stays off
