@@ -10,6 +10,7 @@ include tb/bench.mk
 include tests/tests.mk
 include tests/targets/targets.mk
 include flow/handoff.mk
+include eco/layout.mk
 
 LEVELS := mbist_tile mbist_top
 SIGNOFF_OUT := build/signoff
