@@ -11,6 +11,7 @@ include tests/tests.mk
 include tests/targets/targets.mk
 include flow/handoff.mk
 include eco/layout.mk
+include flow/crosstalk.mk
 
 LEVELS := mbist_tile mbist_top
 SIGNOFF_OUT := build/signoff
@@ -31,6 +32,7 @@ help:
 	@echo "make handoff     hand-off views of both levels with a manifest, in build/handoff"
 	@echo "make hold-margin the tile's hold slack flat in the top against alone"
 	@echo "make tile-exposure  the top's wiring over and beside the tiles"
+	@echo "make crosstalk-bound  timing with coupling counted twice (setup) and not at all (hold)"
 	@echo "make alive-proof the command crossing's alive flag, proved (outside CI)"
 
 # Continuous integration
