@@ -105,6 +105,14 @@ for { set bank 0 } { $bank < 4 } { incr bank } {
   set not_wrapped($bank) [complement_net "u_capture_$bank.wrapped\$_SDFFE_PP0P_" $center_x $center_y]
 }
 set reset_net [complement_net "u_bist_reset_sync.stage3_n\$_DFF_P_" $center_x $center_y]
+for { set index 0 } { $index < 8 } { incr index } {
+  utl::info FLW 977 "command_header\[$index\] complement: [$address_low_net($index) getName]"
+}
+for { set bank 0 } { $bank < 4 } { incr bank } {
+  utl::info FLW 977 "bank $bank full complement: [$not_full($bank) getName],\
+    wrapped complement: [$not_wrapped($bank) getName]"
+}
+utl::info FLW 977 "clk_bist reset: [$reset_net getName]"
 
 # New cells and nets
 set prefix eco1_top_status
