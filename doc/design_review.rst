@@ -165,7 +165,14 @@ a requirement, and a minor one costs margin or miscounts a figure.
      - ``+test=overflow``, an ``UNLOAD`` directly behind a ``STOP`` with
        full FIFOs is answered ``BUSY`` until capture ends and then returns
        the complete log, ``+test=commands``, an ``UNLOAD`` while capturing
-       is answered ``BUSY``
+       is answered ``BUSY``, ``+test=collision``, with a ``STOP`` while
+       every FIFO of all four tiles sits at the mark and their records go
+       to one capture bank (``TOP_STATUS`` behind the ``STOP`` shows tile
+       2 busy, the ``LINK_BEATS`` read next shows records of that tile
+       still in its FIFOs, and the log matches the reference model), and
+       with ``TOP_STATUS`` read on each of 16 cycles around the end of a
+       test whose last read fails, where the tile's busy bit must fall once
+       and stay low
    * - DR-13
      - Forced fail alternated its pattern over all reads, so with only even
        addresses forced each record of a rising element carried 0x5555...

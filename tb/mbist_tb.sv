@@ -123,6 +123,10 @@ module mbist_tb;
   // Records last unloaded by check_capture, in entry order
   logic [127:0] captured[4][$];
 
+  // Placing a host command on a chosen clk_bist cycle
+  real     host_pause_ns = 0.0;
+  realtime bist_edge_time = 0.0;
+
   // Port drivers. Verilator does not always carry a port written from
   // class code into the design's combinational logic, so the class only
   // sets levels and fires an event, and these blocks drive the ports.
@@ -950,6 +954,47 @@ module mbist_tb;
       for (int c = 0; c < 4; c++) begin
         if (top_capture_writes[c] != 0) fail($sformatf("r1 after an idle spell: capture bank %0d written %0d times", c, top_capture_writes[c]));
       end
+
+      long_program();
+    endtask
+
+    // A list of 52 operations per address over five backgrounds takes
+    // banks 0, 1 and 3 to 66,560 operations, past the carry into bit 16 of
+    // the bank counters and of RUN_CYCLES. Element 6 of the last background starts at
+    // operation 65,536, so the stamps of its records carry bit 16 as well.
+    static task automatic long_program();
+      tile_setting     s;
+      longint unsigned longest;
+
+      s = new();
+      s.algorithm = 8;
+      s.backgrounds = 32'h1F;
+      s.window_element = 32'h66;
+      s.program_length = 7;
+      s.program_element[0] = element_word(1'b0, "w0,r0,w1,r1,w0,r0,w1,r1");
+      s.program_element[1] = element_word(1'b1, "r1,w0,r0,w1,r1,w0,r0,w1");
+      s.program_element[2] = element_word(1'b0, "r1,w0,r0,w1,r1,w0,r0,w0");
+      s.program_element[3] = element_word(1'b1, "r0,w1,r1,w0,r0,w1,r1,w1");
+      s.program_element[4] = element_word(1'b0, "r1,w0,r0,w0,r0,w1,r1,w0");
+      s.program_element[5] = element_word(1'b1, "r0,w1,r1,w1,r1,w0,r0,w0");
+      s.program_element[6] = element_word(1'b0, "r0,w1,r1,w0");
+      configure_all(s);
+      plant(0, 1, 200, 17, 1'b1);
+      plant(2, 3, 37, 30, 1'b0);
+      model.run();
+      longest = 0;
+      foreach (model.operations[t, b]) if (model.operations[t][b] > longest) longest = model.operations[t][b];
+      if (longest != 66560) fail($sformatf("long list: the model runs %0d operations", longest));
+
+      // Poll only near the end, since every read of the host link costs
+      // simulation time
+      start_test();
+      wait_bist_cycles(longest);
+      wait_idle("long list");
+      check_capture("long list", 4'b1111);
+      $display("long list: RUN_CYCLES %0d, %0d operations", top_run_cycles, longest);
+      if (top_run_cycles < longest || top_run_cycles > longest + 64) fail($sformatf("long list: RUN_CYCLES %0d", top_run_cycles));
+      clear_faults();
     endtask
 
     // Stuck cells under March B, whose repeats a few cycles apart merge
@@ -1123,6 +1168,138 @@ module mbist_tb;
       for (int c = 1; c < 4; c++) begin
         if (model.expected[c].size() != 0) fail("collision: the planted keys reach more than capture bank 0");
       end
+      clear_faults();
+
+      held_at_end();
+      busy_by_cycle();
+    endtask
+
+    // STOP while every FIFO of every tile sits at the mark, all four tiles
+    // keyed to capture bank 0, so each link drains at a quarter of the
+    // bank. The banks have stopped when STOP answers, and the top must keep
+    // capturing on tile_busy while the FIFOs empty. Banks 0, 1 and 3 fail
+    // in background 0 from address 128 on and bank 2 in background 1, so
+    // all four banks of a tile fail together from operation 384. STOP
+    // comes some 80 cycles into that burst, which keeps capture bank 0
+    // below 256 records. The two reads behind STOP come back before tile 2
+    // has drained at the run's 0.909 ns clk_bist period, but not at 0.6 ns.
+    static task automatic held_at_end();
+      tile_setting     s;
+      logic [31:0]     data;
+      logic [31:0]     top_status;
+      logic [31:0]     beats;
+      logic [3:0]      status;
+      logic [31:0]     payload[$];
+      longint unsigned start_cycle;
+
+      for (int t = 0; t < 4; t++) begin
+        s = write_then_read(1'b0);
+        s.backgrounds = 32'h03;
+        configure_tile(t, s);
+        for (int b = 0; b < 4; b++) begin
+          for (int a = 0; a < bank_words(b); a++) begin
+            if (capture_bank(t, b, a) != 0) continue;
+            if (b == 2) plant(t, b, a, 2 * t + 1, 1'b0);
+            else if (a >= 128) plant(t, b, a, 2 * t, 1'b1);
+          end
+        end
+      end
+      start_test();
+      start_cycle = accept_cycle;
+      while (bist_cycles < start_cycle + 470) @(posedge clk_bist);
+      transmit_queue.push_back({OPCODE_STOP, 28'h0});
+      transmit_queue.push_back({OPCODE_READ, 16'h0000, top_address(TOP_STATUS)});
+      transmit_queue.push_back({OPCODE_READ, 16'h0000, top_address(TOP_LINK_BEATS + 2)});
+      receive_response(OPCODE_STOP, status, payload);
+      if (status != STATUS_OK) fail($sformatf("held FIFOs: STOP answered status %0d", status));
+      receive_response(OPCODE_READ, status, payload);
+      top_status = payload.size() == 1 ? payload[0] : '0;
+      receive_response(OPCODE_READ, status, payload);
+      beats = payload.size() == 1 ? payload[0] : '0;
+      wait_idle("held FIFOs");
+
+      model.ambiguous = 0;
+      model.notes.delete();
+      for (int t = 0; t < 4; t++) begin
+        for (int b = 0; b < 4; b++) begin
+          read_tile(t, TILE_BANK_OPERATIONS + b, data);
+          model.run_bank(t, b, longint'(data));
+        end
+      end
+      $display("held FIFOs: TOP_STATUS %02h after STOP, then LINK_BEATS 2 at %0d of %0d", top_status[7:0], beats, model.raw_count(2));
+      if (!top_status[0] || !top_status[6]) fail($sformatf("held FIFOs: TOP_STATUS %08h after STOP", top_status));
+      if (beats + 2 > model.raw_count(2)) fail($sformatf("held FIFOs: tile 2 sent %0d of %0d records before LINK_BEATS was read", beats, model.raw_count(2)));
+      check_capture("records held in the FIFOs at STOP", 4'b0000);
+      clear_faults();
+    endtask
+
+    // The last read of tile 2 fails, so its record reaches empty FIFOs
+    // after the bank has finished. TOP_STATUS is read on each cycle of a
+    // span around the end of the tile's busy spell, one test per cycle,
+    // and bit 6 must fall once and stay low. To land a READ on a chosen
+    // clk_bist cycle, clk_host is paused ahead of the edge that takes it,
+    // which then falls half a clk_bist period before the wanted edge.
+    static task automatic busy_by_cycle();
+      tile_setting s;
+      logic [3:0]  status;
+      logic [31:0] payload[$];
+      string       pattern;
+      bit          fallen;
+
+      for (int t = 0; t < 4; t++) begin
+        s = new();
+        s.algorithm = 8;
+        s.program_length = 1;
+        s.program_element[0] = element_word(1'b0, "w0,r0");
+        s.bank_enable = (t == 2) ? 32'h4 : 32'h0;
+        configure_tile(t, s);
+      end
+      plant(2, 2, 127, 5, 1'b1);
+      model.run();
+
+      pattern = "";
+      fallen = 1'b0;
+      for (int k = 260; k <= 275; k++) begin
+        longint period_ps;
+        longint start_ps;
+        longint edge_ps;
+        longint read_ps;
+        longint taken_ps;
+        realtime falling;
+
+        // First clk_bist edge after the edge that took START, then the
+        // edge k cycles on
+        start_test();
+        period_ps = longint'(bist_period_ns * 1000.0 + 0.5);
+        start_ps = longint'(accept_time * 1000.0 + 0.5);
+        edge_ps = longint'(bist_edge_time * 1000.0 + 0.5);
+        edge_ps -= ((edge_ps - start_ps) / period_ps) * period_ps;
+        if (edge_ps == start_ps) edge_ps += period_ps;
+        read_ps = edge_ps + k * period_ps - period_ps / 2;
+
+        forever begin
+          @(negedge clk_host);
+          falling = $realtime;
+          if (read_ps < longint'(falling * 1000.0) + 2000) fatal($sformatf("busy by cycle: cycle %0d is already past", k));
+          if (read_ps < longint'(falling * 1000.0) + 6000) break;
+        end
+        #(0.1ns);
+        host_pause_ns = real'(read_ps) / 1000.0 - falling - host_period_ns * 0.5;
+        offer_now({OPCODE_READ, 16'h0000, top_address(TOP_STATUS)});
+        receive_response(OPCODE_READ, status, payload);
+        taken_ps = longint'(accept_time * 1000.0 + 0.5);
+        if (taken_ps > read_ps + 2 || taken_ps < read_ps - 2) fail($sformatf("busy by cycle: READ taken at %0.3f ns, planned %0.3f ns", accept_time, real'(read_ps) / 1000.0));
+        if (status != STATUS_OK || payload.size() != 1) fail($sformatf("busy by cycle: READ answered status %0d", status));
+        else begin
+          pattern = {pattern, payload[0][6] ? "1" : "0"};
+          if (payload[0][6] && fallen) fail($sformatf("busy by cycle: tile 2 busy again %0d cycles after START", k));
+          if (!payload[0][6]) fallen = 1'b1;
+        end
+        wait_idle("busy by cycle");
+      end
+      $display("busy by cycle: TOP_STATUS bit 6 over cycles 260 to 275 after START: %s", pattern);
+      if (pattern.len() != 16 || pattern[0] != "1" || pattern[15] != "0") fail($sformatf("busy by cycle: the span misses the end of the busy spell (%s)", pattern));
+      check_capture("a last read failing", 4'b1111);
       clear_faults();
     endtask
 
@@ -2011,12 +2188,16 @@ module mbist_tb;
     void'($value$plusargs("host_phase_ns=%f", host_phase_ns));
     #(host_phase_ns * 1ns);
     forever begin
-      #(host_period_ns * 0.5ns) clk_host = 1'b1;
+      #(host_period_ns * 0.5ns);
+      if (host_pause_ns > 0.0) #(host_pause_ns * 1ns);
+      host_pause_ns = 0.0;
+      clk_host = 1'b1;
       #(host_period_ns * 0.5ns) clk_host = 1'b0;
     end
   end
 
   always @(posedge clk_bist) bist_cycles <= bist_cycles + 1;
+  always @(posedge clk_bist) bist_edge_time = $realtime;
 
   // Watchdog
   initial begin
