@@ -290,6 +290,23 @@ foreach vt {L R SL} {
 filler_placement -prefix ECO1_FILLER_ $fill_masters
 check_placement -verbose
 
+# Supply pins of the new cells and fill
+set supply_nets [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
+set supplied 0
+foreach inst [$block getInsts] {
+  if { ![regexp {^(eco1_|ECO1_FILLER_)} [$inst getName]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if { [dict exists $supply_nets $type] } {
+      $iterm connect [dict get $supply_nets $type]
+      incr supplied
+    }
+  }
+}
+utl::info FLW 978 "$supplied supply pins of new cells and fill connected"
+
 # Patch nets lose their wiring; the route step draws it anew.
 foreach net $patch_nets {
   if { [$net getWire] ne "NULL" } {
