@@ -29,7 +29,7 @@ $(ECO_DIR)/final.def: $(ECO_DIR)/layout.stamp
 	@mkdir -p $(ECO_LAYOUT) $(ECO_RESULTS)
 	@$(ECO_ENV) $(PNR_CMD) eco/top_status_edit.tcl > $(ECO_LAYOUT)/edit.log 2>&1 \
 	  || $(call show_failure,$(ECO_LAYOUT)/edit.log)
-	@grep -h "FLW-097[5-7]" $(ECO_LAYOUT)/edit.log
+	@grep -h "FLW-097[5-8]" $(ECO_LAYOUT)/edit.log
 	@$(ECO_ENV) $(PNR_CMD) eco/route_patch.tcl > $(ECO_LAYOUT)/route.log 2>&1 \
 	  || $(call show_failure,$(ECO_LAYOUT)/route.log)
 	@grep -h "FLW-098[014]\|DRT-0199" $(ECO_LAYOUT)/route.log | tail -4

@@ -22,14 +22,14 @@ proc inst_center { inst } {
   return [list [$box xCenter] [$box yCenter]]
 }
 
-# Nets that carry a register's value or its complement
-# Starting at the register's QN, buffers keep the polarity and inverters
-# turn it. Returns {net polarity driver_x driver_y}, polarity 1 where the
-# net carries the complement.
-proc register_nets { register_name } {
-  set register [must_find_inst $register_name]
+# Nets that carry a signal or its complement
+# Starting at an output pin, buffers keep the polarity and inverters turn
+# it. Returns {net polarity driver_x driver_y}, polarity 1 where the net
+# carries the complement of the pin's signal.
+proc signal_nets { inst_name pin_name } {
+  set inst [must_find_inst $inst_name]
   set nets {}
-  set pending [list [list [[$register findITerm QN] getNet] 1]]
+  set pending [list [list [[$inst findITerm $pin_name] getNet] 0]]
   while { [llength $pending] } {
     lassign [lindex $pending 0] net complement
     set pending [lrange $pending 1 end]
@@ -56,13 +56,14 @@ proc register_nets { register_name } {
   return $nets
 }
 
-# The net of a register's complement whose driver lies nearest a point
-proc complement_net { register_name x y } {
+# The net of a pin's signal, or of its complement, whose driver lies
+# nearest a point
+proc nearest_net { inst_name pin_name complement x y } {
   set best ""
   set best_distance 0
-  foreach candidate [register_nets $register_name] {
-    lassign $candidate net complement driver_x driver_y
-    if { !$complement } {
+  foreach candidate [signal_nets $inst_name $pin_name] {
+    lassign $candidate net polarity driver_x driver_y
+    if { $polarity != $complement } {
       continue
     }
     set distance [expr { abs($driver_x - $x) + abs($driver_y - $y) }]
@@ -72,7 +73,7 @@ proc complement_net { register_name x y } {
     }
   }
   if { $best eq "" } {
-    utl::error FLW 971 "no net carries the complement of $register_name"
+    utl::error FLW 971 "no net carries $inst_name/$pin_name with polarity $complement"
   }
   return $best
 }
@@ -92,19 +93,21 @@ set center_x [expr { ($x2 + $x3) / 2 }]
 set center_y [expr { ($y2 + $y3) / 2 }]
 
 # Source nets
-# Each source is taken at its complement, nearest the two registers: the
-# register address (command header bits 7 to 0), each bank's full and
-# wrapped flags, and the crossing's reset stage, whose complement is the
-# active-high clk_bist reset.
+# Each is taken nearest the two registers: the complements of the register
+# address (command header bits 7 to 0) and of each bank's full and wrapped
+# flags, which the registers' QN pins give, and the active-high clk_bist
+# reset that the registers' own reset logic uses. That reset is the
+# complement of the reset synchronizer's output select, so in test mode it
+# follows the reset pin as the old term does.
 for { set index 0 } { $index < 8 } { incr index } {
-  set address_low_net($index) [complement_net "u_command_crossing.command_header\[$index\]\$_DFFE_PP_" \
+  set address_low_net($index) [nearest_net "u_command_crossing.command_header\[$index\]\$_DFFE_PP_" QN 0 \
     $center_x $center_y]
 }
 for { set bank 0 } { $bank < 4 } { incr bank } {
-  set not_full($bank) [complement_net "u_capture_$bank.full\$_SDFFE_PP0P_" $center_x $center_y]
-  set not_wrapped($bank) [complement_net "u_capture_$bank.wrapped\$_SDFFE_PP0P_" $center_x $center_y]
+  set not_full($bank) [nearest_net "u_capture_$bank.full\$_SDFFE_PP0P_" QN 0 $center_x $center_y]
+  set not_wrapped($bank) [nearest_net "u_capture_$bank.wrapped\$_SDFFE_PP0P_" QN 0 $center_x $center_y]
 }
-set reset_net [complement_net "u_bist_reset_sync.stage3_n\$_DFF_P_" $center_x $center_y]
+set reset_net [nearest_net u_bist_reset_sync.u_select Y 1 $center_x $center_y]
 for { set index 0 } { $index < 8 } { incr index } {
   utl::info FLW 977 "command_header\[$index\] complement: [$address_low_net($index) getName]"
 }

@@ -131,7 +131,7 @@ except = [
   "net4757", "net8147", "net871", "_06781_", "_18049_", "_06783_", "net4879", "_06785_",
   "_07788_", "net9144", "_07793_", "_07795_",
   "_07824_", "_07825_", "_07826_", "_07827_",
-  "_07884_",
+  "net2651",
   "_18169_", "_18185_",
 ]
 reason = "the nets of ECO 1 are routed anew: the new term's own nets, the D nets of read_data[3:2] and the source nets that gain one of its pins"
