@@ -10,8 +10,8 @@ mbist_tile,bench_held_fraction_tile2,0
 mbist_tile,bench_held_fraction_tile3,0
 mbist_tile,bench_issue_fraction_lowest,1
 mbist_tile,bench_records_per_kcycle,4000
-mbist_tile,bench_virus_from_ns,3052
-mbist_tile,bench_virus_to_ns,3731
+mbist_tile,bench_virus_from_ns,3080
+mbist_tile,bench_virus_to_ns,3759
 mbist_tile,bench_write_fraction_capture0,0.9987
 mbist_tile,bench_write_fraction_capture1,0.9987
 mbist_tile,bench_write_fraction_capture2,0.9987
@@ -21,13 +21,13 @@ mbist_tile,core_area_um2,11150.4
 mbist_tile,die_area_um2,11640.4
 mbist_tile,excepted_endpoints,0
 mbist_tile,exceptions,2
-mbist_tile,hold_slack_ns,0.006847
+mbist_tile,hold_slack_ns,0.006555
 mbist_tile,period_ns,0.909
 mbist_tile,power_mw,26.2057
-mbist_tile,setup_slack_ns,0.173721
+mbist_tile,setup_slack_ns,0.179705
 mbist_tile,synth_cells,17102
 mbist_tile,timed_endpoints,46911
-mbist_tile,wire_length_um,127644
+mbist_tile,wire_length_um,127872
 mbist_top,bench_bank_ops_per_kcycle,1000
 mbist_top,bench_busy_fraction_link0,1
 mbist_top,bench_busy_fraction_link1,1
@@ -58,3 +58,33 @@ mbist_top,setup_slack_ns,0.05048
 mbist_top,synth_cells,21352
 mbist_top,timed_endpoints,49880
 mbist_top,wire_length_um,431668
+mbist_top_eco1,bench_bank_ops_per_kcycle,1000
+mbist_top_eco1,bench_busy_fraction_link0,1
+mbist_top_eco1,bench_busy_fraction_link1,1
+mbist_top_eco1,bench_busy_fraction_link2,1
+mbist_top_eco1,bench_busy_fraction_link3,1
+mbist_top_eco1,bench_held_fraction_tile0,0
+mbist_top_eco1,bench_held_fraction_tile1,0
+mbist_top_eco1,bench_held_fraction_tile2,0
+mbist_top_eco1,bench_held_fraction_tile3,0
+mbist_top_eco1,bench_issue_fraction_lowest,1
+mbist_top_eco1,bench_records_per_kcycle,4000
+mbist_top_eco1,bench_virus_from_ns,3125
+mbist_top_eco1,bench_virus_to_ns,3799
+mbist_top_eco1,bench_write_fraction_capture0,0.9987
+mbist_top_eco1,bench_write_fraction_capture1,0.9987
+mbist_top_eco1,bench_write_fraction_capture2,0.9987
+mbist_top_eco1,bench_write_fraction_capture3,0.9987
+mbist_top_eco1,cell_area_um2,4960.82
+mbist_top_eco1,core_area_um2,118156
+mbist_top_eco1,die_area_um2,120000
+mbist_top_eco1,excepted_endpoints,852
+mbist_top_eco1,exceptions,9
+mbist_top_eco1,hold_slack_ns,0.006866
+mbist_top_eco1,max_delays_ns,0.909
+mbist_top_eco1,period_ns,0.909
+mbist_top_eco1,power_mw,151.887
+mbist_top_eco1,setup_slack_ns,0.05048
+mbist_top_eco1,synth_cells,21360
+mbist_top_eco1,timed_endpoints,49880
+mbist_top_eco1,wire_length_um,431963
