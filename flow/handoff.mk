@@ -6,6 +6,13 @@ HANDOFF_MODES := func shift capture
 HANDOFF_PERIOD_NS := 0.909
 SUBMAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
+# The top of the release: ECO 1 on the routed top, with its own sign-off
+# configuration and the bench that checks it
+HANDOFF_TOP_DIR = $(ECO_DIR)
+HANDOFF_TOP_REPORT = mbist_top_eco1
+HANDOFF_TOP_STEP = make eco-layout
+HANDOFF_BENCH = $(ECO_SRC)/tb/mbist_ref_pkg.sv $(ECO_SRC)/tb/mbist_tb.sv
+
 TILE_HANDOFF_LIBS = $(SLOW_CELL_LIBS) $(TILE_MACRO_LIBS)
 TOP_HANDOFF_LIBS = $(SLOW_CELL_LIBS) $(TOP_SRAM_LIBS) $(TILE_VIEWS_DIR)/mbist_tile_slow.lib
 
@@ -14,7 +21,7 @@ TOP_HANDOFF_LIBS = $(SLOW_CELL_LIBS) $(TOP_SRAM_LIBS) $(TILE_VIEWS_DIR)/mbist_ti
 # the top's run needs the tile's whole-run report for the tile's power.
 # Every step runs, and any failure fails the target at the end.
 .PHONY: handoff handoff-copy handoff-sdc handoff-top-lef handoff-activity handoff-ir handoff-liberty
-handoff: $(TILE_VIEWS) $(TOP_DIR)/final.def
+handoff: $(TILE_VIEWS) $(HANDOFF_TOP_DIR)/final.def eco-sources
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)/tile $(HANDOFF_DIR)/top $(HANDOFF_DIR)/activity $(HANDOFF_DIR)/ir $(HANDOFF_LOGS)
 	@status=0; \
@@ -23,7 +30,8 @@ handoff: $(TILE_VIEWS) $(TOP_DIR)/final.def
 	  $(SUBMAKE) handoff-$$step || { echo "hand-off: $$step FAILED"; status=1; }; \
 	done; \
 	python3 $(FLOW_SRC)/handoff_manifest.py --out $(HANDOFF_DIR) --build $(BUILD) \
-	  --top-def $(TOP_DIR)/final.def --period-ns $(HANDOFF_PERIOD_NS) || status=1; \
+	  --top-def $(HANDOFF_TOP_DIR)/final.def --period-ns $(HANDOFF_PERIOD_NS) --top-folder $(notdir $(HANDOFF_TOP_DIR)) \
+	  --top-report $(HANDOFF_TOP_REPORT) --top-step '$(HANDOFF_TOP_STEP)' || status=1; \
 	exit $$status
 
 # Views that the flow has written
@@ -33,9 +41,9 @@ handoff-copy:
 	@cp $(TILE_DIR)/final.v $(HANDOFF_DIR)/tile/mbist_tile.v
 	@cp $(TILE_DIR)/final.spef $(HANDOFF_DIR)/tile/mbist_tile.spef
 	@cp $(TILE_DIR)/final.gds $(HANDOFF_DIR)/tile/mbist_tile.gds
-	@cp $(TOP_DIR)/final.v $(HANDOFF_DIR)/top/mbist_top.v
-	@cp $(TOP_DIR)/final.spef $(HANDOFF_DIR)/top/mbist_top.spef
-	@cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/top/mbist_top.gds
+	@cp $(HANDOFF_TOP_DIR)/final.v $(HANDOFF_DIR)/top/mbist_top.v
+	@cp $(HANDOFF_TOP_DIR)/final.spef $(HANDOFF_DIR)/top/mbist_top.spef
+	@cp $(HANDOFF_TOP_DIR)/final.gds $(HANDOFF_DIR)/top/mbist_top.gds
 
 # Constraints of each mode, written flat and read back
 # $(1) level, $(2) folder, $(3) project SDC, $(4) Liberty files, $(5) netlist, $(6) SPEF, $(7) mode
@@ -54,17 +62,17 @@ endef
 handoff-sdc:
 	@for mode in $(HANDOFF_MODES); do \
 	  $(call handoff_sdc,mbist_tile,tile,$(TILE_SDC),$(TILE_HANDOFF_LIBS),$(TILE_DIR)/final.v,$(TILE_DIR)/final.spef,$$mode); \
-	  $(call handoff_sdc,mbist_top,top,$(TOP_SDC),$(TOP_HANDOFF_LIBS),$(TOP_DIR)/final.v,$(TOP_DIR)/final.spef,$$mode); \
+	  $(call handoff_sdc,mbist_top,top,$(TOP_SDC),$(TOP_HANDOFF_LIBS),$(HANDOFF_TOP_DIR)/final.v,$(HANDOFF_TOP_DIR)/final.spef,$$mode); \
 	done
 
 handoff-top-lef:
-	@ABSTRACT_LEFS='$(TOP_LEFS)' ABSTRACT_DEF=$(TOP_DIR)/final.def ABSTRACT_OUT=$(HANDOFF_DIR)/top/mbist_top.lef \
+	@ABSTRACT_LEFS='$(TOP_LEFS)' ABSTRACT_DEF=$(HANDOFF_TOP_DIR)/final.def ABSTRACT_OUT=$(HANDOFF_DIR)/top/mbist_top.lef \
 	  $(PNR_CMD) $(FLOW_SRC)/handoff_abstract.tcl > $(HANDOFF_LOGS)/top_abstract.log 2>&1 \
 	  || $(call show_failure,$(HANDOFF_LOGS)/top_abstract.log)
 
 # Virus workload on both final netlists, tiles included
-HANDOFF_SIM_SOURCES = $(SRAM_MODELS_TOP) rtl/common/mbist_pkg.sv $(TILE_DIR)/final.v $(TOP_DIR)/final.v \
-  tb/mbist_ref_pkg.sv tb/mbist_tb.sv $(FLOW_SRC)/handoff_window.sv
+HANDOFF_SIM_SOURCES = $(SRAM_MODELS_TOP) rtl/common/mbist_pkg.sv $(TILE_DIR)/final.v $(HANDOFF_TOP_DIR)/final.v \
+  $(HANDOFF_BENCH) $(FLOW_SRC)/handoff_window.sv
 
 handoff-activity:
 	@THREADS=$(THREADS) PERIOD_NS=$(HANDOFF_PERIOD_NS) $(ACTIVITY_CMD) $(HANDOFF_LOGS)/activity \
@@ -73,14 +81,14 @@ handoff-activity:
 # Without whole sign-off runs of these layouts, as in a clean checkout,
 # both levels are signed off here first, the tile ahead of the top.
 handoff-ir:
-	@python3 $(FLOW_SRC)/handoff_signoff.py --build $(BUILD) mbist_tile mbist_top \
+	@python3 $(FLOW_SRC)/handoff_signoff.py --build $(BUILD) mbist_tile $(HANDOFF_TOP_REPORT) \
 	  || { echo "hand-off: signing off both levels first"; \
 	       signoff run -j $(THREADS) signoff/mbist_tile.toml; \
-	       signoff run -j $(THREADS) signoff/mbist_top.toml; \
-	       python3 $(FLOW_SRC)/handoff_signoff.py --build $(BUILD) mbist_tile mbist_top; }
+	       signoff run -j $(THREADS) signoff/$(HANDOFF_TOP_REPORT).toml; \
+	       python3 $(FLOW_SRC)/handoff_signoff.py --build $(BUILD) mbist_tile $(HANDOFF_TOP_REPORT); }
 	@set -o pipefail; $(TARGETS_PYTHON)/ir_maps.py --out $(HANDOFF_DIR)/ir \
 	  $(call targets_level,mbist_tile,signoff/mbist_tile.limits.toml) \
-	  $(call targets_level,mbist_top,signoff/mbist_top.limits.toml) | tee $(HANDOFF_DIR)/ir/ir_maps.log
+	  --level mbist_top $(TARGETS_SIGNOFF)/$(HANDOFF_TOP_REPORT) signoff/mbist_top.limits.toml | tee $(HANDOFF_DIR)/ir/ir_maps.log
 
 # Tile's Liberty view against the flat tile
 # Port slacks through each corner's view and through the routed netlist

@@ -101,21 +101,27 @@ def main():
     parser.add_argument("--build", type=Path, required=True)
     parser.add_argument("--top-def", type=Path, required=True)
     parser.add_argument("--period-ns", type=float, required=True)
+    parser.add_argument("--top-folder", default="mbist_top")
+    parser.add_argument("--top-report", default="mbist_top")
+    parser.add_argument("--top-step", default="make top-route")
     arguments = parser.parse_args()
     out = arguments.out
     failures = []
 
     # Sign-off read these files, so each must be the very file of its run.
     recorded = {}
-    for level in ("mbist_tile", "mbist_top"):
+    for level in ("mbist_tile", arguments.top_report):
         report = json.loads((arguments.build / "signoff" / level / "report.json").read_text())
         recorded.update({name[len("build/"):]: value for name, value in report["inputs"].items()
                          if name.startswith("build/")})
-        if level == "mbist_top":
+        if level == arguments.top_report:
             window = (report["figures"]["bench_virus_from_ns"], report["figures"]["bench_virus_to_ns"])
 
     rows = []
     for name, source, step, check in VIEWS:
+        if source and source.startswith("mbist_top/"):
+            source = f"{arguments.top_folder}/{source[len('mbist_top/'):]}"
+            step = step.replace("make top-route", arguments.top_step)
         path = out / name
         if not path.is_file() or path.stat().st_size == 0:
             failures.append(f"{name} is missing or empty")
