@@ -3,6 +3,8 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through
 it, and rows DR-11 to DR-14 come from a second pass over the revised plan.
+Rows EC-1 to EC-5 come from the review of the plan for ECO 1, the
+``TOP_STATUS`` summary bits made on the routed top of release 1.0.
 Each row is a fault that was shown with a failing case. The fix is in
 doc/plan.rst and doc/interface.rst. A serious fault would lose data or miss
 a requirement, and a minor one costs margin or miscounts a figure.
@@ -200,3 +202,60 @@ a requirement, and a minor one costs margin or miscounts a figure.
      - ``+test=virus_workload`` prints ``virus_from_ns`` and
        ``virus_to_ns`` for the power window and fails when a bank-issue,
        link-busy or capture-write fraction in it is not close to 1
+   * - EC-1
+     - The top's grid has shapes on every layer from M1 to M9 (M1 and M2
+       rails, M5 to M9 straps, via stacks from M2 up), and every new cell
+       pin needs an M1 or M2 connection, so a [frozen] table that holds
+       the grid's layers fails on the first new net.
+     - serious
+     - M8 and M9 are held whole, and M1 to M7 for every net but the
+       patch's 27, which are listed under ``except`` with the reason.
+     - The ECO's whole sign-off run ``eco_1``: ``frozen`` passes with 0
+       changes on M8 and M9 and none outside the 27 nets on M1 to M7
+   * - EC-2
+     - A plain reroute rips up and moves wires beside the changed nets,
+       clock trunks among them. With +6.9 ps of hold at the top a moved
+       trunk can break hold and the insertion figure, while
+       ``clock_tree`` still passes, because it compares cells, places and
+       sinks only.
+     - serious
+     - Only the patch's nets are routed. In a scratch database every
+       other net is special, with its wiring near the patch copied as
+       fixed special wiring, and the new wiring is spliced into the edited
+       DEF (``make eco-layout``).
+     - The held layers in [frozen], and ``make eco-clock-check`` and
+       ``make eco-flat-timing`` on the ECO's layout: insertion, skew and
+       hold at FF equal those of 1.0
+   * - EC-3
+     - A fresh synthesis keeps register names but no gate or net names,
+       so copying the changed registers' cones removes and adds again the
+       whole read mux for those bits, which fails "no start cell
+       removed".
+     - serious
+     - The patch is written against the routed netlist at the D inputs of
+       ``read_data[3:2]``, keeping their synchronous reset, and
+       equivalence with the resynthesized RTL proves it.
+     - ``equiv`` and ``rtl`` of the run ``eco_1``, and its goals of 8
+       cells added and none removed, moved or resized
+   * - EC-4
+     - The first stage wrote DEF, netlist and GDS only, while clock-check,
+       flat-timing and the hand-off read the top's SPEF and report, and
+       the 1.0 build still lies where they look, so they would pass on the
+       wrong layout.
+     - serious
+     - The ECO stage extracts and writes its own DEF, netlist, SPEF, GDS
+       and final report into build/mbist_top_eco1, and the checks are
+       pointed there.
+     - ``make eco-clock-check``, ``eco-flat-timing``,
+       ``eco-tile-exposure``, ``eco-scan-sim``, ``eco-xcheck`` and
+       ``eco-targets``, each naming the folder it read, and ``make
+       handoff``
+   * - EC-5
+     - A new configuration's first whole run fails ``record``, because
+       that needs a row of the configuration's name in the run table, and
+       CI cannot record.
+     - minor
+     - Once the figures were final, the ECO's configuration was run once
+       with ``--record`` and the table committed, ahead of the release
+       runs.
+     - The ``record`` item of the release runs of 1.1

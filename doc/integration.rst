@@ -10,13 +10,58 @@ time and test the block, and the rules for placing the tile in another top.
 The ports and their behaviour are specified in the Ringsted-MBIST interface.
 
 Figures measured on the layout carry the name of the run that made them, as
-the runs are named in the Runs table. The final layouts of both levels are
-those of release 1.0 (commit ``2fb1b95``). They were checked whole in
+the runs are named in the Runs table. The block handed off is release 1.1:
+the tile of release 1.0 (commit ``2fb1b95``) and the top of 1.0 after ECO 1
+(see `Release 1.1 and ECO 1`_). The 1.0 layouts were checked whole in
 ``signoff_tile_4`` and ``signoff_top_4``, and signed off whole with every
 project check from a clean checkout in ``make_signoff_4``.
 ``top_route_3`` records the top's layout with the flat clock figures,
-and ``hold_repair_1`` the hold repair of both levels. Budgets and targets
-taken from the specification or the constraints carry no run name.
+and ``hold_repair_1`` the hold repair of both levels. ECO 1 left every
+figure of the top below as it was, which ``eco_1`` shows on the ECO'd top,
+apart from the skew over both levels (51.9 ps at SS and 47.9 ps at FF, from
+52.0 and 48.3) and the top's cell count (8 more). Budgets and targets taken
+from the specification or the constraints carry no run name.
+
+Release 1.1 and ECO 1
+---------------------
+
+Release 1.1 adds two read-only bits to ``TOP_STATUS`` (top register 0x00),
+so the host learns from one read after a test whether the fail bitmap is
+complete:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning
+   * - [2]
+     - capture full
+     - 1 while any capture bank is full in stop mode (``CAPTURE_POINTER``
+       [8] of any bank), so records were dropped
+   * - [3]
+     - capture wrapped
+     - 1 while any capture bank has wrapped (``CAPTURE_POINTER`` [9] of any
+       bank), so older records were overwritten
+
+Both follow those flags exactly: they are 0 after reset and are cleared
+with the flags by ``START``. No other register, no port and no timing
+budget changes.
+
+The change was made as an ECO on the routed top: 8 cells placed on fill
+sites at the D inputs of ``u_registers.read_data[3:2]``, and 27 nets
+routed anew on M2 to M7 while every other wire was held. The top's
+outline, pins, power grid, clock tree and every start cell stay where they
+were (``eco_1``). For the views this means:
+
+- The tile's LEF, Liberty, netlist, SPEF, GDS and SDCs are those of 1.0.
+- The top's netlist, SPEF and GDS are new. Its LEF abstract is the same
+  file as in 1.0. Its written SDCs differ from 1.0's only in the register
+  that the scan ports' budgets are counted from, the one nearest the mean
+  clock arrival, which moved with arrivals a few tenths of a ps apart.
+- The clock insertion the block presents is 597.6 ps at SS, as before.
+- Power at the virus load stays 151.9 mW and the static drop 1.424% on
+  VDD and 1.667% on VSS.
 
 Placement
 ---------
@@ -480,10 +525,15 @@ These figures are estimates.
 
 These were not analysed.
 
-- Crosstalk and noise. Neither level was analysed for signal integrity.
-  The router's crosstalk repair is off at the top, because no top signal
-  runs over a tile and the nine top nets beside tile pins meet them end-on
-  with no parallel run (``make tile-exposure``, ``top_route_3``).
+- Glitch noise. No noise analysis was run. The router's crosstalk repair
+  is off at the top, because no top signal runs over a tile and the nine
+  top nets beside tile pins meet them end-on with no parallel run (``make
+  tile-exposure``, ``top_route_3``). Coupling's effect on delay is bounded
+  instead (``make crosstalk-bound``, ``crosstalk_1``): with every coupling
+  counted twice, setup keeps +2.9 ps flat, and with none, hold keeps
+  +6.3 ps flat. The tile alone loses 2.7 ps of hold at ``cfg_addr[3]``
+  against its own 0 ps input budget; in another top, give the tile's
+  configuration inputs some hold margin.
 - Dynamic drop and electromigration. Only static drop was analysed.
 - Layout of the SRAMs. The fakeram macros have no layout, so the GDS, the
   rule check and the connectivity check take them as their LEF pins.

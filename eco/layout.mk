@@ -128,3 +128,12 @@ eco-patch-timing-run:
 	$(call patch_paths,$(FLAT_MODE),slow,$(SLOW_CELL_LIBS),$(ECO_DIR))
 	$(call patch_paths,$(FLAT_MODE),fast,$(FAST_CELL_LIBS),$(TOP_DIR))
 	$(call patch_paths,$(FLAT_MODE),fast,$(FAST_CELL_LIBS),$(ECO_DIR))
+
+# Picture of the patch's region, drawn by OpenROAD from the ECO's DEF
+.PHONY: eco-image
+eco-image: $(ECO_DIR)/final.def
+	@QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(TOP_LEFS)' IMAGE_DEF=$(ECO_DIR)/final.def \
+	IMAGE_NETS=$(ECO_LAYOUT)/patch_nets.txt IMAGE_PNG=$(ECO_DIR)/patch.png \
+	  openroad -gui -no_init -exit eco/patch_image.tcl > $(ECO_DIR)/image.log 2>&1 \
+	  || $(call show_failure,$(ECO_DIR)/image.log)
+	@echo "wrote $(ECO_DIR)/patch.png"

@@ -47,6 +47,10 @@ Run                      Level       Stage reached       WNS (ps)  TNS (ps)  Hol
 `make_signoff_3`_        mbist_tile  make signoff, PASS  +179.7    0         +6.6       0 tracks  0    4,017, 55.0%
 `make_signoff_4`_        both        make signoff, PASS  +50.5     0         +6.6       0 tracks  0    4,960, 48.4%
 `release_1`_             both        release 1.0, PASS   +50.5     0         +6.6       0 tracks  0    4,960, 48.4%
+`crosstalk_1`_           both        coupling bound      +2.9      0         -2.7       n/a       n/a  n/a
+`eco_1_function`_        mbist_top   ECO 1, bench        n/a       n/a       n/a        n/a       n/a  n/a
+`signoff_tile_5`_        mbist_tile  sign-off, record    +179.7    0         +6.6       0 tracks  0    4,017, 55.4%
+`eco_1`_                 mbist_top   ECO 1, sign-off     +50.5     0         +6.9       0 tracks  0    4,961, 48.6%
 =======================  ==========  ==================  ========  ========  =========  ========  ===  =======================
 
 .. _tile_place_1: tile_place_1.rst
@@ -79,3 +83,7 @@ Run                      Level       Stage reached       WNS (ps)  TNS (ps)  Hol
 .. _make_signoff_3: make_signoff_3.rst
 .. _make_signoff_4: make_signoff_4.rst
 .. _release_1: release_1.rst
+.. _crosstalk_1: crosstalk_1.rst
+.. _eco_1_function: eco_1_function.rst
+.. _signoff_tile_5: eco_1.rst
+.. _eco_1: eco_1.rst

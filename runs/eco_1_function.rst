@@ -117,6 +117,14 @@ mutant of this draw falls in the changed term. The virus run's power window
 moves from 3,080 to 3,759 ns in 1.0 to 3,125 to 3,799 ns, because the
 second pass starts one status read later; records per kcycle stay at 4,000.
 
+That run used the bench of release 1.0 with the patch. The bench of
+release 1.1 also takes three bank counters past 65,536 and checks
+``tile_busy`` while the FIFOs drain. With it, the ECO's whole sign-off run
+(``eco_1``) caught 29 of 30 mutants and 19 of 20 control mutants, with
+bench, coverage (99.17% lines, 98.15% branches) and the gate-level runs
+passing. The survivors are the crossing's ``alive`` flag (all) and bit 26
+of tile 2's bank 3 active count (control), which needs 2^24 cycles.
+
 Synthesis and four-state check
 ------------------------------
 
