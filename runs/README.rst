@@ -51,6 +51,7 @@ Run                      Level       Stage reached       WNS (ps)  TNS (ps)  Hol
 `eco_1_function`_        mbist_top   ECO 1, bench        n/a       n/a       n/a        n/a       n/a  n/a
 `signoff_tile_5`_        mbist_tile  sign-off, record    +179.7    0         +6.6       0 tracks  0    4,017, 55.4%
 `eco_1`_                 mbist_top   ECO 1, sign-off     +50.5     0         +6.9       0 tracks  0    4,961, 48.6%
+`release_2`_             both        release 1.1, PASS   +50.5     0         +6.6       0 tracks  0    4,961, 48.6%
 =======================  ==========  ==================  ========  ========  =========  ========  ===  =======================
 
 .. _tile_place_1: tile_place_1.rst
@@ -87,3 +88,4 @@ Run                      Level       Stage reached       WNS (ps)  TNS (ps)  Hol
 .. _eco_1_function: eco_1_function.rst
 .. _signoff_tile_5: eco_1.rst
 .. _eco_1: eco_1.rst
+.. _release_2: release_2.rst

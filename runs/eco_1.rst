@@ -85,7 +85,7 @@ The patch's wiring is 621 um: 5 um on M2, 9 on M3, 286 on M4, 157 on M5,
 161 on M6 and 1 on M7, with 547 vias. M1 changed only by the vias that
 reach the new pins. M8 and M9 did not change. Sign-off's ``frozen`` check
 found no change outside the 27 nets on any layer (M1 27 nets, M2 to M4 27,
-M5 26, M6 12, M7 5), and none to ports, placement, pins, pin order,
+M5 26, M6 13, M7 4), and none to ports, placement, pins, pin order,
 outline or clock tree.
 
 The first version took the reset at the last stage of the synchronizer.
