@@ -268,8 +268,9 @@ Counters are 32 bits, wrap at 2^32 and are cleared by ``START``.
      - ``TOP_STATUS``
      - R
      - 0
-     - [0] capturing, [1] flushing the merge buffers, [7:4] ``tile_busy``
-       of tiles 3 to 0 as registered in the top
+     - [0] capturing, [1] flushing the merge buffers, [2] a capture bank
+       full, [3] a capture bank wrapped, [7:4] ``tile_busy`` of tiles 3 to
+       0 as registered in the top
    * - 0x01
      - ``CAPTURE_MODE``
      - RW
@@ -735,6 +736,12 @@ Each capture bank logs up to 256 records in a 256x128 SRAM at the entry
 given by its pointer, which then advances. When the 256th entry has been
 written, a bank in stop mode drops further records and counts them, and a
 bank in wrap mode goes on at entry 0 and sets its wrapped flag.
+
+``TOP_STATUS`` [2] is 1 while the full flag of any bank is set
+(``CAPTURE_POINTER`` [8]), and [3] while the wrapped flag of any bank is
+set (``CAPTURE_POINTER`` [9]), so a single read tells the host whether a
+bank has filled. Both are 0 after reset and are cleared with the flags by
+``START``.
 
 Resets
 ------

@@ -515,6 +515,34 @@ package mbist_ref_pkg;
       foreach (expected[c]) total += expected[c].size();
       return total;
     endfunction
+
+    // TOP_STATUS once capture has ended, with [2] and [3] from the capture
+    // banks that the run filled. Every key takes at least one entry of its
+    // bank, so 256 keys fill the bank, and fewer than 256 failing reads
+    // can't. Between the two the merges decide, and such a bank is
+    // returned as undecided unless another bank has filled.
+    function logic [31:0] top_status_after(bit wrap, output logic [CAPTURE_BANKS-1:0] undecided);
+      bit          keys[CAPTURE_BANKS][int];
+      int unsigned reads[CAPTURE_BANKS];
+      bit          filled;
+      foreach (reads[c]) reads[c] = 0;
+      foreach (raw[t, b]) begin
+        foreach (raw[t][b][i]) begin
+          int c;
+          c = capture_bank(t, b, record_address(raw[t][b][i]));
+          keys[c][record_key(raw[t][b][i])] = 1'b1;
+          reads[c]++;
+        end
+      end
+      filled = 1'b0;
+      undecided = '0;
+      for (int c = 0; c < CAPTURE_BANKS; c++) begin
+        if (keys[c].size() >= 256) filled = 1'b1;
+        else if (reads[c] >= 256) undecided[c] = 1'b1;
+      end
+      if (filled) undecided = '0;
+      return {28'd0, filled && wrap, filled && !wrap, 2'b00};
+    endfunction
   endclass
 
 endpackage
