@@ -9,15 +9,13 @@ include model/model.mk
 include tb/bench.mk
 include tests/tests.mk
 include tests/targets/targets.mk
-include eco/layout.mk
-include eco/eco.mk
 include flow/handoff.mk
 include flow/crosstalk.mk
 
 LEVELS := mbist_tile mbist_top
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help ci ci-function ci-function-tile ci-function-top ci-function-eco ci-flow ci-equiv ci-early ci-floorplan signoff
+.PHONY: help ci ci-function ci-function-tile ci-function-top ci-flow ci-equiv ci-early ci-floorplan signoff
 
 help:
 	@echo "make ci          checks run on every landing (README, Testing)"
@@ -29,9 +27,7 @@ help:
 	@echo "make flat-timing setup and hold over both levels in every mode, flat"
 	@echo "make tile-place  the tile through detailed placement"
 	@echo "make top-place   the top through detailed placement"
-	@echo "make signoff     release 1.1: every level rebuilt to GDS with ECO 1, sign-off and the project's checks"
-	@echo "make signoff-base  release 1.0: both levels rebuilt to GDS, sign-off and the project's checks"
-	@echo "make eco-layout  ECO 1 on the routed top, into build/mbist_top_eco1"
+	@echo "make signoff     both levels rebuilt to GDS, sign-off and the project's checks"
 	@echo "make handoff     hand-off views of both levels with a manifest, in build/handoff"
 	@echo "make hold-margin the tile's hold slack flat in the top against alone"
 	@echo "make tile-exposure  the top's wiring over and beside the tiles"
@@ -41,7 +37,7 @@ help:
 # Continuous integration
 ci: ci-function ci-flow ci-equiv ci-early ci-floorplan
 
-ci-function: ci-function-tile ci-function-top ci-function-eco
+ci-function: ci-function-tile ci-function-top
 
 ci-function-tile:
 	signoff lock
@@ -49,9 +45,6 @@ ci-function-tile:
 
 ci-function-top:
 	signoff run signoff/mbist_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_mbist_top
-
-ci-function-eco: eco-sources
-	signoff run signoff/mbist_top_eco1.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_mbist_top_eco1
 
 ci-flow: tile-place
 
@@ -70,36 +63,16 @@ top-units: $(TOP_DIR)/3_place.def
 	@grep -A2 "^===\|slack" $(TOP_DIR)/units.rpt | grep "===\|Startpoint\|slack"
 
 # Sign-off
-# Release 1.1 is the tile and the top after ECO 1. Every level is built
-# again from nothing, the 1.0 top too because the ECO starts from its
-# routed database. The tile is signed off first, because the top's run
-# needs its verdict, and then the project's own checks run on the ECO'd
-# top. Every step runs, and any failure fails the target at the end.
-# SIGNOFF_ARGS=--release gives the release bars.
+# Both levels are built again from nothing and each is signed off whole,
+# the tile first because the top's run needs its verdict. The project's
+# own checks run after. Every step runs, and any failure fails the target
+# at the end. SIGNOFF_ARGS=--release gives the release bars.
 SIGNOFF_ARGS ?=
 
 signoff:
-	rm -rf $(TILE_DIR) $(TOP_DIR) $(ECO_DIR)
-	$(MAKE) --no-print-directory tile-route tile-abstract top-route top-power-sources eco-layout eco-synth
-	@# The top's configuration reads the committed copy of the bump feed points
-	@diff <(grep -v '^#' $(TOP_DIR)/power_sources.toml) <(grep -v '^#' signoff/mbist_top.sources.toml) > /dev/null \
-	  || { echo "signoff/mbist_top.sources.toml differs from $(TOP_DIR)/power_sources.toml: copy it"; exit 1; }
-	@status=0; \
-	signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/mbist_tile.toml || status=1; \
-	signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/mbist_top_eco1.toml || status=1; \
-	$(MAKE) --no-print-directory eco-clock-check || status=1; \
-	$(MAKE) --no-print-directory eco-flat-timing || status=1; \
-	$(MAKE) --no-print-directory eco-tile-exposure || status=1; \
-	$(MAKE) --no-print-directory eco-scan-sim || status=1; \
-	$(MAKE) --no-print-directory eco-xcheck || status=1; \
-	$(MAKE) --no-print-directory eco-targets || status=1; \
-	exit $$status
-
-# Release 1.0: the tile and the top as routed, with the checks on that top
-.PHONY: signoff-base
-signoff-base:
 	rm -rf $(TILE_DIR) $(TOP_DIR)
 	$(MAKE) --no-print-directory tile-route tile-abstract top-route top-power-sources
+	@# The top's configuration reads the committed copy of the bump feed points
 	@diff <(grep -v '^#' $(TOP_DIR)/power_sources.toml) <(grep -v '^#' signoff/mbist_top.sources.toml) > /dev/null \
 	  || { echo "signoff/mbist_top.sources.toml differs from $(TOP_DIR)/power_sources.toml: copy it"; exit 1; }
 	@status=0; \
