@@ -1,0 +1,42 @@
+# Hold buffers by cause
+# make hold-causes HOLD_DIR=<level folder> counts the hold buffers of a
+# level's stage by cause, into <level folder>/hold_causes_<stage>.rpt. The
+# level is the folder's name unless HOLD_LEVEL names it, and the stage is
+# the routed one unless HOLD_STAGE names another (4_cts, 5_1_grt).
+HOLD_DIR ?= $(TOP_DIR)
+HOLD_LEVEL ?= $(notdir $(HOLD_DIR))
+HOLD_STAGE ?= 6_final
+
+hold_results = $(1)/orfs/results/asap7/$(2)/base
+hold_libs = $(FAST_CELL_LIBS) $(if $(filter mbist_top,$(1)),$(TOP_SRAM_LIBS) $(TILE_VIEWS_DIR)/mbist_tile_fast.lib,$(TILE_MACRO_LIBS))
+hold_sdc = $(if $(filter mbist_top,$(1)),$(TOP_SDC),$(TILE_SDC))
+
+# $(1) level folder, $(2) level, $(3) stage, $(4) report
+hold_run = HOLD_ODB=$(call hold_results,$(1),$(2))/$(3).odb \
+  HOLD_SPEF=$(if $(filter 6_final,$(3)),$(call hold_results,$(1),$(2))/6_final.spef) \
+  HOLD_LIBS='$(call hold_libs,$(2))' HOLD_SDC=$(call hold_sdc,$(2)) HOLD_REPORT=$(4) \
+  PARTITION_MASTERS=$(if $(filter mbist_top,$(2)),mbist_tile) \
+  LAYER_PARASITICS_FILE=$(FLOW_SRC)/parasitics.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(PNR_CMD) $(FLOW_SRC)/hold_causes.tcl
+
+HOLD_REPORT = $(HOLD_DIR)/hold_causes_$(HOLD_STAGE).rpt
+HOLD_LOG = $(HOLD_DIR)/hold_causes_$(HOLD_STAGE).log
+
+.PHONY: hold-causes hold-causes-case
+hold-causes:
+	@$(call hold_run,$(HOLD_DIR),$(HOLD_LEVEL),$(HOLD_STAGE),$(HOLD_REPORT)) > $(HOLD_LOG) 2>&1 \
+	  || $(call show_failure,$(HOLD_LOG))
+	@cat $(HOLD_REPORT)
+
+# The count must stop on a placed database, which has no hold buffers yet,
+# and only that stop counts.
+HOLD_CASE_DIR ?= $(TILE_DIR)
+HOLD_CASE_LOG = $(BUILD)/flow/hold_causes_case.log
+
+hold-causes-case:
+	@mkdir -p $(BUILD)/flow
+	@! $(call hold_run,$(HOLD_CASE_DIR),mbist_tile,3_place,$(BUILD)/flow/hold_causes_case.rpt) > $(HOLD_CASE_LOG) 2>&1
+	@grep -q "FLW-0972" $(HOLD_CASE_LOG) \
+	  || { echo "the hold count did not stop on a database without hold buffers"; exit 1; }
+	@grep "FLW-0972" $(HOLD_CASE_LOG)
+	@echo "the hold count stopped on a database without hold buffers, as it should"
