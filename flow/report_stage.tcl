@@ -11,6 +11,7 @@ set std_area 0.0
 set macro_area 0.0
 set counts [dict create L 0 R 0 SL 0]
 set cell_count 0
+set spare_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr { [to_um [$master getWidth]] * [to_um [$master getHeight]] }]
@@ -19,6 +20,9 @@ foreach inst [$block getInsts] {
   } elseif { ![$master isEndCap] && ![$master isFiller] && ![regexp {^(TAPCELL|DECAP)} [$master getName]] } {
     set std_area [expr { $std_area + $area }]
     incr cell_count
+    if { [info exists ::env(SPARE_PREFIX)] && [string match "$::env(SPARE_PREFIX)*" [$inst getName]] } {
+      incr spare_count
+    }
     if { [regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt] } {
       dict incr counts $vt
     }
@@ -39,6 +43,7 @@ set summary [open $out_dir/${stage}_summary.txt w]
 puts $summary "stage                 $stage"
 puts $summary "core_um                [format {%.2f x %.2f} [to_um [$core dx]] [to_um [$core dy]]]"
 puts $summary "cells                 $cell_count (LVT [dict get $counts L], RVT [dict get $counts R], SLVT [dict get $counts SL])"
+puts $summary "spare_cells           $spare_count"
 puts $summary "slvt_share_pct        [format %.1f [expr { 100.0 * [dict get $counts SL] / max(1, $cell_count) }]]"
 puts $summary "std_cell_area_um2     [format %.1f $std_area]"
 puts $summary "macro_area_um2        [format %.1f $macro_area]"

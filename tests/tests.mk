@@ -26,7 +26,7 @@ SCAN_TOP_CHAINS := $(shell sed -n 's/^export SCAN_CHAINS *= *//p' flow/mbist_top
 
 # $(1) work folder, $(2) netlist, $(3) module, $(4) chains, $(5) more options
 scan_trace = (set -o pipefail; python3 tests/scan/scan_chains.py --netlist $(2) --top $(3) --chains '$(4)' \
-  --out $(1) $(5) | tee $(1)/trace.log)
+  --spare-prefix $(SPARE_PREFIX) --out $(1) $(5) | tee $(1)/trace.log)
 
 scan-sim:
 	@test -n "$(SCAN_TILE_CHAINS)" -a -n "$(SCAN_TOP_CHAINS)" || { echo "FAIL: no SCAN_CHAINS in flow/*/config.mk"; exit 1; }

@@ -265,6 +265,8 @@ def main():
     parser.add_argument("--block-instances", default="",
                         help="instances of the hard block in scan port order: instance k owns bits "
                              "k*C to k*C+C-1 for a block of C chains")
+    parser.add_argument("--spare-prefix", default="",
+                        help="start of the names of spare flip-flops, which must be on no chain")
     parser.add_argument("--shift-margin", type=int, default=96, help="shift cycles beyond the longest chain")
     parser.add_argument("--out", required=True, help="folder for the chain record and the testbench")
     options = parser.parse_args()
@@ -313,6 +315,8 @@ def main():
     # Scan flip-flops by clock
     flops = {name: cell for name, (cell, _) in design.cells.items() if SCAN_FLOP_PATTERN.match(cell)}
     clock_of = {name: clock_root(design, design.pin_bit(name, "CLK")) for name in flops}
+    spares = {name for name in flops if options.spare_prefix and name.startswith(options.spare_prefix)}
+    flops = {name: cell for name, cell in flops.items() if name not in spares}
     for name, clock in clock_of.items():
         if clock not in [listed_clock for listed_clock, _ in listed]:
             faults.append(f"scan flip-flop {name} is clocked from {clock}, which owns no chain")
@@ -368,6 +372,8 @@ def main():
     for name in flops:
         if name not in on_chain:
             faults.append(f"scan flip-flop {name} is on no chain")
+    for name in sorted(spares & set(on_chain)):
+        faults.append(f"spare flip-flop {name} is on chain {on_chain[name]}")
 
     records.sort(key=lambda record: record["bit"])
     summary = {"netlist": options.netlist, "top": options.top, "scan_flip_flops": len(flops),
@@ -387,7 +393,7 @@ def main():
         print(f"chain {record['bit']:2d} {record['clock']:12s} {record['traced_length']:5d} traced, "
               f"{record['length']:5d} expected, {'inverting' if record['parity'] else 'in phase'}"
               f"{'' if record['complete'] else ', broken'}")
-    print(f"{len(flops)} scan flip-flops, {len(faults)} faults")
+    print(f"{len(flops)} scan flip-flops, {len(spares)} spare ones left out, {len(faults)} faults")
     for fault in faults[:40]:
         print(f"  {fault}")
     if len(faults) > 40:

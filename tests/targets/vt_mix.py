@@ -10,9 +10,11 @@ from layout_files import read_def
 
 LIMIT_PCT = 32.0
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
-# Fill, decap and tap cells carry no logic and are left out, as in the stage summaries.
+# Fill, decap and tap cells carry no logic and are left out, as in the stage summaries,
+# and so are the spare cells, which are counted apart from the design's.
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 MACRO = re.compile(r"^fakeram")
+SPARE = re.compile(r"^spare_")
 
 
 def count(design, blocks):
@@ -20,7 +22,7 @@ def count(design, blocks):
     copies = {}
     for component in design.components:
         cell = component["cell"]
-        if PHYSICAL.match(cell) or MACRO.match(cell):
+        if PHYSICAL.match(cell) or MACRO.match(cell) or SPARE.match(component["name"]):
             continue
         if cell in blocks:
             copies[cell] = copies.get(cell, 0) + 1
