@@ -1,5 +1,6 @@
 # Crosstalk bound of both routed levels: couplings counted twice for setup
-# at the slow corner and not at all for hold at the fast corner
+# at the slow corner and not at all for hold at the fast corner, and split
+# (twice on late paths, not at all on early ones)
 
 XTALK_TILE_DIR ?= build/mbist_tile
 XTALK_TOP_DIR ?= build/mbist_top
@@ -7,6 +8,11 @@ XTALK_OUT := $(BUILD)/xtalk
 XTALK_TILE_RESULTS = $(XTALK_TILE_DIR)/orfs/results/asap7/mbist_tile/base
 XTALK_TOP_RESULTS = $(XTALK_TOP_DIR)/orfs/results/asap7/mbist_top/base
 XTALK_MODES = func shift capture
+
+# Readings that fail the target where a slack goes below 0 (bound, split),
+# and an earlier run's results to set the figures against
+XTALK_JUDGED ?= bound split
+XTALK_BEFORE ?=
 
 # Nets ranked by their share of coupling, among those of at least this
 # total capacitance (fF)
@@ -25,7 +31,8 @@ define xtalk_extract
 	  || $(call show_failure,$(4)/extract_$(1).log)
 	@python3 $(FLOW_SRC)/crosstalk_spef.py $(4)/$(1).spef --level $(1) --wires $(4)/$(1)_wires.txt \
 	  --connections $(4)/$(1)_connections.txt --min-total $(XTALK_MIN_NET_FF) --count $(XTALK_NET_COUNT) \
-	  --nets-out $(4)/$(1)_nets.txt --table-out $(4)/$(1)_coupled.tsv
+	  --nets-out $(4)/$(1)_nets.txt --table-out $(4)/$(1)_coupled.tsv > $(4)/spef_$(1).log; \
+	status=$$?; cat $(4)/spef_$(1).log; exit $$status
 endef
 
 # Timing of one scope in one mode at one corner, with the settings named
@@ -74,7 +81,7 @@ xtalk_flat_nets = $(XTALK_OUT)/mbist_top_nets.txt $(XTALK_OUT)/mbist_tile_nets.t
 # The routed databases are read as they lie and never made here, so no
 # target names a layout target. A timing run that stops leaves its log
 # without its end, and the summary judges every log.
-.PHONY: crosstalk-bound crosstalk-bound-case crosstalk-extract
+.PHONY: crosstalk-bound crosstalk-bound-case crosstalk-judged-case crosstalk-extract
 crosstalk-extract:
 	@echo "crosstalk bound of $(XTALK_TILE_DIR) and $(XTALK_TOP_DIR)"
 	@mkdir -p $(XTALK_OUT)
@@ -94,8 +101,8 @@ XTALK_RUNS := $(foreach scope,tile top flat,$(foreach mode,$(XTALK_MODES),crosst
 $(foreach scope,tile top flat,$(foreach mode,$(XTALK_MODES),$(eval $(call xtalk_run_rule,$(scope),$(mode)))))
 
 crosstalk-bound: $(XTALK_RUNS)
-	@python3 $(FLOW_SRC)/crosstalk_summary.py $(XTALK_OUT) --modes '$(XTALK_MODES)' \
-	  --table-out $(XTALK_OUT)/crosstalk_bound.txt
+	@XTALK_SLOW_FACTOR=$(xtalk_slow_factor) python3 $(FLOW_SRC)/crosstalk_summary.py $(XTALK_OUT) --modes '$(XTALK_MODES)' --judge '$(XTALK_JUDGED)' \
+	  $(if $(XTALK_BEFORE),--before $(XTALK_BEFORE)) --table-out $(XTALK_OUT)/crosstalk_bound.txt
 
 # The bound must stop on a tile extracted without couplings, where a
 # threshold of 1 nF puts every coupling to ground: the ranking finds no
@@ -135,3 +142,26 @@ crosstalk-bound-case:
 	@grep -q "^FAIL missing top_func_slow" $(XTALK_CASE)/summary.log \
 	  || { echo "the summary did not stop on missing sections"; exit 1; }
 	@echo "the crosstalk bound stopped on a SPEF without couplings, as it should"
+
+# The judged readings must fail the target where they break. The case
+# reads the main build's layouts with the couplings of every late path
+# counted eight times, which no routed layout of ours holds, and it must
+# see the bound's setup reading fail. A run that could not read a layout
+# fails here too. On the layouts of releases 1.0 and 1.1 the target failed
+# on the split reading itself (runs/coupling_2.rst).
+XTALK_JUDGED_CASE = $(XTALK_OUT)/judged
+XTALK_JUDGED_CASE_FACTOR = 8
+
+crosstalk-judged-case:
+	@rm -rf $(XTALK_JUDGED_CASE) $(XTALK_OUT)/judged_case.log
+	@mkdir -p $(XTALK_OUT)
+	@if $(MAKE) --no-print-directory -j2 -f $(firstword $(MAKEFILE_LIST)) crosstalk-bound XTALK_OUT=$(XTALK_JUDGED_CASE) \
+	  XTALK_JUDGED='bound split' xtalk_slow_factor=$(XTALK_JUDGED_CASE_FACTOR) \
+	  XTALK_BEFORE= > $(XTALK_OUT)/judged_case.log 2>&1; then \
+	  echo "the bound passed at a factor of $(XTALK_JUDGED_CASE_FACTOR)"; exit 1; fi
+	@grep "^BROKEN\|^FAIL\|could not run\|breaks in" $(XTALK_OUT)/judged_case.log
+	@! grep -q "^FAIL\|could not run" $(XTALK_OUT)/judged_case.log \
+	  || { echo "the judged case could not run"; exit 1; }
+	@grep -q "^BROKEN [a-z]*_[a-z]* setup $(XTALK_JUDGED_CASE_FACTOR)x:" $(XTALK_OUT)/judged_case.log \
+	  || { echo "the bound's setup reading did not fail"; exit 1; }
+	@echo "the crosstalk bound failed at a factor of $(XTALK_JUDGED_CASE_FACTOR), as it should"

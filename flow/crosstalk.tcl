@@ -36,7 +36,7 @@ set_propagated_clock [all_clocks]
 # one factor for every path, so the clock's own coupling shifts launch and
 # capture alike. The split reading takes 2 for late paths and 0 for early
 # ones, so the capturing clock of a setup check (and the data of a hold
-# check) is early; it is the stricter reading and is reported, not judged.
+# check) is early. It is the stricter reading, and the summary judges both.
 proc read_coupled_spef { spef args } {
   if { ![file exists $spef] } {
     error "no SPEF $spef"
