@@ -11,6 +11,8 @@ include tests/tests.mk
 include tests/targets/targets.mk
 include flow/handoff.mk
 include flow/crosstalk.mk
+include flow/spares.mk
+include flow/hold.mk
 
 LEVELS := mbist_tile mbist_top
 SIGNOFF_OUT := build/signoff
@@ -32,6 +34,8 @@ help:
 	@echo "make hold-margin the tile's hold slack flat in the top against alone"
 	@echo "make tile-exposure  the top's wiring over and beside the tiles"
 	@echo "make crosstalk-bound  timing with coupling counted twice (setup) and not at all (hold)"
+	@echo "make spare-check the spare cell clusters of both routed levels"
+	@echo "make hold-causes the hold buffers of a level by cause (HOLD_DIR)"
 	@echo "make alive-proof the command crossing's alive flag, proved (outside CI)"
 
 # Continuous integration
@@ -54,7 +58,7 @@ ci-early: tile-place top-synth
 	signoff run signoff/mbist_tile.toml --early $(TILE_DIR)/3_place.def --out $(SIGNOFF_OUT)/early_mbist_tile
 	signoff run signoff/mbist_top.toml --early $(TOP_DIR)/synth.v --out $(SIGNOFF_OUT)/early_mbist_top
 
-ci-floorplan: tile-check
+ci-floorplan: tile-check top-check
 
 # Slow-corner paths through the crossbar arbiters and the merge lookup
 .PHONY: top-units
@@ -84,4 +88,8 @@ signoff:
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory targets || status=1; \
+	$(MAKE) --no-print-directory crosstalk-bound XTALK_TILE_DIR=$(TILE_DIR) XTALK_TOP_DIR=$(TOP_DIR) || status=1; \
+	$(MAKE) --no-print-directory spare-check || status=1; \
+	$(MAKE) --no-print-directory hold-causes HOLD_DIR=$(TILE_DIR) || status=1; \
+	$(MAKE) --no-print-directory hold-causes HOLD_DIR=$(TOP_DIR) || status=1; \
 	exit $$status

@@ -6,12 +6,12 @@ set level $::env(CHECK_LEVEL)
 set targets [dict create \
   mbist_tile [dict create \
     utilization_pct {52.5 55.5} aspect {1.5 1.7} pin_side south link_ports rec_ \
-    link_centre_tolerance 0.1 macro_side north hold_buffers 5 hold_strip_um 8.0 \
+    link_centre_tolerance 0.1 macro_side north macro_orientations {R0 MY} hold_buffers 5 hold_strip_um 8.0 \
     routing_layer M6 supply_layer M6] \
   mbist_top [dict create \
-    die_um {570 630 190 210} pin_side south corner_ports {clk_bist host_} corner_span 0.25 \
-    tile_side north max_channel_um 12.0 sram_side south mirror_tolerance_um 0.5 \
-    regions {merge_* merge_* host_corner} routing_layer M7 supply_layer M9]]
+    die_um {570 590 160 180} die_area_um2 100000 pin_side south corner_ports {clk_bist host_} corner_span 0.25 \
+    tile_side north max_channel_um 12.0 sram_side south macro_orientations {R0 MY} mirror_tolerance_um 0.5 \
+    regions {merge_* host_corner} routing_layer M7 supply_layer M9]]
 if { ![dict exists $targets $level] } {
   error "no targets for level $level"
 }
@@ -115,6 +115,8 @@ if { $level eq "mbist_tile" } {
   set height [um [$die dy]]
   judge die_size [expr { $width >= $width_low && $width <= $width_high && $height >= $height_low && $height <= $height_high }] \
     [format "%.1f x %.1f um" $width $height]
+  judge die_area [expr { $width * $height <= [dict get $target die_area_um2] }] \
+    [format "%.0f um2, at most %d" [expr { $width * $height }] [dict get $target die_area_um2]]
 }
 
 # Pins
@@ -191,13 +193,14 @@ foreach inst $macros {
 }
 judge macros_present [expr { [llength $srams] > 0 }] "[llength $srams] SRAMs, [llength $tiles] tiles"
 
+set orientations [dict get $target macro_orientations]
 set bad_orient {}
 foreach inst $macros {
-  if { [$inst getOrient] ni {R0 MY} } {
+  if { [$inst getOrient] ni $orientations } {
     lappend bad_orient "[$inst getName]:[$inst getOrient]"
   }
 }
-judge macro_orientation [expr { ![llength $bad_orient] }] "R0 or MY only; wrong: $bad_orient"
+judge macro_orientation [expr { ![llength $bad_orient] }] "[join $orientations " or "] only; wrong: $bad_orient"
 
 proc on_edge { inst side } {
   global core
@@ -236,13 +239,16 @@ foreach inst $macros {
 }
 judge macros_legal [expr { ![llength $misplaced] }] "fixed, inside the core, apart; not: $misplaced"
 
-# Each SRAM's pin edge (west for R0, east for MY) must face open rows.
-proc pin_edge_x { inst } {
+# Each SRAM's pin edge must face open rows. Its pins lie on the master's
+# west edge, which is west for R0, east for MY and north for R270.
+proc pin_edge { inst } {
   set box [$inst getBBox]
-  return [expr { [$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin] }]
-}
-proc facing_side { inst } {
-  return [expr { [$inst getOrient] eq "MY" ? 1 : -1 }]
+  switch [$inst getOrient] {
+    MY { return [list x [$box xMax] 1] }
+    R270 { return [list y [$box yMax] 1] }
+    R90 { return [list y [$box yMin] -1] }
+    default { return [list x [$box xMin] -1] }
+  }
 }
 
 proc to_dbu_um { value } {
@@ -254,12 +260,29 @@ set halo [to_dbu_um [setting MACRO_ROWS_HALO_X]]
 set blocked_pins {}
 foreach inst $srams {
   set box [$inst getBBox]
-  set x [pin_edge_x $inst]
-  set probe_x [expr { $x + [facing_side $inst] * ($halo + [to_dbu_um 1.0]) }]
+  lassign [pin_edge $inst] axis edge facing
+  set probe [expr { $edge + $facing * ($halo + [to_dbu_um 1.0]) }]
+  if { $axis eq "x" } {
+    set beyond [expr { $probe < [$core xMin] || $probe > [$core xMax] }]
+  } else {
+    set beyond [expr { $probe < [$core yMin] || $probe > [$core yMax] }]
+  }
+  if { $beyond } {
+    lappend blocked_pins "[$inst getName] faces the core edge"
+  }
   foreach other $macros {
     set other_box [$other getBBox]
-    if { $other ne $inst && $probe_x > [$other_box xMin] && $probe_x < [$other_box xMax]
-         && [$other_box yMax] > [$box yMin] && [$other_box yMin] < [$box yMax] } {
+    if { $other eq $inst } {
+      continue
+    }
+    if { $axis eq "x" } {
+      set hit [expr { $probe > [$other_box xMin] && $probe < [$other_box xMax]
+                      && [$other_box yMax] > [$box yMin] && [$other_box yMin] < [$box yMax] }]
+    } else {
+      set hit [expr { $probe > [$other_box yMin] && $probe < [$other_box yMax]
+                      && [$other_box xMax] > [$box xMin] && [$other_box xMin] < [$box xMax] }]
+    }
+    if { $hit } {
       lappend blocked_pins "[$inst getName] faces [$other getName]"
     }
   }
@@ -297,8 +320,12 @@ if { [dict exists $target hold_buffers] } {
       }
     }
     set box [$inst getBBox]
-    set near [expr { [pin_edge_x $inst] + [facing_side $inst] * $halo }]
-    set far [expr { $near + [facing_side $inst] * $strip }]
+    lassign [pin_edge $inst] axis edge facing
+    if { $axis ne "x" } {
+      error "hold buffer room is judged only beside an east or west pin edge"
+    }
+    set near [expr { $edge + $facing * $halo }]
+    set far [expr { $near + $facing * $strip }]
     set x_low [expr { min($near, $far) }]
     set x_high [expr { max($near, $far) }]
     set row_area 0.0
@@ -497,13 +524,20 @@ foreach entry $chain_ports {
 }
 judge scan_chains [expr { ![llength $broken] }] "[llength $chain_ports] chains; broken: $broken"
 
+# Spare flip-flops stand in no chain.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if { [string match SDFH* [[$inst getMaster] getName]] } {
-    incr scan_flops
+    if { [string match "[setting SPARE_PREFIX]*" [$inst getName]] } {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   }
 }
-judge scan_coverage [expr { $chained == $scan_flops }] "$chained of $scan_flops scan flip-flops on the chains"
+judge scan_coverage [expr { $chained == $scan_flops }] \
+  "$chained of $scan_flops scan flip-flops on the chains, $spare_flops spare flip-flops apart"
 
 set unbalanced {}
 dict for { clock counts } $lengths {

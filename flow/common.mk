@@ -52,6 +52,21 @@ export MIN_CLK_ROUTING_LAYER = M5
 export CLOCK_SRAM_BUFFER = BUFx8_ASAP7_75t_L
 export SRAM_CLOCK_LEAD = 20
 
+# Spare cells
+# Clusters go in once the tree is built, where a level sets
+# SPARE_CLUSTER_PITCH. The reach is held 3 um below the 30 um that the
+# final layout must meet, for the legalizer and the routing repair.
+# A cluster gets its flip-flop only within SPARE_FLOP_REACH um of a
+# clk_bist register, which keeps the leaf wires short.
+export SPARE_PREFIX = spare_
+export SPARE_CELLS = INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L \
+  AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L BUFx2_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_L
+export SPARE_CLOCK_NET = clk_bist
+export SPARE_CLOCK_PIN = CLK
+export SPARE_MAX_DISTANCE = 27
+export SPARE_FLOP_REACH = 20
+
 # Hold margin, in ps
 # The tile's register inputs near their hold limit read the same flat in
 # the top as alone (make hold-margin: 0.0 ps at most in every mode), and
@@ -60,6 +75,7 @@ export SRAM_CLOCK_LEAD = 20
 export HOLD_SLACK_MARGIN = 4
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_post.tcl
 export SKIP_REPORT_METRICS = 1
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report_post.tcl

@@ -159,6 +159,9 @@ global_connect
 if { [info exists ::env(CLOCK_PADDING_TCL)] } {
   source $::env(CLOCK_PADDING_TCL)
 }
+if { [info exists ::env(CLOCK_MERGE_TCL)] } {
+  source $::env(CLOCK_MERGE_TCL)
+}
 
 # Clock routing rule
 # Double spacing on the layers where the tree routes. Double width is no
@@ -175,6 +178,10 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+if { [info exists ::env(SPARE_CLUSTER_PITCH)] && $::env(SPARE_CLUSTER_PITCH) ne "" } {
+  source [file join [file dirname [info script]] spare_cells.tcl]
+}
 
 # Timing repair
 # Hold buffers for the scan paths alone come to about half the flip-flops,

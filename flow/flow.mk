@@ -138,7 +138,7 @@ $(BUILD)/$(1)/3_place.def: $(BUILD)/$(1)/place.stamp
 
 $(BUILD)/$(1)/cts.stamp: FORCE $(BUILD)/$(1)/3_place.def
 	$$(call write_stamp,$$@,$(BUILD)/$(1)/place.stamp $(FLOW_SRC)/cts_pre.tcl $(FLOW_SRC)/cts_post.tcl \
-	  $(FLOW_SRC)/report_stage.tcl $$(wildcard $(FLOW_SRC)/$(1)/clock_*.tcl))
+	  $(FLOW_SRC)/spare_cells.tcl $(FLOW_SRC)/report_stage.tcl $$(wildcard $(FLOW_SRC)/$(1)/clock_*.tcl))
 
 $(BUILD)/$(1)/4_cts.def: $(BUILD)/$(1)/cts.stamp
 	@echo "clock tree of $(1)"
@@ -148,7 +148,9 @@ $(BUILD)/$(1)/4_cts.def: $(BUILD)/$(1)/cts.stamp
 	@cat $(BUILD)/$(1)/4_cts_summary.txt
 
 $(BUILD)/$(1)/grt.stamp: FORCE $(BUILD)/$(1)/4_cts.def
-	$$(call write_stamp,$$@,$(BUILD)/$(1)/cts.stamp $(FLOW_SRC)/global_route_post.tcl)
+	$$(call write_stamp,$$@,$(BUILD)/$(1)/cts.stamp $(FLOW_SRC)/global_route_post.tcl \
+	  $(FLOW_SRC)/global_route_pre.tcl $(FLOW_SRC)/coupling_util.tcl $(FLOW_SRC)/coupling_ndr.tcl \
+	  $(FLOW_SRC)/coupling_hold.tcl $(FLOW_SRC)/select_repeater.tcl $(FLOW_SRC)/spare_cells.tcl)
 
 $(BUILD)/$(1)/5_1_grt_summary.txt: $(BUILD)/$(1)/grt.stamp
 	@echo "global route of $(1)"

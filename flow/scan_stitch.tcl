@@ -345,15 +345,15 @@ proc collect_enable_sinks { net inverted } {
     }
     set inst [$iterm getInst]
     set master_name [[$inst getMaster] getName]
-    if { [regexp {^(BUF|INV|HB)} $master_name] } {
+    if { [regexp {^(BUF|INV|HB|CKINVDC)} $master_name] } {
       set output [[$inst getFirstOutput] getNet]
-      lassign [collect_enable_sinks $output [expr { $inverted ^ [string match INV* $master_name] }]] \
+      lassign [collect_enable_sinks $output [expr { $inverted ^ [regexp {^(INV|CKINVDC)} $master_name] }]] \
         deeper_sinks deeper_cells
       lappend cells $inst {*}$deeper_cells
       lappend sinks {*}$deeper_sinks
     } else {
       if { $inverted } {
-        utl::error FLW 936 "scan enable reaches [$inst getName] inverted"
+        utl::error FLW 936 "scan enable reaches [$inst getName] ($master_name) inverted"
       }
       lappend sinks $iterm
     }

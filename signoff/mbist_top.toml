@@ -59,6 +59,11 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# The top's outline (runs/floorplan_study_1.rst)
+[[goal]]
+figure = "die_area_um2"
+max = 100000
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]

@@ -30,3 +30,24 @@ export PDN_TCL = $(LEVEL_SCRIPTS)/pdn.tcl
 export SCAN_CHAINS = clk_bist:0,1,2,3
 
 export PLACE_DENSITY = 0.62
+
+# Coupling at the link inputs
+# The link inputs' hold budget of 0 ps takes the capturing leaf's coupling in
+# full, so their port nets are spaced, the configuration registers' clock
+# leaves more so, and their hold repair keeps 12 ps more margin
+# (runs/coupling_2.rst).
+export COUPLING_NDR_PINS = cfg_addr* cfg_write cfg_wdata*
+export COUPLING_NDR_SPACING = M4:M6 *2
+export COUPLING_HOLD_PORTS = cfg_addr* cfg_write cfg_wdata*
+export COUPLING_HOLD_MARGIN = 12
+export COUPLING_CLOCK_SINKS = u_config.*
+export COUPLING_CLOCK_NDR_SPACING = M5:M6 *4
+export COUPLING_CLOCK_LEVELS = 2
+
+# The split reading of the coupling bound left a scan hop between two FIFO
+# entries' gates 0.1 ps short, so the tile's hold repair keeps 2 ps more
+# than the flow's margin.
+export HOLD_SLACK_MARGIN = 6
+
+# Spare cells: 24 clusters, 1.1% of the cells
+export SPARE_CLUSTER_PITCH = 25

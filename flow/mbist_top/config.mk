@@ -19,23 +19,32 @@ export MAX_ROUTING_LAYER = M7
 export CLOCK_NDR_LAYERS = M5:M7
 
 # Outline
-export DIE_AREA = 0 0 600 200
-export CORE_AREA = 1.08 1.08 598.92 198.72
+# The width is the tile row's. The height leaves the standing capture
+# SRAMs 1.8 um below the tiles, because turned SRAMs have no pin access
+# (runs/floorplan_study_1.rst).
+export DIE_AREA = 0 0 575.5 173.7
+export CORE_AREA = 1.08 1.08 574.42 172.62
 
 # Tiles stand along the north edge with plain channels between them. The
-# capture SRAMs stand along the south edge as two pairs, each facing a
-# column with its merge buffers, either side of the crossbar.
+# capture SRAMs stand along the south edge either side of the crossbar's
+# region, each facing a column with its merge buffer.
 export PARTITION_MASTERS = mbist_tile
 export TILE_CHANNEL = 10.0
 export MERGE_COLUMN_WIDTH = 30.0
-export CROSSBAR_WIDTH = 100.0
+export CROSSBAR_REGION_WIDTH = 120.0
+export CROSSBAR_REGION_OFFSET = 0.0
 
-# Merge buffers stand in the column of their capture SRAM, and the clk_host
-# logic and reset synchronizers in a corner region of HOST_CORNER_SIZE
-# (width, height) at the south-west. MERGE_PATTERN picks a merge buffer's
-# cells and its bank number from the flat netlist.
+# Merge buffers stand in the column of their capture SRAM, the crossbar's
+# ports in a region of CROSSBAR_REGION_WIDTH on the centre line, and the
+# clk_host logic and reset synchronizers in a corner region of
+# HOST_CORNER_SIZE (width, height) at the south-west. MERGE_PATTERN picks a
+# merge buffer's cells and its bank number from the flat netlist, and
+# CROSSBAR_PATTERN the crossbar ports' registers.
 export MERGE_PATTERN = ^g_bank\[([0-9]+)\]\.u_merge\.
+export CROSSBAR_PATTERN = ^(g_bank\[[0-9]+\]\.u_crossbar|g_input\[[0-9]+\]\.u_input_buffer|u_unload_reader|u_unload_fifo\.g_slot\[[0-9]+\])\.
 export HOST_CORNER_SIZE = 100.0 40.0
+# The regions have done their work once the cells are placed (cts_pre.tcl).
+export RELEASE_REGIONS = 1
 
 export FOOTPRINT_TCL = $(LEVEL_SCRIPTS)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_SCRIPTS)/macros.tcl
@@ -49,6 +58,9 @@ export POST_PDN_TCL = $(LEVEL_SCRIPTS)/tile_blockage.tcl
 export SCAN_CHAINS = clk_bist:16,17,18 clk_host:19
 
 export PLACE_DENSITY = 0.55
+
+# Spare cells: clusters on a 60 um grid over the south band
+export SPARE_CLUSTER_PITCH = 60
 
 # Clock tree
 # The tree is built without regard to the data paths and without skew on
@@ -72,6 +84,38 @@ export CLOCK_INSERTION_TARGET = 595
 export CLOCK_ESTIMATE_MARGIN = -2
 export CLOCK_LEAF_WINDOW = 40
 export CLOCK_LEAF_ROUNDS = 3
+# Each bank's clock gates share one driver and are clocked in stages, the
+# later stage a little earlier, so the registers between them need no hold
+# buffers (clock_merge.tcl, runs/hold_repair_2.rst).
+export CLOCK_MERGE_TCL = $(LEVEL_SCRIPTS)/clock_merge.tcl
+export CLOCK_MERGE_GROUP = ^g_bank\[([0-9]+)\]\.
+export CLOCK_MERGE_BUFFER = BUFx12_ASAP7_75t_L
+export CLOCK_MERGE_WINDOW = 3
+export CLOCK_MERGE_TAP_REACH = 60
+export CLOCK_MERGE_LEADS = u_incoming_gate 6 g_entry 12 u_out_gate 18
+
+# Coupling
+# The record links, the read-back and write data of the tiles, the
+# crossbar's record outputs, the capture SRAMs' address and enables and
+# every net longer than 150 um are spaced on M4 to M6, and so are the scan
+# ports' nets, the inputs' hold repair keeping 35 ps more margin. The
+# crossbar's select nets are split by place (runs/coupling_2.rst). The
+# split reading left a scan hop between two gates 2 ps short, so the top's
+# hold repair keeps 2 ps more than the flow's margin, as the tile's does.
+export HOLD_SLACK_MARGIN = 6
+export COUPLING_NDR_PINS = u_tile_*/rec_data* u_tile_*/rec_valid u_tile_*/cfg_rdata* u_tile_*/cfg_rvalid \
+  u_tile_*/cfg_wdata* g_bank*.u_crossbar.out_record*/QN scan_in* scan_out* \
+  u_capture_*.u_sram.u_macro/addr_in* u_capture_*.u_sram.u_macro/ce_in u_capture_*.u_sram.u_macro/we_in
+export COUPLING_NDR_SPACING = M4:M6 *2
+export COUPLING_NDR_MIN_LENGTH = 150
+export COUPLING_HOLD_PORTS = scan_in*
+export COUPLING_HOLD_MARGIN = 35
+export SELECT_REPEATER_ENDPOINTS = g_bank*.u_crossbar.out_record*
+
+# Long wires into the south band's far ends left six pins of the routed
+# trial over the slow corner's slew limit, so the repair at global route
+# aims 25% below it.
+export SLEW_MARGIN = 25
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report_pre.tcl

@@ -73,20 +73,67 @@ foreach inst $tiles {
   set x [expr { $x + [to_um [$master getWidth]] + $::env(TILE_CHANNEL) }]
 }
 
-# Capture SRAMs
-# Pairs in name order (0 with 1, 2 with 3) either side of the crossbar at
-# the centre line, each facing a column with its merge buffers
-set sram_width [to_um [[[lindex $srams 0] getMaster] getWidth]]
-set pair_width [expr { 2 * $sram_width + $::env(MERGE_COLUMN_WIDTH) }]
-set pair_starts [list [expr { $centre - $::env(CROSSBAR_WIDTH) / 2.0 - $pair_width }] \
-  [expr { $centre + $::env(CROSSBAR_WIDTH) / 2.0 }]]
-foreach { west east } $srams x $pair_starts {
-  place_macro -macro_name [$west getName] -orientation MY -location [list $x $core_bottom]
-  place_macro -macro_name [$east getName] -orientation R0 \
-    -location [list [expr { $x + $sram_width + $::env(MERGE_COLUMN_WIDTH) }] $core_bottom]
-  $west setPlacementStatus FIRM
-  $east setPlacementStatus FIRM
+# The channels between the tiles are left without rows, because a cell
+# there would reach the south band only through the gap between the SRAMs
+# and the tiles.
+proc cut_channel_rows { x_low y_low x_high y_high } {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if { [$box xMax] <= $x_low || [$box xMin] >= $x_high || [$box yMax] <= $y_low || [$box yMin] >= $y_high } {
+      continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set spacing [$row getSpacing]
+    set row_x [$box xMin]
+    set row_y [$box yMin]
+    set row_end [$box xMax]
+    odb::dbRow_destroy $row
+    set left_sites [expr { ($x_low - $row_x) / $spacing }]
+    if { $left_sites > 0 } {
+      odb::dbRow_create $block ${name}_west $site $row_x $row_y $orient HORIZONTAL $left_sites $spacing
+    }
+    set right_start [expr { $row_x + $spacing * int(ceil(($x_high - $row_x) / double($spacing))) }]
+    set right_sites [expr { ($row_end - $right_start) / $spacing }]
+    if { $right_sites > 0 } {
+      odb::dbRow_create $block ${name}_east $site $right_start $row_y $orient HORIZONTAL $right_sites $spacing
+    }
+  }
 }
+
+set previous {}
+foreach inst $tiles {
+  if { $previous ne "" } {
+    set box [$inst getBBox]
+    cut_channel_rows [[$previous getBBox] xMax] [$box yMin] [$box xMin] [$box yMax]
+  }
+  set previous $inst
+}
+
+# Capture SRAMs
+# A standing SRAM fills the south band's height and closes M2 and M4 there,
+# so every bus that crosses it runs on M6. SRAMs 0 and 1 stand west of the
+# crossbar's region, each facing east to its own column, so that each is
+# crossed by one output record and one SRAM's read data besides the links
+# of the two western tiles. SRAMs 2 and 3 stand back to back by the east
+# end, 2 facing west and 3 facing east to a column at the core's edge.
+set sram_width [to_um [[[lindex $srams 0] getMaster] getWidth]]
+set column $::env(MERGE_COLUMN_WIDTH)
+set x [expr { $centre + $::env(CROSSBAR_REGION_OFFSET) - $::env(CROSSBAR_REGION_WIDTH) / 2.0 }]
+foreach inst [lreverse [lrange $srams 0 1]] {
+  set x [expr { $x - $column - $sram_width }]
+  place_macro -macro_name [$inst getName] -orientation MY -location [list $x $core_bottom]
+  $inst setPlacementStatus FIRM
+}
+lassign [lrange $srams 2 3] west east
+set x [expr { $core_right - $column - $sram_width }]
+place_macro -macro_name [$east getName] -orientation MY -location [list $x $core_bottom]
+place_macro -macro_name [$west getName] -orientation R0 -location [list [expr { $x - $sram_width }] $core_bottom]
+$west setPlacementStatus FIRM
+$east setPlacementStatus FIRM
 utl::info FLW 915 "placed [llength $tiles] tiles in a row [format %.1f $row_width] um wide and [llength $srams] capture SRAMs"
 
 source [file join [file dirname [info script]] regions.tcl]

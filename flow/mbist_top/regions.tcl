@@ -85,14 +85,59 @@ dict for { cell indexes } $owners {
 }
 utl::info FLW 918 "$logic_count logic cells join the merge buffers"
 
-set merge_indexes [lsort -integer [dict keys $merge_groups]]
-foreach { west east } $srams { first second } $merge_indexes {
-  set x_low [expr { [[$west getBBox] xMax] + $halo }]
-  set x_high [expr { [[$east getBBox] xMin] - $halo }]
-  set y_high [expr { min([[$west getBBox] yMax], [[$east getBBox] yMax]) }]
-  make_region merge_${first}_$second $x_low [$core yMin] $x_high $y_high \
-    [concat [dict get $merge_groups $first] [dict get $merge_groups $second]]
+set columns [dict create]
+foreach index [lsort -integer [dict keys $merge_groups]] sram_name $sram_names {
+  set sram [$block findInst $sram_name]
+  set box [$sram getBBox]
+  if { [$sram getOrient] eq "MY" } {
+    set x_low [expr { [$box xMax] + $halo }]
+  } else {
+    set x_low [expr { [$box xMin] - [to_dbu $::env(MERGE_COLUMN_WIDTH)] + $halo }]
+  }
+  set x_high [expr { $x_low + [to_dbu $::env(MERGE_COLUMN_WIDTH)] - 2 * $halo }]
+  dict lappend columns [list $x_low [$core yMin] $x_high [$box yMax]] $index
 }
+
+# Two SRAMs that face one column share it.
+dict for { column indexes } $columns {
+  set insts {}
+  foreach index $indexes {
+    lappend insts {*}[dict get $merge_groups $index]
+  }
+  make_region merge_[join $indexes _] {*}$column $insts
+}
+
+# Crossbar
+# The crossbar's ports, the input buffers and the unload reader
+# (CROSSBAR_PATTERN) stand in one region with the logic that only they feed
+# from, so that the tiles' links end there and only output records and
+# read data run out to the SRAMs.
+set crossbar_seeds {}
+foreach inst [$block getInsts] {
+  if { [regexp $::env(CROSSBAR_PATTERN) [string map {\\ ""} [$inst getName]]] } {
+    lappend crossbar_seeds $inst
+  }
+}
+if { ![llength $crossbar_seeds] } {
+  utl::error FLW 996 "no register matches $::env(CROSSBAR_PATTERN)"
+}
+set taken [dict create]
+dict for { index insts } $merge_groups {
+  foreach inst $insts {
+    dict set taken $inst 1
+  }
+}
+set crossbar_insts $crossbar_seeds
+foreach cell [logic_fan_in $crossbar_seeds 32] {
+  if { ![dict exists $taken $cell] } {
+    lappend crossbar_insts $cell
+  }
+}
+set sram_top [tcl::mathfunc::min {*}[lmap inst $srams { [$inst getBBox] yMax }]]
+set centre_x [expr { ([$core xMin] + [$core xMax]) / 2 + [to_dbu $::env(CROSSBAR_REGION_OFFSET)] }]
+set half_width [expr { [to_dbu $::env(CROSSBAR_REGION_WIDTH)] / 2 }]
+make_region crossbar [expr { $centre_x - $half_width }] [$core yMin] [expr { $centre_x + $half_width }] $sram_top \
+  [lsort -unique $crossbar_insts]
 
 # Host corner
 # The clk_host logic and the reset synchronizers stay by the clock and host
