@@ -9,7 +9,7 @@ SRAM_MODELS_TILE := tb/sram_fault_pkg.sv models/fakeram_256x64.sv models/fakeram
 SRAM_MODELS_TOP := $(SRAM_MODELS_TILE) models/fakeram_256x128.sv
 VERIF_ENV := SIM_CMD='$(SIM_CMD)' THREADS=$(VERIF_THREADS)
 
-.PHONY: scan-sim scan-sim-case xcheck xcheck-case
+.PHONY: scan-sim scan-sim-case scan-spare-case xcheck xcheck-case
 
 
 # Scan shift simulation
@@ -71,6 +71,19 @@ scan-sim-case:
 	@grep -q "^scan_out\[1\] cycle" $(SCAN_CASE_DIR)/sim.log && tail -1 $(SCAN_CASE_DIR)/sim.log | grep -q "SCAN FAIL" \
 	  || { echo "the simulation did not judge the bad case"; exit 1; }
 	@echo "scan-sim failed on the bad case, as it should"
+
+# A spare flip-flop on a chain must fail the trace. The tile's netlist is
+# traced with its FIFO entries named as spares, and they are on the chains.
+scan-spare-case:
+	@test -f $(SCAN_TILE_NETLIST) || { echo "FAIL: no $(SCAN_TILE_NETLIST)"; exit 1; }
+	@rm -rf $(SCAN_CASE_DIR)/spare
+	@mkdir -p $(SCAN_CASE_DIR)/spare
+	@! (set -o pipefail; python3 tests/scan/scan_chains.py --netlist $(SCAN_TILE_NETLIST) --top mbist_tile \
+	  --chains '$(SCAN_TILE_CHAINS)' --spare-prefix 'u_fifo_0.g_entry' --out $(SCAN_CASE_DIR)/spare \
+	  > $(SCAN_CASE_DIR)/spare/trace.log)
+	@grep -m1 "spare flip-flop u_fifo_0.g_entry.* is on chain" $(SCAN_CASE_DIR)/spare/trace.log \
+	  || { echo "the trace did not judge the spare case"; exit 1; }
+	@echo "the scan trace failed on spare flip-flops on a chain, as it should"
 
 
 # Four-state simulation of the RTL after reset
