@@ -29,15 +29,16 @@ set block [ord::get_db_block]
 set partitions [expr { [info exists ::env(PARTITION_MASTERS)] ? $::env(PARTITION_MASTERS) : {} }]
 
 # Hold buffers
-# The timing repair names each of its hold buffers hold<n>. Any other cell
-# under such a name would mean the naming has changed, so it stops the count.
+# The timing repair names each of its hold buffers hold<n>, a buffer or a
+# delay cell (HB). Any other cell under such a name would mean the naming
+# has changed, so it stops the count.
 set hold_buffers {}
 foreach inst [$block getInsts] {
   if { ![regexp {^hold[0-9]+$} [$inst getName]] } {
     continue
   }
   set master [[$inst getMaster] getName]
-  if { ![string match BUF* $master] } {
+  if { ![regexp {^(BUF|HB)} $master] } {
     utl::error FLW 971 "[$inst getName] ($master) is named as a hold buffer but is none"
   }
   lappend hold_buffers $inst
