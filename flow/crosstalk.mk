@@ -162,6 +162,6 @@ crosstalk-judged-case:
 	@grep "^BROKEN\|^FAIL\|could not run\|breaks in" $(XTALK_OUT)/judged_case.log
 	@! grep -q "^FAIL\|could not run" $(XTALK_OUT)/judged_case.log \
 	  || { echo "the judged case could not run"; exit 1; }
-	@grep -q "^BROKEN [a-z]*_[a-z]* setup $(XTALK_JUDGED_CASE_FACTOR)x:" $(XTALK_OUT)/judged_case.log \
+	@grep -q "^BROKEN [a-z]*_[a-z]*_slow setup at factor $(XTALK_JUDGED_CASE_FACTOR)$$" $(XTALK_OUT)/judged_case.log \
 	  || { echo "the bound's setup reading did not fail"; exit 1; }
 	@echo "the crosstalk bound failed at a factor of $(XTALK_JUDGED_CASE_FACTOR), as it should"
