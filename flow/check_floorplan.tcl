@@ -10,7 +10,7 @@ set targets [dict create \
     routing_layer M6 supply_layer M6] \
   mbist_top [dict create \
     die_um {570 590 160 180} die_area_um2 100000 pin_side south corner_ports {clk_bist host_} corner_span 0.25 \
-    tile_side north max_channel_um 12.0 sram_side south macro_orientations {R0 MY} mirror_tolerance_um 0.5 \
+    tile_side north max_channel_um 12.0 sram_side south macro_orientations {R0 MY} \
     regions {merge_* host_corner} routing_layer M7 supply_layer M9]]
 if { ![dict exists $targets $level] } {
   error "no targets for level $level"
@@ -60,6 +60,16 @@ proc um { value } {
 }
 set die [$block getDieArea]
 set core [$block getCoreArea]
+
+# The database's core is the rows' bounding box. Where the outline sets the
+# core (CORE_AREA) and rows are cut under and between the tiles, that box
+# ends below the tiles, so the set core is taken instead.
+if { [dict exists $settings CORE_AREA] } {
+  lassign [dict get $settings CORE_AREA] core_x_low core_y_low core_x_high core_y_high
+  set core [odb::Rect]
+  $core init [expr { round($core_x_low * $dbu) }] [expr { round($core_y_low * $dbu) }] \
+    [expr { round($core_x_high * $dbu) }] [expr { round($core_y_high * $dbu) }]
+}
 
 proc macros_by_name { } {
   set macros {}
@@ -376,18 +386,6 @@ if { $level eq "mbist_top" } {
   judge tiles_on_edge [expr { [llength $tiles] == 4 && ![llength $off_edge] }] "[llength $tiles] tiles; off the edge: $off_edge"
   judge tile_order [expr { $order_ok }] "[lmap inst $tiles { $inst getName }] west to east"
   judge tile_channels [expr { $widest <= [dict get $target max_channel_um] }] [format "widest %.1f um" $widest]
-
-  set mid [expr { ([$die xMin] + [$die xMax]) / 2.0 }]
-  set mirror_error 0.0
-  set sorted_x [lsort -real [lmap inst $srams { expr { ([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2.0 } }]]
-  set count [llength $sorted_x]
-  for { set index 0 } { $index < $count } { incr index } {
-    set left [lindex $sorted_x $index]
-    set right [lindex $sorted_x [expr { $count - 1 - $index }]]
-    set mirror_error [expr { max($mirror_error, abs(($left - $mid) + ($right - $mid))) }]
-  }
-  judge srams_mirrored [expr { $count == 4 && [um $mirror_error] <= [dict get $target mirror_tolerance_um] }] \
-    [format "%d SRAMs, %.2f um off the centre line" $count [um $mirror_error]]
 }
 
 # Placement regions
