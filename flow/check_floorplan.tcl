@@ -332,7 +332,8 @@ if { [dict exists $target hold_buffers] } {
     set box [$inst getBBox]
     lassign [pin_edge $inst] axis edge facing
     if { $axis ne "x" } {
-      error "hold buffer room is judged only beside an east or west pin edge"
+      lappend short "[$inst getName] with its pins on a north or south edge"
+      continue
     }
     set near [expr { $edge + $facing * $halo }]
     set far [expr { $near + $facing * $strip }]
