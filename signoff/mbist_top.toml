@@ -98,8 +98,8 @@ workload = "test=virus_workload"
 from_ns = "virus_from_ns"
 to_ns = "virus_to_ns"
 # The requirement's 6 mW per capture SRAM less its own Liberty power on the
-# virus run (3.19 to 3.26 mW, the lowest taken), rounded up to 0.1 mW (tests/targets)
-macro_mw.fakeram_256x128 = 2.9
+# virus run (3.20 to 3.55 mW, the lowest taken), rounded up to 0.1 mW (tests/targets)
+macro_mw.fakeram_256x128 = 2.8
 
 # Crossings
 [[crossing]]

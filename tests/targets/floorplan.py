@@ -15,6 +15,8 @@ MAX_CHANNEL_UM = 12.0
 # Host link pins and clk_bist stand in the west quarter of the south edge.
 CORNER_SPAN = 0.25
 EDGE_TOLERANCE_UM = 0.5
+# The top's core stands 1.08 um inside its die (CORE_AREA in flow/mbist_top/config.mk).
+CORE_MARGIN_UM = 1.08
 PHYSICAL_CLASSES = ("CORE SPACER", "CORE WELLTAP", "ENDCAP")
 
 failures = 0
@@ -105,8 +107,10 @@ def check_top(top, tile_name, cells, sites):
     judge("channels", all(0 < gap <= MAX_CHANNEL_UM for gap in gaps),
           f"{' '.join(f'{gap:.2f}' for gap in gaps)} um between {', '.join(tile['name'] for tile in tiles)}, "
           f"at most {MAX_CHANNEL_UM}")
+    # The rows under and between the tiles are cut, so the rows' box ends below
+    # the tile row; the row is judged against the die's north edge and margin.
     tops = {round(tile["y"] + height, 3) for tile in tiles}
-    north = top.core(sites)[3]
+    north = top.die[3] - CORE_MARGIN_UM
     judge("tile row", len(tops) == 1 and abs(min(tops) - north) <= EDGE_TOLERANCE_UM,
           f"tiles end at y = {' '.join(f'{y:.2f}' for y in sorted(tops))} um, the core at {north:.2f} um")
 
