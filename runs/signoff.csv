@@ -10,24 +10,24 @@ mbist_tile,bench_held_fraction_tile2,0
 mbist_tile,bench_held_fraction_tile3,0
 mbist_tile,bench_issue_fraction_lowest,1
 mbist_tile,bench_records_per_kcycle,4000
-mbist_tile,bench_virus_from_ns,3080
-mbist_tile,bench_virus_to_ns,3759
+mbist_tile,bench_virus_from_ns,3125
+mbist_tile,bench_virus_to_ns,3799
 mbist_tile,bench_write_fraction_capture0,0.9987
 mbist_tile,bench_write_fraction_capture1,0.9987
 mbist_tile,bench_write_fraction_capture2,0.9987
 mbist_tile,bench_write_fraction_capture3,0.9987
-mbist_tile,cell_area_um2,4016.66
+mbist_tile,cell_area_um2,4033.51
 mbist_tile,core_area_um2,11150.4
 mbist_tile,die_area_um2,11640.4
 mbist_tile,excepted_endpoints,0
 mbist_tile,exceptions,2
-mbist_tile,hold_slack_ns,0.006555
+mbist_tile,hold_slack_ns,0.007201
 mbist_tile,period_ns,0.909
-mbist_tile,power_mw,26.2057
-mbist_tile,setup_slack_ns,0.179705
+mbist_tile,power_mw,26.2565
+mbist_tile,setup_slack_ns,0.157226
 mbist_tile,synth_cells,17102
 mbist_tile,timed_endpoints,46911
-mbist_tile,wire_length_um,127872
+mbist_tile,wire_length_um,127276
 mbist_top,bench_bank_ops_per_kcycle,1000
 mbist_top,bench_busy_fraction_link0,1
 mbist_top,bench_busy_fraction_link1,1
@@ -39,25 +39,25 @@ mbist_top,bench_held_fraction_tile2,0
 mbist_top,bench_held_fraction_tile3,0
 mbist_top,bench_issue_fraction_lowest,1
 mbist_top,bench_records_per_kcycle,4000
-mbist_top,bench_virus_from_ns,3080
-mbist_top,bench_virus_to_ns,3759
+mbist_top,bench_virus_from_ns,3125
+mbist_top,bench_virus_to_ns,3799
 mbist_top,bench_write_fraction_capture0,0.9987
 mbist_top,bench_write_fraction_capture1,0.9987
 mbist_top,bench_write_fraction_capture2,0.9987
 mbist_top,bench_write_fraction_capture3,0.9987
-mbist_top,cell_area_um2,4959.77
-mbist_top,core_area_um2,118156
-mbist_top,die_area_um2,120000
+mbist_top,cell_area_um2,4907.12
+mbist_top,core_area_um2,49070.3
+mbist_top,die_area_um2,99964.4
 mbist_top,excepted_endpoints,852
 mbist_top,exceptions,9
-mbist_top,hold_slack_ns,0.006866
+mbist_top,hold_slack_ns,0.007229
 mbist_top,max_delays_ns,0.909
 mbist_top,period_ns,0.909
-mbist_top,power_mw,151.896
-mbist_top,setup_slack_ns,0.05048
-mbist_top,synth_cells,21352
+mbist_top,power_mw,151.905
+mbist_top,setup_slack_ns,0.095111
+mbist_top,synth_cells,21312
 mbist_top,timed_endpoints,49880
-mbist_top,wire_length_um,431668
+mbist_top,wire_length_um,617452
 mbist_top_eco1,bench_bank_ops_per_kcycle,1000
 mbist_top_eco1,bench_busy_fraction_link0,1
 mbist_top_eco1,bench_busy_fraction_link1,1
