@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by working concrete cases through
 it, and rows DR-11 to DR-14 come from a second pass over the revised plan.
 Rows EC-1 to EC-5 come from the review of the plan for ECO 1, the
-``TOP_STATUS`` summary bits made on the routed top of release 1.0.
+``TOP_STATUS`` summary bits made on the routed top of release 1.0, and rows
+R2-1 to R2-5 from the review of the plan for release 2.0, the next base
+layout with a smaller top, spare cells and the coupling bound closed.
 Each row is a fault that was shown with a failing case. The fix is in
 doc/plan.rst and doc/interface.rst. A serious fault would lose data or miss
 a requirement, and a minor one costs margin or miscounts a figure.
@@ -259,3 +261,56 @@ a requirement, and a minor one costs margin or miscounts a figure.
        with ``--record`` and the table committed, ahead of the release
        runs.
      - The ``record`` item of the release runs of 1.1
+   * - R2-1
+     - The lock now holds the testbench with ECO 1's checks. A rebuild of
+       ``v1.0`` or ``v1.1`` beside it fails ``lock`` on the two bench files,
+       and ``--release`` needs ``lock`` to pass, so neither release could be
+       rebuilt as released.
+     - serious
+     - An old release is rebuilt from its tag beside a lock folder that
+       holds only the two limits files, the lock of its day. The README
+       says how.
+     - ``release_rebuild_1``: ``signoff lock`` at ``edcb37b`` passes beside
+       such a folder and fails on the bench files beside the present lock
+   * - R2-2
+     - At 96,000 um2 the south band was to carry about 660 wires on about
+       1,120 tracks, so a band sized by area would not route.
+     - serious
+     - The outline follows the global route's study, and the band is sized
+       by the crossings it must carry. Standing SRAMs close M2 and M4, so
+       they stand where few buses cross them.
+     - ``floorplan_study_1``: five arrangements at 99,964 um2 to global
+       route, overflow from 22,186 down to 1,294 tracks, the chosen one
+       routed with no violation
+   * - R2-3
+     - Turned R90, the capture SRAMs' pins face the die's edge, and turned
+       R270 their M4 pins lie on an edge along M4, where only the detailed
+       router's pin access decides whether a via can reach them. Their
+       rails no longer cross the M5 macro straps.
+     - serious
+     - R270 with an M6 macro grid across the rails, tried on a trial run
+       before the rest of the flow. The pin access failed, so the capture
+       SRAMs stand (R0 and MY).
+     - ``floorplan_study_1``: grid, macros and placement checks pass on the
+       turned trial, global routing stops with ``DRT-0073`` (1,068 pins
+       without access), and OpenROAD's own pin access stops alike
+   * - R2-4
+     - A 173.7 um die has three bump rows against four, and the top's own
+       power moves into a denser band, while release 1.0's VSS drop stood
+       at 1.667% of 1.8%.
+     - minor
+     - A drop run on the trial before the chosen layout, with the outline
+       to grow if the top passed 1.8%.
+     - ``floorplan_study_1`` (sign-off's ``ir`` on the routed trial,
+       1.583%) and the whole sign-off's ``ir``
+   * - R2-5
+     - Spare gates with tied inputs have constant outputs, a spare flip-flop
+       with a tied clock leaves an unclocked endpoint, and extra registers
+       must not stop equivalence.
+     - serious
+     - Spare flip-flops hang on clock leaves, all inputs on a tie net, and a
+       trial insertion went through structure, ``equiv``, ``rtl`` and the
+       early constraint check first. Open outputs are no constant outputs,
+       so no ``[[allow]]`` entry is needed (one that matches nothing fails).
+     - ``spares_1`` (each check on both levels' trials), ``make
+       spare-check`` and the whole sign-off

@@ -1,7 +1,7 @@
 Ringsted-MBIST integration
 ==========================
 
-``mbist_top`` is a hard block of 600 x 200 um in ASAP7. Four copies of the
+``mbist_top`` is a hard block of 575.5 x 173.7 um in ASAP7. Four copies of the
 hardened tile ``mbist_tile`` stand along its north edge, and the capture
 SRAMs and the top's logic fill the south band. The chip drives it through
 one 32-bit packet link on ``clk_host`` and clocks the BIST from the PLL on
@@ -10,58 +10,34 @@ time and test the block, and the rules for placing the tile in another top.
 The ports and their behaviour are specified in the Ringsted-MBIST interface.
 
 Figures measured on the layout carry the name of the run that made them, as
-the runs are named in the Runs table. The block handed off is release 1.1:
-the tile of release 1.0 (commit ``2fb1b95``) and the top of 1.0 after ECO 1
-(see `Release 1.1 and ECO 1`_). The 1.0 layouts were checked whole in
-``signoff_tile_4`` and ``signoff_top_4``, and signed off whole with every
-project check from a clean checkout in ``make_signoff_4``.
-``top_route_3`` records the top's layout with the flat clock figures,
-and ``hold_repair_1`` the hold repair of both levels. ECO 1 left every
-figure of the top below as it was, which ``eco_1`` shows on the ECO'd top,
-apart from the skew over both levels (51.9 ps at SS and 47.9 ps at FF, from
-52.0 and 48.3) and the top's cell count (8 more). Budgets and targets taken
-from the specification or the constraints carry no run name.
+the runs are named in the Runs table. The block handed off is release 2.0,
+built from commit ``0e7787d`` and signed off whole with the project's checks
+from a clean checkout in ``make_signoff_5``. Budgets and targets taken from
+the specification or the constraints carry no run name.
 
-Release 1.1 and ECO 1
----------------------
+Release 2.0
+-----------
 
-Release 1.1 adds two read-only bits to ``TOP_STATUS`` (top register 0x00),
-so the host learns from one read after a test whether the fail bitmap is
-complete:
+Release 2.0 is a new base layout of both levels. For the chip team it
+changes the following:
 
-.. list-table::
-   :header-rows: 1
-
-   * - Bit
-     - Name
-     - Meaning
-   * - [2]
-     - capture full
-     - 1 while any capture bank is full in stop mode (``CAPTURE_POINTER``
-       [8] of any bank), so records were dropped
-   * - [3]
-     - capture wrapped
-     - 1 while any capture bank has wrapped (``CAPTURE_POINTER`` [9] of any
-       bank), so older records were overwritten
-
-Both follow those flags exactly: they are 0 after reset and are cleared
-with the flags by ``START``. No other register, no port and no timing
-budget changes.
-
-The change was made as an ECO on the routed top: 8 cells placed on fill
-sites at the D inputs of ``u_registers.read_data[3:2]``, and 27 nets
-routed anew on M2 to M7 while every other wire was held. The top's
-outline, pins, power grid, clock tree and every start cell stay where they
-were (``eco_1``). For the views this means:
-
-- The tile's LEF, Liberty, netlist, SPEF, GDS and SDCs are those of 1.0.
-- The top's netlist, SPEF and GDS are new. Its LEF abstract is the same
-  file as in 1.0. Its written SDCs differ from 1.0's only in the register
-  that the scan ports' budgets are counted from, the one nearest the mean
-  clock arrival, which moved with arrivals a few tenths of a ps apart.
-- The clock insertion the block presents is 597.6 ps at SS, as before.
-- Power at the virus load stays 151.9 mW and the static drop 1.424% on
-  VDD and 1.667% on VSS.
+- The top's outline is 575.5 x 173.7 um (99,964 um2) instead of
+  600 x 200 um. The pins keep their layer, pitch and places along the south
+  edge from the south-west corner (see the pin table), and no port is added
+  or removed.
+- The bump grid over the die has three rows (y = 25, 75 and 125 um) instead
+  of four, with 405 VDD and 450 VSS feed points under the pads.
+- ``TOP_STATUS`` [2] and [3] (any capture bank full in stop mode, any
+  wrapped), which release 1.1 added by ECO, are now part of the RTL, with
+  the same behaviour.
+- Both levels carry spare cell clusters for metal-only changes (24 in each
+  tile, 47 at the top, named ``spare_NN_*``), with every input tied low and
+  every output open; the plan's Spare cells section says how a change takes
+  one. The netlists and views contain them, and they draw only leakage and
+  the spare flip-flops' clock pin power.
+- The tile's views are new files with the same ports and budgets. The
+  clock insertion the block presents, its power and its drop are those of
+  the tables below.
 
 Placement
 ---------
@@ -111,7 +87,8 @@ because M5 and M6 have no legal width at twice the minimum.
 
 All 114 signal pins sit on M3 at y = 0, 0.018 um wide and 0.038 um deep,
 in the order below at a pitch of 0.576 um (16 M3 tracks). Bit 0 of each
-bus is the westernmost. The places are those of ``signoff_top_4``.
+bus is the westernmost. The places are those of ``make_signoff_5``, and
+the same as in release 1.0.
 
 .. list-table:: Signal pins, centre x in um
    :header-rows: 1
@@ -162,12 +139,12 @@ the south-west corner on M3 (see the pin table). In ``shift`` both run at
 clients. The specification asks for an insertion delay of 595 ps (575 to
 615 ps) at the slow corner from the ``clk_bist`` pin to the farthest tile
 flip-flop, and the chip's other clients of the PLL are built to 595 ps. This
-block presents 597.6 ps at the slow corner to its farthest tile flip-flop,
+block presents 589.7 ps at the slow corner to its farthest tile flip-flop,
 within the band, and the chip must balance the PLL's distribution to the
 block's figure. ``make clock-check`` times both levels flat and gives these
 figures.
 
-.. list-table:: ``clk_bist`` arrival at the registers of both levels (``top_route_3``)
+.. list-table:: ``clk_bist`` arrival at the registers of both levels (``make_signoff_5``)
    :header-rows: 1
 
    * - Corner
@@ -176,19 +153,19 @@ figures.
      - Skew
      - Required
    * - slow
-     - 545.5 ps
-     - 597.6 ps (farthest tile flip-flop)
-     - 52.0 ps
+     - 521.0 ps
+     - 589.7 ps (farthest tile flip-flop)
+     - 68.6 ps
      - 575 to 615 ps, skew at most 100 ps
    * - fast
-     - 316.3 ps
-     - 364.6 ps
-     - 48.3 ps
+     - 308.2 ps
+     - 350.2 ps
+     - 42.0 ps
      - skew at most 100 ps
 
-At the slow corner the tiles' registers lie between 564.2 and 597.6 ps and
-the top's own between 545.5 and 590.9 ps. At the fast corner they lie
-between 335.6 and 358.4 ps and between 316.3 and 364.6 ps. The typical
+At the slow corner the tiles' registers lie between 558.2 and 589.7 ps and
+the top's own between 521.0 and 578.0 ps. At the fast corner they lie
+between 324.2 and 350.2 ps and between 308.2 and 344.4 ps. The typical
 corner is not timed flat. Sign-off puts the mean arrival at the top's own
 ``clk_bist`` registers at 568.6 ps slow, 422.1 ps typical and 338.3 ps fast
 (``signoff_top_4``).

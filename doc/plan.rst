@@ -523,39 +523,44 @@ The first synthesis of the tile, at ``FIFO_DEPTH`` 8, came to 14,548 cells.
 The FIFOs move the tile's size most: one more entry adds 3 x 118 + 86 = 440
 flip-flops per tile, with their clock gates and a wider read mux. At 10, the
 nearest to the estimate, the frozen RTL synthesizes to 17,102 cells
-(7,602 registers), and the top's own logic to 21,352 cells (7,922
+(7,602 registers), and the top's own logic to 21,368 cells with ECO 1 (7,922
 registers). The tile is therefore about a third below its estimate and the
 top about a fifth above it. We keep the function as specified and correct
 the size here instead:
 
-.. list-table:: Cells of the signed-off layouts (``signoff_tile_4``, ``signoff_top_4``)
+.. list-table:: Cells of the signed-off layouts of release 2.0 (``make_signoff_5``), spares apart
    :header-rows: 1
 
    * - Level
      - After synthesis
-     - At detailed placement
-     - Routed
+     - Routed, design
+     - Spare cells
+     - Hold buffers
    * - ``mbist_tile``
      - 17,102
-     - 18,256
-     - 19,542
+     - 19,489
+     - 216 (1.11%, 24 clusters)
+     - 881
    * - ``mbist_top`` own logic
-     - 21,352
-     - 24,355
-     - 29,409
+     - 21,368
+     - 28,436
+     - 400 (1.41%, 47 clusters)
+     - 1,975
    * - placed in all
      -
-     - 97,379 (4 x 18,256 + 24,355)
-     - 107,577 (4 x 19,542 + 29,409), with 20 SRAMs
+     - 106,392 (4 x 19,489 + 28,436), with 20 SRAMs
+     - 1,264
+     - 5,499
 
-The counts at detailed placement include scan flip-flops, taps and repair
-buffers but not the clock trees yet. The 107,577 routed cells lie below the
-estimate of about 120,000, now that the hold buffers have fallen from
-34,335 to 7,435 (849 in each tile and 4,039 in the top, ``hold_repair_1``).
-Most had sat on scan hops between two clock gates' branches and at SRAM
+The 106,392 routed cells of the design lie below the estimate of about
+120,000. Release 1.0 had 107,577 (4 x 19,542 + 29,409), after the hold
+buffers had fallen from 34,335 to 7,435 at their causes (``hold_repair_1``):
+most had sat on scan hops between two clock gates' branches and at SRAM
 inputs, and the scan order and the SRAM clocks now avoid both (see Test and
-Clocking). ``FIFO_DEPTH`` stays at 10, the largest the requirement
-allows and so the nearest to the estimate. Each run's figures are in runs/.
+Clocking). In 2.0 the merge banks' clock gates share one driver each
+(``hold_repair_2``), which took the top's hold buffers from 4,039 to 1,975.
+``FIFO_DEPTH`` stays at 10, the largest the requirement allows and so the
+nearest to the estimate. Each run's figures are in runs/.
 
 Floorplan
 ---------
@@ -604,33 +609,48 @@ edge (``signoff_tile_4``). The tile routes on M1 to M6.
 Top
 ~~~
 
-The top die is about 600 x 200 um. The four tiles form a row along the north
-edge with plain channels of 10 um between them. With the estimated 140 um
-tile the row takes 4 x 140 + 3 x 10 = 590 um, which sets the die width, and
-the signed-off tile of 135.8 um gives 573.3 um (``signoff_top_4``). The
-tile row keeps its 10 um channels whatever the tile's width, and the spare
-width goes where the tiles draw their supply best. Each tile's centre should
-lie midway between a VDD and a VSS bump column (see Grid and IR drop), and
-with a tile pitch of about 146 um that cannot hold for all four, so the row
-is set where the worst distance from a tile centre to a column of each net
-is least. That puts the row against the core's west edge, where the tile
-centres lie at most 44.0 um from a bump column of each net, against 47.9 um
-for a centred row (``top_route_3``). The south band holds the four capture
-SRAMs (16.72 x 84 um, 5,618 um2 together) and about 4,600 um2 of top logic
-in the first placement (4,960 um2 once routed, ``signoff_top_4``), so it is
-sparse and leaves room for the record-path buses.
+The top die is 575.5 x 173.7 um (99,964 um2). The four tiles form a row
+along the north edge with plain channels of 10 um between them, 573.3 um in
+all, which sets the die's width. The height leaves the south band just tall
+enough for the capture SRAMs (16.72 x 84 um) to stand, 1.8 um below the
+tiles. Turned a quarter turn they would have fitted a lower band, but their
+M4 pins then lie on an edge along M4 inside the macro's obstruction, and
+neither router finds access to them (runs/floorplan_study_1.rst). The tile
+row keeps its 10 um channels, which hold no rows, and stands against the
+core's west edge, where each tile centre lies at most 44.0 um from a bump
+column of each net (see Grid and IR drop). The band holds about 4,900 um2
+of top logic, so it is sized by the wires that cross it, not by its cells.
 
-The capture SRAMs stand as two mirrored pairs, one on each side of the
-die's vertical centre line, and each pair faces a column with its two merge
-buffers. The crossbar (input buffers, arbiters and output muxes) sits at the
-centre between the two pairs. The four links reach it on a horizontal trunk
-just below the tile row. The longest link runs about 280 um from the middle
-of ``u_tile_0`` or ``u_tile_3`` to the centre. West of the centre the trunk
-carries the links and read-back buses of two tiles plus the
-configuration bus, about 400 wires, which need about 25 um of M4 and M6 at
-half their tracks. That is about the height left between the tile row and
-the 84 um capture SRAMs. The macros block only M1 to M4, so the trunk may
-also use M6 over the capture SRAMs.
+A standing SRAM fills the band's height and closes M1 to M4 over it, so
+every bus that crosses it runs on M6, about a quarter of the band's
+horizontal tracks. The SRAMs therefore stand where few buses cross them.
+The crossbar's ports, the four input buffers, the unload reader and the
+unload FIFO's slots stand in a 120 um region on the centre line, so the
+tiles' links end there and the capture SRAMs' read data meets its
+multiplexer there. SRAMs 0 and 1 stand west of it, each facing east to a
+column with its merge buffer, so each is crossed by one bank's output
+record and one SRAM's read data besides the two western tiles' links.
+SRAMs 2 and 3 stand back to back by the east end, 2 facing west and 3
+facing east to a column at the core's edge.
+
+::
+
+   north
+   +-----------------------------------------------------------------------+
+   | u_tile_0        | u_tile_1        | u_tile_2        | u_tile_3        |
+   +-----------------------------------------------------------------------+
+   | host   [S0][m0][S1][m1]  crossbar, input buffers,   [m2][S2][S3][m3]  |
+   | corner                   unload reader and FIFO                       |
+   +-----------------------------------------------------------------------+
+   south edge: clocks, resets, host link and scan from the south-west corner
+
+Release 1.0's top was 600 x 200 um, with the pairs beside the crossbar and
+a 26 um trunk above them. In the lower band that arrangement overflowed the
+global route by 22,186 tracks, and this one by 151 once the regions had
+placed their cells. The regions are given up before the clock tree, so the
+tree's and the repairs' buffers stand beside their loads. The crossbar's
+outputs to banks 2 and 3 run about 230 um, against about 80 um in 1.0, and
+the global route's wire length grew by about 40%.
 
 The packet engine, the reset synchronizers and the ``clk_bist`` entry sit
 at the south-west corner, with the host link pins on the south edge beside
@@ -655,17 +675,17 @@ ports and to the leaf clusters of the south band.
    * - Target
      - Value
      - Where
-     - Measured (``top_route_3`` layout)
+     - Measured (``make_signoff_5`` layouts)
    * - insertion delay
      - 595 ps, accepted from 575 to 615 ps
      - from the ``clk_bist`` port to the farthest tile flip-flop, slow
        corner
-     - 597.6 ps
+     - 589.7 ps
    * - skew
      - at most 100 ps
      - over every ``clk_bist`` register of both levels, slow and fast
        corners
-     - 52.0 ps slow, 48.3 ps fast
+     - 68.6 ps slow, 42.0 ps fast
    * - clock routing
      - double width and double spacing
      - M5 to M7 (M5 and M6 in the tile)
@@ -684,9 +704,20 @@ registers would leave the window of the top's own. We aim for 40 ps of
 skew inside a tile, which leaves 60 ps for the spread between tile clock
 pins and for the top's registers. The sign-off skew figure counts only one
 level's registers, so the skew across both levels comes from our own flat
-timing run (``make clock-check``). On the ``top_route_3`` layout the tiles'
-registers lie between 564.2 and 597.6 ps at the slow corner and the top's
-own between 545.5 and 590.9 ps, so the tiles sit inside the top's window.
+timing run (``make clock-check``). On the layouts of release 2.0 the tiles'
+registers lie between 558.2 and 589.7 ps at the slow corner and the top's
+own between 521.0 and 578.0 ps, so the tiles sit inside the top's window.
+
+Each merge bank's eleven clock gates (the crossbar's record gate, the
+input gate, four identity, four merge and the write-out gate) hang on one
+buffer of their own near their middle, tapped on the ungated tree within
+60 um, and each gate is padded up to the bank's latest less a lead (6 ps
+for the input gate, 12 for the entries, 18 for the write-out gate), so
+every stage is clocked a little before the one that feeds it and the
+transfers between them share their whole tree above the bank. The tree
+builder had hung the gates on branches that met three or four levels below
+the root, and 2,383 hold buffers sat between them in release 1.0
+(``hold_repair_2``).
 
 Each SRAM clock pin gets a buffer of its own, fed from the ungated tree a
 level or more above the leaves, so that the SRAM is clocked at least 20 ps
@@ -788,7 +819,7 @@ simulation allows for. No chain crosses a clock domain or a level, so no
 lockup latch is needed, and no chain ends on the first stage of a
 synchronizer.
 
-.. list-table:: Chains, with their lengths on the ``signoff_top_4`` layout (``make scan-sim``)
+.. list-table:: Chains, with their lengths on the layouts of ``make_signoff_5``, as in release 1.0 (``make scan-sim``)
    :header-rows: 1
 
    * - ``scan_in`` and ``scan_out`` bit
@@ -812,16 +843,159 @@ ports and ties the outputs low until the flow stitches the chains. In
 ``shift`` both clocks run at 100 MHz, so ``scan_en`` is buffered as an
 ordinary tree with a 10 ns budget.
 
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells, so that a later fix of the
+logic can be made in the metal layers alone, with the base layers of the
+signed-off layout kept. Each cluster holds the cells below, all LVT like
+the flip-flops and clock buffers, and a tie cell of its own.
+
+.. list-table:: Cells of a spare cluster
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+     - Inputs
+   * - ``spare_NN_inv_0``, ``spare_NN_inv_1``
+     - ``INVx2_ASAP7_75t_L``
+     - ``A``
+   * - ``spare_NN_nand2``
+     - ``NAND2x1_ASAP7_75t_L``
+     - ``A``, ``B``
+   * - ``spare_NN_nor2``
+     - ``NOR2x1_ASAP7_75t_L``
+     - ``A``, ``B``
+   * - ``spare_NN_aoi21``
+     - ``AOI21x1_ASAP7_75t_L``
+     - ``A1``, ``A2``, ``B``
+   * - ``spare_NN_oai21``
+     - ``OAI21x1_ASAP7_75t_L``
+     - ``A1``, ``A2``, ``B``
+   * - ``spare_NN_buf``
+     - ``BUFx2_ASAP7_75t_L``
+     - ``A``
+   * - ``spare_NN_sdfh``
+     - ``SDFHx1_ASAP7_75t_L``
+     - ``D``, ``SI``, ``SE``, and ``CLK`` on ``clk_bist``
+   * - ``spare_NN_tielo``
+     - ``TIELOx1_ASAP7_75t_L``
+     - none; its output is the net ``spare_NN_tie``
+
+NN is the cluster's number, from 00 upwards. Every input of a cluster is on
+its ``spare_NN_tie`` net, every output is open, and the flip-flop is on no
+scan chain. Clusters far from any ``clk_bist`` register have no flip-flop
+(see Placement). The names are what the checks and the sign-off lists go by,
+so an ECO keeps them.
+
+Placement
+~~~~~~~~~
+
+The flow inserts the clusters once the clock tree is built, before its
+timing repair, so the scan stitch never sees the spare flip-flops and the
+tree is the one that the design alone would get. The core is cut into
+squares of at most ``SPARE_CLUSTER_PITCH`` a side (25 um in the tile, 60 um
+at the top), and every square that holds logic gets a cluster at the logic
+cell nearest the mean of that square's logic. So no cluster starts on a
+macro or in an empty corner. A logic cell that then lies farther than
+``SPARE_MAX_DISTANCE`` (27 um) from every cluster, at a macro's edge or by a
+port, gets a cluster of its own, the farthest first. The routing stage's
+repair adds repeaters along long wires after that, so the same pass runs
+once more after it, keeps the clusters where they are and adds clusters for
+the repeaters that lie too far, with an incremental global route around it.
+Detailed placement takes the cells to free sites next to their starting
+point. The spare cells and their tie nets are ``dont_touch``, which keeps
+the later repair steps from removing the undriven logic or buffering the
+tie nets.
+
+Each spare flip-flop's clock pin goes on the ``clk_bist`` leaf of the
+nearest register of the ungated tree, so it adds a short wire to that leaf
+and runs whenever ``clk_bist`` does. A cluster with no such register within
+``SPARE_FLOP_REACH`` (20 um) gets no flip-flop. Those clusters stand by
+ports and by repeaters, where a change needs no register, and a leaf wired
+out to them broke the 60 ps clock slew limit (96 ps on a trial top). The
+flip-flop is a clocked endpoint with a constant data input, and no path is
+left unclocked.
+
+The spares aim at about 1% of the design's cells, with no logic cell more
+than 30 um from a cluster's centre (figures in the Size table).
+``make spare-check`` reads each level's final DEF and lists the clusters
+with their centres. It fails where a spare input is not on a tie net, an
+output is wired, a flip-flop's clock does not come from the ``clk_bist``
+port, a spare flip-flop may be on a scan chain, or a logic cell lies more
+than 30 um from the nearest cluster. ``make spare-check-case`` cuts one
+spare input loose in a copy of the tile's DEF and must see it fail.
+
+Cell counts
+~~~~~~~~~~~
+
+The flow's stage reports count the spare cells among the placed cells and
+give them on a line of their own (``spare_cells``). Every figure of size in
+this plan counts them apart: the design's cells are the placed cells less
+the spares.
+
+Taking a spare in an ECO
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change takes its gates from the nearest cluster. The spare
+cells are ``dont_touch`` in the database, and the router refuses to connect
+a pin of such a cell, so the change first clears the mark on the cells it
+takes and sets it again once they are wired. For each input that the change
+uses, the pin is taken off ``spare_NN_tie`` and put on its new net, and the
+output is wired to its loads. Inputs that the new
+function does not need stay on the tie net, so an ``AOI21`` with ``B`` left
+low serves as a second ``NAND2``. Only the wiring changes, so sign-off's
+frozen check of the ECO, started from the base layout's DEF, can keep the
+base layers and list the spare cells as its exceptions:
+
+.. code-block:: toml
+
+   [frozen]
+   start = "<the base layout's final DEF>"
+   keep = ["placement", "base_layers"]
+   except = ["spare_*"]
+   reason = "the ECO rewires spare cells in metal"
+
+The spare flip-flop needs care on three counts.
+
+Clock
+   It is already on a ``clk_bist`` leaf next to the design's registers,
+   so a ``clk_bist`` register needs no clock change.
+   There is no spare flip-flop on ``clk_host``. A ``clk_host`` register at
+   the top moves the spare's ``CLK`` to the nearest ``clk_host`` leaf, and
+   its latency and the hold paths into it must then be timed with the
+   change, because the tree builder never balanced it there.
+
+Reset
+   ``SDFH`` has no reset pin. The design uses synchronous resets
+   throughout, so a reset is a gate in front of ``D``. A register that
+   clears while ``reset`` is asserted takes ``D = NOR2(reset, next_n)``,
+   with ``next_n`` from a spare inverter or from logic that already gives
+   the inverted value. One that sets on reset takes
+   ``D = NAND2(reset_n, next_n)``.
+
+Output and scan
+   ``SDFH`` has only the inverted output ``QN``, so the stored value leaves
+   inverted, and the change either takes a spare inverter or draws the
+   inversion into the next gate. ``SE`` and ``SI`` stay tied low, so the
+   new register captures in every mode and is on no chain. The chains, their
+   lengths and ``make scan-sim`` are then unchanged, and the new register
+   is not covered by scan. To put it on a chain, its ``SI`` is cut into the
+   chain between two neighbouring flip-flops of the same clock gate and its
+   ``SE`` is wired to the nearest ``scan_en`` buffer. That chain then grows
+   by one flip-flop and changes its parity, and the chain table under Test
+   and the scan shift simulation change with it.
+
 Threshold voltages
 ------------------
 
 Flip-flops and clock buffers are LVT, logic is RVT and LVT, and SLVT is kept
 for the few paths that need it. SLVT may be at most 32% of the cells of
 each level. ``make targets`` counts the placed cells of the final DEFs,
-fill, decap and taps left out, with each tile four times. On the signed-off
-layouts 709 of the 107,577 cells are SLVT (0.7%), one in each tile and 705
-in the top, which is 2.4% of its own cells (``signoff_tile_4``,
-``signoff_top_4``).
+fill, decap, taps and spare cells left out, with each tile four times. On
+the layouts of release 2.0, 225 of the 106,392 cells are SLVT (0.2%), none
+in the tiles and 225 in the top, which is 0.8% of its own cells
+(``make_signoff_5``).
 
 Power
 -----

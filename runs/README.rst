@@ -52,6 +52,12 @@ Run                      Level       Stage reached       WNS (ps)  TNS (ps)  Hol
 `signoff_tile_5`_        mbist_tile  sign-off, record    +179.7    0         +6.6       0 tracks  0    4,017, 55.4%
 `eco_1`_                 mbist_top   ECO 1, sign-off     +50.5     0         +6.9       0 tracks  0    4,961, 48.6%
 `release_2`_             both        release 1.1, PASS   +50.5     0         +6.6       0 tracks  0    4,961, 48.6%
+`release_rebuild_1`_     both        lock of 1.0, 1.1    n/a       n/a       n/a        n/a       n/a  n/a
+`floorplan_study_1`_     mbist_top   GDS, trial E        +35.4     0         +5.5       0 tracks  0    5,110, 58.3%
+`spares_1`_              both        GDS, trials         +57.3     0         +7.5       0 tracks  0    n/a
+`hold_repair_2`_         mbist_top   GDS, flat clocks    +126.7    0         +6.1       0 tracks  0    n/a
+`coupling_2`_            both        coupling bound      -6.1      -6.1      +0.1       n/a       n/a  n/a
+`make_signoff_5`_        both        make signoff        +95.1     0         +7.2       0 tracks  0    4,907, 58.1%
 =======================  ==========  ==================  ========  ========  =========  ========  ===  =======================
 
 .. _tile_place_1: tile_place_1.rst
@@ -89,3 +95,9 @@ Run                      Level       Stage reached       WNS (ps)  TNS (ps)  Hol
 .. _signoff_tile_5: eco_1.rst
 .. _eco_1: eco_1.rst
 .. _release_2: release_2.rst
+.. _release_rebuild_1: release_rebuild_1.rst
+.. _floorplan_study_1: floorplan_study_1.rst
+.. _spares_1: spares_1.rst
+.. _hold_repair_2: hold_repair_2.rst
+.. _coupling_2: coupling_2.rst
+.. _make_signoff_5: make_signoff_5.rst
