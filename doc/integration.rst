@@ -166,14 +166,14 @@ figures.
 At the slow corner the tiles' registers lie between 558.2 and 589.7 ps and
 the top's own between 521.0 and 578.0 ps. At the fast corner they lie
 between 324.2 and 350.2 ps and between 308.2 and 344.4 ps. The typical
-corner is not timed flat. Sign-off puts the mean arrival at the top's own
-``clk_bist`` registers at 568.6 ps slow, 422.1 ps typical and 338.3 ps fast
-(``signoff_top_4``).
+corner is not timed flat. Sign-off puts the mean arrival at the top's
+``clk_bist`` port registers at 562.3 ps slow, 415.7 ps typical and 332.5 ps
+fast (``make_signoff_5``).
 
 ``clk_host`` has a small tree of its own in the host corner and no
-insertion target. Its registers see it 95 to 113 ps after the pin at the
-slow corner (mean 103.4 ps), 77.1 ps typical and 62.4 ps fast
-(``signoff_top_4``).
+insertion target. Its registers see it 92 to 109 ps after the pin at the
+slow corner (its port registers 99.4 ps on average), 74.1 ps typical and
+59.7 ps fast (``make_signoff_5``).
 
 Host link
 ---------
@@ -188,7 +188,7 @@ pin at the slow corner. Every minimum delay outside is 0.
 
    * - Ports
      - Outside the block
-     - Worst slack at the block (``signoff_top_4``)
+     - Worst slack at the block (``signoff_top_4``, release 1.0)
    * - ``host_in_valid``, ``host_in_data``, ``host_out_ready``
      - at most 1.8 ns from the clock edge to the pin
      - setup +1.39 ns slow, hold +61 ps slow and +21 ps fast
@@ -196,9 +196,13 @@ pin at the slow corner. Every minimum delay outside is 0.
      - at most 1.6 ns from the pin to the capturing edge
      - setup +1.97 ns slow, hold +140 ps slow and +68 ps fast
 
-The same budgets hold in ``shift``. The handshake is the plain valid and
-ready of the interface specification (Top ports), and the link has no
-other timing rule.
+The same budgets hold in ``shift``. The host corner and its pins are
+placed as in release 1.0. On the layout of 2.0 the host outputs keep at
+least +127.5 ps of hold at the slow corner and +65.2 ps at the fast one,
+and every setup and hold check of the block passes (``make_signoff_5``); the
+per-port figures above were taken from release 1.0's run. The handshake is
+the plain valid and ready of the interface specification (Top ports), and
+the link has no other timing rule.
 
 Resets
 ------
@@ -208,7 +212,7 @@ asynchronously and released through a two-stage synchronizer in its own
 domain, so the chip may assert a reset at any time and for any length, and
 needs no synchronizer of its own. In ``func`` the path from each reset pin
 is bounded by one ``clk_bist`` period (909 ps), and recovery at the
-synchronizers has +697 ps of slack at the slow corner (``signoff_top_4``).
+synchronizers has +397.6 ps of slack at the slow corner (``make_signoff_5``).
 
 .. list-table::
    :header-rows: 1
@@ -273,7 +277,7 @@ is inverted, so a bit leaves a chain inverted once for each flip-flop.
 No chain crosses a clock domain or a level, so there are no lockup latches.
 The eight flip-flops of the reset synchronizers are not on a chain. The
 lengths below come from ``make scan-sim``, which shifted every chain of
-both levels on the layout of ``signoff_top_4``.
+both levels on the layouts of ``make_signoff_5`` (the same as in release 1.0).
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -422,7 +426,7 @@ The GDS holds no SRAM layout, because the fakeram macros are black boxes
 The tile in another top
 -----------------------
 
-The tile (``mbist_tile``) is 135.826 x 85.701 um (``signoff_tile_4``), and
+The tile (``mbist_tile``) is 135.826 x 85.701 um (``make_signoff_5``), and
 it is placed in R0. The points below are what this top does to meet the
 sign-off of the tile, and another top needs the same.
 
@@ -434,7 +438,7 @@ sign-off of the tile, and another top needs the same.
    * - pins
      - All 220 signal pins are on M3 on the south edge, 0.468 um apart
        from x = 2.385 um (``cfg_rdata[0]``) to 104.877 um
-       (``scan_out[3]``, ``signoff_tile_4``). The record link is in the
+       (``scan_out[3]``, as in release 1.0). The record link is in the
        middle with ``clk_bist`` at x = 67.905 um, the configuration ports
        lie west of it and ``tile_busy``, ``tile_id``, reset and test ports
        east of it.
@@ -445,7 +449,7 @@ sign-off of the tile, and another top needs the same.
      - The abstract blocks M1 to M6 over the whole tile, so the top can
        route over it on M7 and above only. This top closes M7 over each
        tile with routing blockages between its grid straps, and no top
-       signal runs over a tile (``make tile-exposure``, ``top_route_3``).
+       signal runs over a tile (``make tile-exposure``, ``make_signoff_5``).
    * - keep-out
      - Rows and the top's lower grid stay 2.16 um clear of the tile.
    * - grid over it
@@ -455,16 +459,16 @@ sign-off of the tile, and another top needs the same.
        tile's centre, because the top's drop analysis draws the tile's
        current there.
    * - power and drop
-     - 26.21 mW on the virus run, 0.270% and 0.262% of drop from its pins
-       (``signoff_tile_4``), so the top must keep its own drop at the tile
+     - 26.26 mW on the virus run, 0.270% and 0.262% of drop from its pins
+       (``make_signoff_5``), so the top must keep its own drop at the tile
        within 2.25% at 1.25 times the virus power.
    * - clock
      - The top's tree reaches the tile's clock pin earlier than the top's
        own registers by about the tile's register latency, so that the
        tile's registers fall inside the window of the top's own. From the
-       tile's clock pin the latency is 168.3 to 193.6 ps (mean 178.3 ps)
-       slow, 123.1 to 143.2 ps (131.0 ps) typical and 97.0 to 115.4 ps
-       (104.1 ps) fast (``signoff_tile_4``). The Liberty view carries the
+       tile's clock pin the latency is 167.5 to 192.5 ps (mean 177.5 ps)
+       slow, 122.0 to 142.5 ps (130.5 ps) typical and 96.0 to 114.6 ps
+       (103.7 ps) fast (``make_signoff_5``). The Liberty view carries the
        same insertion for the top's tree builder.
    * - port timing
      - Every tile port is registered inside the tile. The top gets 500 ps
@@ -492,7 +496,7 @@ These figures are estimates.
 - SRAM power. Sign-off counts each macro's own Liberty power on the virus
   run and adds the requirement's figure less that power. Each macro thus
   counts at the requirement's 4.0 mW (``fakeram_256x64`` and
-  ``fakeram7_128x64``) or 6.1 to 6.2 mW (``fakeram_256x128``), and the
+  ``fakeram7_128x64``) or 6.0 to 6.3 mW (``fakeram_256x128``), and the
   256x32 macro at its Liberty power of 3.10 mW, above its 2.5 mW. The
   power and the drop that rest on them are estimates.
 - Switching activity. It comes from a simulation without cell delays, so
@@ -503,14 +507,15 @@ These figures are estimates.
 These were not analysed.
 
 - Glitch noise. No noise analysis was run. The router's crosstalk repair
-  is off at the top, because no top signal runs over a tile and the nine
-  top nets beside tile pins meet them end-on with no parallel run (``make
-  tile-exposure``, ``top_route_3``). Coupling's effect on delay is bounded
-  instead (``make crosstalk-bound``, ``crosstalk_1``): with every coupling
-  counted twice, setup keeps +2.9 ps flat, and with none, hold keeps
-  +6.3 ps flat. The tile alone loses 2.7 ps of hold at ``cfg_addr[3]``
-  against its own 0 ps input budget; in another top, give the tile's
-  configuration inputs some hold margin.
+  is off at the top, because no top signal runs over a tile; 30 top nets
+  meet tile pins end-on, and 7 run beside a tile's own M2 wires at its
+  edge for at most 3.5 um (``make tile-exposure``, ``make_signoff_5``). Coupling's effect on delay is bounded instead
+  (``make crosstalk-bound``, ``coupling_2``): with every coupling counted
+  twice, setup keeps +13.8 ps flat, and with none, hold keeps +7.0 ps flat.
+  Counted twice on late paths and not at all on early ones, one path misses
+  setup by 6.1 ps, the unload reader's address into capture SRAM 2. The
+  tile keeps every reading, and its configuration inputs keep their 0 ps
+  hold budget with no coupling.
 - Dynamic drop and electromigration. Only static drop was analysed.
 - Layout of the SRAMs. The fakeram macros have no layout, so the GDS, the
   rule check and the connectivity check take them as their LEF pins.

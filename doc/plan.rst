@@ -695,8 +695,8 @@ ports and to the leaf clusters of the south band.
 The insertion delay matches the test chip's other clients of the same PLL.
 The tiles' trees are built first, and their insertion is taken from the
 tile's timing views, written one corner at a time. The views give 168 to
-194 ps from the tile's clock pin to its registers at the slow corner (mean
-178 ps, ``signoff_tile_4``), which leaves about 400 ps for the top from its
+193 ps from the tile's clock pin to its registers at the slow corner (mean
+178 ps, ``make_signoff_5``), which leaves about 400 ps for the top from its
 port to each tile clock pin. A tile's own window is much narrower than the
 top's, so the top pads each tile's branch until the tile's farthest
 flip-flop meets the insertion target, and holds a tile back only where its
