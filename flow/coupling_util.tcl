@@ -92,3 +92,31 @@ proc coupling_driver { net } {
   }
   return NULL
 }
+
+# The nets of a timing path and the distance along its pins (um)
+proc coupling_path_nets { path } {
+  set nets {}
+  set length 0
+  set previous {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if { [catch { sta::sta_to_db_pin $pin } db_pin] || $db_pin eq "NULL" } {
+      continue
+    }
+    lassign [$db_pin getAvgXY] found x y
+    if { !$found } {
+      set box [[$db_pin getInst] getBBox]
+      set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    }
+    if { [llength $previous] } {
+      set length [expr { $length + abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1]) }]
+    }
+    set previous [list $x $y]
+    set net [$db_pin getNet]
+    if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" } {
+      lappend nets $net
+    }
+  }
+  return [list [to_um $length] [lsort -unique $nets]]
+}

@@ -111,6 +111,15 @@ export COUPLING_NDR_MIN_LENGTH = 150
 export COUPLING_HOLD_PORTS = scan_in*
 export COUPLING_HOLD_MARGIN = 35
 export SELECT_REPEATER_ENDPOINTS = g_bank*.u_crossbar.out_record*
+# Repair leaves the repeaters of a long run at the least drive that meets
+# setup with the couplings counted once, and the split reading then broke
+# on such runs (the unload reader's address to capture SRAM 2). On the
+# worst setup path into each endpoint that runs 100 um or more, every
+# repeater that drives 40 um or more gets at least x4 and every gate x2.
+export COUPLING_DRIVE_PATH_LENGTH = 100
+export COUPLING_DRIVE_NET_LENGTH = 40
+export COUPLING_DRIVE_REPEATER = 4
+export COUPLING_DRIVE_GATE = 2
 
 # Long wires into the south band's far ends left six pins of the routed
 # trial over the slow corner's slew limit, so the repair at global route
