@@ -11,8 +11,9 @@ The ports and their behaviour are specified in the Ringsted-MBIST interface.
 
 Figures measured on the layout carry the name of the run that made them, as
 the runs are named in the Runs table. The block handed off is release 2.0,
-built from commit ``0e7787d`` and signed off whole with the project's checks
-from a clean checkout in ``make_signoff_5``. Budgets and targets taken from
+built from the inputs of commit ``1242694``: the tile is the layout of
+``make_signoff_5`` and the top that of ``signoff_top_6``, each signed off
+whole with the project's checks. Budgets and targets taken from
 the specification or the constraints carry no run name.
 
 Release 2.0
@@ -139,12 +140,12 @@ the south-west corner on M3 (see the pin table). In ``shift`` both run at
 clients. The specification asks for an insertion delay of 595 ps (575 to
 615 ps) at the slow corner from the ``clk_bist`` pin to the farthest tile
 flip-flop, and the chip's other clients of the PLL are built to 595 ps. This
-block presents 589.7 ps at the slow corner to its farthest tile flip-flop,
+block presents 589.5 ps at the slow corner to its farthest tile flip-flop,
 within the band, and the chip must balance the PLL's distribution to the
 block's figure. ``make clock-check`` times both levels flat and gives these
 figures.
 
-.. list-table:: ``clk_bist`` arrival at the registers of both levels (``make_signoff_5``)
+.. list-table:: ``clk_bist`` arrival at the registers of both levels (``signoff_top_6``)
    :header-rows: 1
 
    * - Corner
@@ -153,27 +154,27 @@ figures.
      - Skew
      - Required
    * - slow
-     - 521.0 ps
-     - 589.7 ps (farthest tile flip-flop)
-     - 68.6 ps
+     - 522.1 ps
+     - 589.5 ps (farthest tile flip-flop)
+     - 67.4 ps
      - 575 to 615 ps, skew at most 100 ps
    * - fast
-     - 308.2 ps
-     - 350.2 ps
-     - 42.0 ps
+     - 308.5 ps
+     - 349.9 ps
+     - 41.4 ps
      - skew at most 100 ps
 
-At the slow corner the tiles' registers lie between 558.2 and 589.7 ps and
-the top's own between 521.0 and 578.0 ps. At the fast corner they lie
-between 324.2 and 350.2 ps and between 308.2 and 344.4 ps. The typical
+At the slow corner the tiles' registers lie between 557.6 and 589.5 ps and
+the top's own between 522.1 and 577.9 ps. At the fast corner they lie
+between 323.4 and 349.9 ps and between 308.5 and 342.9 ps. The typical
 corner is not timed flat. Sign-off puts the mean arrival at the top's
-``clk_bist`` port registers at 562.3 ps slow, 415.7 ps typical and 332.5 ps
-fast (``make_signoff_5``).
+``clk_bist`` port registers at 564.7 ps slow, 417.1 ps typical and 333.3 ps
+fast (``signoff_top_6``).
 
 ``clk_host`` has a small tree of its own in the host corner and no
 insertion target. Its registers see it 92 to 109 ps after the pin at the
-slow corner (its port registers 99.4 ps on average), 74.1 ps typical and
-59.7 ps fast (``make_signoff_5``).
+slow corner (its port registers 99.1 ps on average), 73.7 ps typical and
+59.4 ps fast (``signoff_top_6``).
 
 Host link
 ---------
@@ -198,8 +199,8 @@ pin at the slow corner. Every minimum delay outside is 0.
 
 The same budgets hold in ``shift``. The host corner and its pins are
 placed as in release 1.0. On the layout of 2.0 the host outputs keep at
-least +127.5 ps of hold at the slow corner and +65.2 ps at the fast one,
-and every setup and hold check of the block passes (``make_signoff_5``); the
+least +132.2 ps of hold at the slow corner and +65.8 ps at the fast one,
+and every setup and hold check of the block passes (``signoff_top_6``); the
 per-port figures above were taken from release 1.0's run. The handshake is
 the plain valid and ready of the interface specification (Top ports), and
 the link has no other timing rule.
@@ -212,7 +213,7 @@ asynchronously and released through a two-stage synchronizer in its own
 domain, so the chip may assert a reset at any time and for any length, and
 needs no synchronizer of its own. In ``func`` the path from each reset pin
 is bounded by one ``clk_bist`` period (909 ps), and recovery at the
-synchronizers has +397.6 ps of slack at the slow corner (``make_signoff_5``).
+synchronizers has +449.7 ps of slack at the slow corner (``signoff_top_6``).
 
 .. list-table::
    :header-rows: 1
@@ -277,7 +278,7 @@ is inverted, so a bit leaves a chain inverted once for each flip-flop.
 No chain crosses a clock domain or a level, so there are no lockup latches.
 The eight flip-flops of the reset synchronizers are not on a chain. The
 lengths below come from ``make scan-sim``, which shifted every chain of
-both levels on the layouts of ``make_signoff_5`` (the same as in release 1.0).
+both levels on the layouts of ``signoff_top_6`` (the same lengths as in release 1.0).
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -321,18 +322,20 @@ so a capture that pulses both clocks must treat them as asynchronous.
 Power
 -----
 
-Bumps lie on a 50 um grid with pads of 20 um, in twelve columns of four.
-The columns alternate by net: VSS at x = 25, 125, ... 525 um and VDD at
-x = 75, 175, ... 575 um, with the rows at y = 25, 75, 125 and 175 um. Each
-column has a bundle of eleven 2 um M9 straps 4.2 um apart, and the five in
-the middle lie under the pad. The chip lands each bump on those five
-straps. Sign-off feeds the grid at 25 points under each pad, 600 a net.
-The block's grid from M9 down to the cells is its own, and the chip adds
-no straps over it.
+Bumps lie on a 50 um grid with pads of 20 um, in three rows at y = 25, 75
+and 125 um. The columns alternate by net: VSS at x = 25, 125, ... 525 um and
+VDD at x = 75, 175, ... 575 um. Each column has a bundle of eleven 2 um M9
+straps 4.2 um apart, and the five in the middle lie under the pad. The die
+ends at x = 575.5 um, so the easternmost VDD column keeps only the two
+straps west of its centre, and its three bumps stand half over the edge.
+The chip lands each bump on those straps. Sign-off feeds the grid at 25
+points under each pad (10 under each of the three edge bumps): 405 points
+on VDD and 450 on VSS, over 18 bumps a net. The block's grid from M9 down
+to the cells is its own, and the chip adds no straps over it.
 
 Power is from sign-off on the power virus (the bench run
 ``+test=virus_workload``) at the typical corner and 0.7 V. VDD and VSS
-carry the same current. The bump figure is the mean over the 24 bumps of a
+carry the same current. The bump figure is the mean over the 18 bumps of a
 net, and the current of a single bump was not analysed.
 
 .. list-table:: Power on each rail
@@ -346,17 +349,17 @@ net, and the current of a single bump was not analysed.
    * - virus
      - 151.9 mW
      - 217.0 mA
-     - 9.0 mA
-     - ``signoff_top_4``
+     - 12.1 mA
+     - ``signoff_top_6``
    * - 1.25 times the virus
      - 189.9 mW
      - 271.2 mA
-     - 11.3 mA
-     - ``signoff_top_4``
+     - 15.1 mA
+     - ``signoff_top_6``
 
-Of the 151.9 mW, the four tiles draw 104.8 mW (26.21 mW each,
-``signoff_tile_4``), the capture SRAMs 24.6 mW and the top's logic and
-clock 22.5 mW. The SRAMs together account for 85.0 mW, which is an
+Of the 151.9 mW, the four tiles draw 105.0 mW (26.26 mW each,
+``make_signoff_5``), the capture SRAMs 24.7 mW and the top's logic and
+clock 22.2 mW. The SRAMs together account for 85.2 mW, which is an
 estimate (see `Estimates and gaps`_).
 
 The requirement allows 3% static drop per rail in the block's drop map at
@@ -379,33 +382,34 @@ load, so the figures at 1.25 times are sign-off's scaled by 1.25
      - 0.270%, 0.262%
      - 0.337%, 0.327%
      - 0.75%
-     - ``signoff_tile_4``
+     - ``make_signoff_5``
    * - ``mbist_top``, from the bumps
-     - 1.424%, 1.667%
-     - 1.780%, 2.084%
+     - 1.516%, 1.586%
+     - 1.896%, 1.983%
      - 2.25%
-     - ``signoff_top_4``
+     - ``signoff_top_6``
    * - both levels summed
-     - 1.694%, 1.929%
-     - 2.117%, 2.411% (14.8 mV, 16.9 mV)
+     - 1.786%, 1.848%
+     - 2.233%, 2.310% (15.6 mV, 16.2 mV)
      - 3%
-     - ``signoff_tile_4``, ``signoff_top_4``
+     - ``make_signoff_5``, ``signoff_top_6``
 
 The block's drop is counted from ideal supplies at the bump feed points.
 What the block presents to the chip is the static drop of both levels
-summed, 2.117% on VDD and 2.411% on VSS at 1.25 times the virus power. In
-``signoff_top_4`` the top's VDD drop is worst at the centre of
-``u_tile_1``, and its VSS drop at a clock leaf buffer beside the crossbar at
-(370.4, 85.3) um. That buffer is also the worst of the top's own cells on
-VDD, and sees 1.66% on VDD and 2.08% on VSS at 1.25 times. In the tile the worst drop lies at the
-SRAM of bank 2 (``signoff_tile_4``).
+summed, 2.233% on VDD and 2.310% on VSS at 1.25 times the virus power. In
+``signoff_top_6`` the top's VDD drop is worst at ``u_tile_1`` (214.8,
+129.3) um and its VSS drop at ``u_tile_0`` (69.0, 128.9) um, where each
+tile draws its current. Of the top's own cells, the clock buffer of
+capture SRAM 2 at (508.4, 84.5) um sees the most on VDD, 1.146% at 1.25
+times, and a cell at (177.4, 51.3) um the most on VSS, 1.042%. In the tile
+the worst drop lies at the SRAM of bank 2 (``make_signoff_5``).
 
 .. image:: images/ir_mbist_top_VDD.png
-   :alt: VDD drop map of mbist_top at 1.25 times the virus power, tiles in grey, worst point at the centre of u_tile_1
+   :alt: VDD drop map of mbist_top at 1.25 times the virus power, tiles in grey, worst point in u_tile_1
 
 The map shows the top's VDD drop at 1.25 times the virus power, at full
 scale at the top's 2.25% share. The tiles are grey, and the cross marks
-the worst point at the centre of ``u_tile_1``.
+the worst point, in ``u_tile_1``.
 
 Views
 -----
@@ -449,7 +453,7 @@ sign-off of the tile, and another top needs the same.
      - The abstract blocks M1 to M6 over the whole tile, so the top can
        route over it on M7 and above only. This top closes M7 over each
        tile with routing blockages between its grid straps, and no top
-       signal runs over a tile (``make tile-exposure``, ``make_signoff_5``).
+       signal runs over a tile (``make tile-exposure``, ``signoff_top_6``).
    * - keep-out
      - Rows and the top's lower grid stay 2.16 um clear of the tile.
    * - grid over it
@@ -507,15 +511,17 @@ These figures are estimates.
 These were not analysed.
 
 - Glitch noise. No noise analysis was run. The router's crosstalk repair
-  is off at the top, because no top signal runs over a tile; 30 top nets
-  meet tile pins end-on, and 7 run beside a tile's own M2 wires at its
-  edge for at most 3.5 um (``make tile-exposure``, ``make_signoff_5``). Coupling's effect on delay is bounded instead
-  (``make crosstalk-bound``, ``coupling_2``): with every coupling counted
-  twice, setup keeps +13.8 ps flat, and with none, hold keeps +7.0 ps flat.
-  Counted twice on late paths and not at all on early ones, one path misses
-  setup by 6.1 ps, the unload reader's address into capture SRAM 2. The
-  tile keeps every reading, and its configuration inputs keep their 0 ps
-  hold budget with no coupling.
+  is off at the top, because no top signal runs over a tile; 31 top nets
+  meet tile pins end-on, and 2 run beside a tile's own M2 wires at its
+  edge for at most 0.7 um (``make tile-exposure``, ``signoff_top_6``).
+  Coupling's effect on delay is bounded instead (``make crosstalk-bound``,
+  ``coupling_3``): with every coupling counted twice, setup keeps +37.6 ps
+  flat, and with none, hold keeps +7.0 ps flat. Counted twice on late paths
+  and not at all on early ones, setup keeps +3.5 ps and hold +1.9 ps flat,
+  which is little: a capture SRAM's read data into the unload FIFO sets
+  the first, and an input buffer's record into a crossbar output the
+  second. The tile keeps every reading, and its configuration
+  inputs keep their 0 ps hold budget with no coupling.
 - Dynamic drop and electromigration. Only static drop was analysed.
 - Layout of the SRAMs. The fakeram macros have no layout, so the GDS, the
   rule check and the connectivity check take them as their LEF pins.

@@ -528,7 +528,7 @@ registers). The tile is therefore about a third below its estimate and the
 top about a fifth above it. We keep the function as specified and correct
 the size here instead:
 
-.. list-table:: Cells of the signed-off layouts of release 2.0 (``make_signoff_5``), spares apart
+.. list-table:: Cells of the signed-off layouts of release 2.0 (tile ``make_signoff_5``, top ``signoff_top_6``), spares apart
    :header-rows: 1
 
    * - Level
@@ -543,22 +543,24 @@ the size here instead:
      - 881
    * - ``mbist_top`` own logic
      - 21,368
-     - 28,436
+     - 28,420
      - 400 (1.41%, 47 clusters)
-     - 1,975
+     - 2,008
    * - placed in all
      -
-     - 106,392 (4 x 19,489 + 28,436), with 20 SRAMs
+     - 106,376 (4 x 19,489 + 28,420), with 20 SRAMs
      - 1,264
-     - 5,499
+     - 5,532
 
-The 106,392 routed cells of the design lie below the estimate of about
+The 106,376 routed cells of the design lie below the estimate of about
 120,000. Release 1.0 had 107,577 (4 x 19,542 + 29,409), after the hold
 buffers had fallen from 34,335 to 7,435 at their causes (``hold_repair_1``):
 most had sat on scan hops between two clock gates' branches and at SRAM
 inputs, and the scan order and the SRAM clocks now avoid both (see Test and
 Clocking). In 2.0 the merge banks' clock gates share one driver each
-(``hold_repair_2``), which took the top's hold buffers from 4,039 to 1,975.
+(``hold_repair_2``), which took the top's hold buffers from 4,039 to 1,975
+in that run; the layout of 2.0, with the drive given to its long runs
+(``coupling_3``), has 2,008.
 ``FIFO_DEPTH`` stays at 10, the largest the requirement allows and so the
 nearest to the estimate. Each run's figures are in runs/.
 
@@ -675,17 +677,17 @@ ports and to the leaf clusters of the south band.
    * - Target
      - Value
      - Where
-     - Measured (``make_signoff_5`` layouts)
+     - Measured (``signoff_top_6`` layouts)
    * - insertion delay
      - 595 ps, accepted from 575 to 615 ps
      - from the ``clk_bist`` port to the farthest tile flip-flop, slow
        corner
-     - 589.7 ps
+     - 589.5 ps
    * - skew
      - at most 100 ps
      - over every ``clk_bist`` register of both levels, slow and fast
        corners
-     - 68.6 ps slow, 42.0 ps fast
+     - 67.4 ps slow, 41.4 ps fast
    * - clock routing
      - double width and double spacing
      - M5 to M7 (M5 and M6 in the tile)
@@ -705,8 +707,9 @@ skew inside a tile, which leaves 60 ps for the spread between tile clock
 pins and for the top's registers. The sign-off skew figure counts only one
 level's registers, so the skew across both levels comes from our own flat
 timing run (``make clock-check``). On the layouts of release 2.0 the tiles'
-registers lie between 558.2 and 589.7 ps at the slow corner and the top's
-own between 521.0 and 578.0 ps, so the tiles sit inside the top's window.
+registers lie between 557.6 and 589.5 ps at the slow corner and the top's
+own between 522.1 and 577.9 ps, so the tiles sit inside the top's window
+(``signoff_top_6``).
 
 Each merge bank's eleven clock gates (the crossbar's record gate, the
 input gate, four identity, four merge and the write-out gate) hang on one
@@ -993,9 +996,9 @@ Flip-flops and clock buffers are LVT, logic is RVT and LVT, and SLVT is kept
 for the few paths that need it. SLVT may be at most 32% of the cells of
 each level. ``make targets`` counts the placed cells of the final DEFs,
 fill, decap, taps and spare cells left out, with each tile four times. On
-the layouts of release 2.0, 225 of the 106,392 cells are SLVT (0.2%), none
-in the tiles and 225 in the top, which is 0.8% of its own cells
-(``make_signoff_5``).
+the layouts of release 2.0, 125 of the 106,376 cells are SLVT (0.1%), none
+in the tiles and 125 in the top, which is 0.4% of its own cells
+(``signoff_top_6``).
 
 Power
 -----
@@ -1042,15 +1045,15 @@ that sign-off measures, and we share the 2.4% out.
    * - ``mbist_tile``
      - 0.6%
      - its M6 pins
-     - 0.270% and 0.262% (``signoff_tile_4``)
+     - 0.270% and 0.262% (``make_signoff_5``)
    * - ``mbist_top``
      - 1.8%
      - the bumps, with each tile drawing its own run's power
-     - 1.424% and 1.667% (``signoff_top_4``)
+     - 1.516% and 1.586% (``signoff_top_6``)
    * - together
      - 2.4%
      - equal to 3% at 1.25 times the virus power
-     - 1.69% and 1.93%, so 2.12% and 2.41% at 1.25 times
+     - 1.79% and 1.85%, so 2.23% and 2.31% at 1.25 times
 
 Our own script draws the drop maps at 1.25 times the virus power and names
 the worst instance and its location for each level (``make ir-maps``). On

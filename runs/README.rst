@@ -58,6 +58,9 @@ Run                      Level       Stage reached       WNS (ps)  TNS (ps)  Hol
 `hold_repair_2`_         mbist_top   GDS, flat clocks    +126.7    0         +6.1       0 tracks  0    n/a
 `coupling_2`_            both        coupling bound      -6.1      -6.1      +0.1       n/a       n/a  n/a
 `make_signoff_5`_        both        make signoff        +95.1     0         +7.2       0 tracks  0    4,907, 58.1%
+`release_3`_             both        release run, open   +95.1     0         +7.2       0 tracks  0    4,907, 58.1%
+`coupling_3`_            mbist_top   coupling bound      +3.5      0         +1.9       n/a       0    4,968, 58.1%
+`signoff_top_6`_         both        sign-off, PASS      +88.4     0         +7.1       0 tracks  0    4,968, 58.1%
 =======================  ==========  ==================  ========  ========  =========  ========  ===  =======================
 
 .. _tile_place_1: tile_place_1.rst
@@ -101,3 +104,6 @@ Run                      Level       Stage reached       WNS (ps)  TNS (ps)  Hol
 .. _hold_repair_2: hold_repair_2.rst
 .. _coupling_2: coupling_2.rst
 .. _make_signoff_5: make_signoff_5.rst
+.. _release_3: release_3.rst
+.. _coupling_3: coupling_3.rst
+.. _signoff_top_6: signoff_top_6.rst

@@ -45,19 +45,19 @@ mbist_top,bench_write_fraction_capture0,0.9987
 mbist_top,bench_write_fraction_capture1,0.9987
 mbist_top,bench_write_fraction_capture2,0.9987
 mbist_top,bench_write_fraction_capture3,0.9987
-mbist_top,cell_area_um2,4907.12
+mbist_top,cell_area_um2,4967.81
 mbist_top,core_area_um2,49070.3
 mbist_top,die_area_um2,99964.4
 mbist_top,excepted_endpoints,852
 mbist_top,exceptions,9
-mbist_top,hold_slack_ns,0.007229
+mbist_top,hold_slack_ns,0.007109
 mbist_top,max_delays_ns,0.909
 mbist_top,period_ns,0.909
-mbist_top,power_mw,151.905
-mbist_top,setup_slack_ns,0.095111
+mbist_top,power_mw,151.898
+mbist_top,setup_slack_ns,0.088444
 mbist_top,synth_cells,21312
 mbist_top,timed_endpoints,49880
-mbist_top,wire_length_um,617452
+mbist_top,wire_length_um,619760
 mbist_top_eco1,bench_bank_ops_per_kcycle,1000
 mbist_top_eco1,bench_busy_fraction_link0,1
 mbist_top_eco1,bench_busy_fraction_link1,1
