@@ -11,9 +11,10 @@ The ports and their behaviour are specified in the Ringsted-MBIST interface.
 
 Figures measured on the layout carry the name of the run that made them, as
 the runs are named in the Runs table. The block handed off is release 2.0,
-built from the inputs of commit ``1242694``: the tile is the layout of
-``make_signoff_5`` and the top that of ``signoff_top_6``, each signed off
-whole with the project's checks. Budgets and targets taken from
+commit ``ba541f5``, released whole with the project's checks from a clean
+checkout in ``release_4``. Its tile is the layout of ``make_signoff_5`` and
+its top that of ``signoff_top_6``, to the byte, so figures carry those runs'
+names. Budgets and targets taken from
 the specification or the constraints carry no run name.
 
 Release 2.0
@@ -421,7 +422,7 @@ corners, netlist, SPEF, SDC of each mode and GDS. The top comes as GDS
 with the tiles merged, LEF abstract, netlist, SPEF and SDC of each mode.
 The virus activity over the power window and the IR maps come with them.
 The tile's Liberty views agree with the flat tile within 0.44 ps at every
-port group (``make handoff`` in ``release_1``, which allows 2 ps).
+port group (``make handoff`` in ``release_4``, which allows 2 ps).
 No timing model of the top is written, so the chip times the block flat
 from its netlists and SPEF, as ``make flat-timing`` does for both levels.
 The GDS holds no SRAM layout, because the fakeram macros are black boxes

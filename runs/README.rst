@@ -61,6 +61,7 @@ Run                      Level       Stage reached       WNS (ps)  TNS (ps)  Hol
 `release_3`_             both        release run, open   +95.1     0         +7.2       0 tracks  0    4,907, 58.1%
 `coupling_3`_            mbist_top   coupling bound      +3.5      0         +1.9       n/a       0    4,968, 58.1%
 `signoff_top_6`_         both        sign-off, PASS      +88.4     0         +7.1       0 tracks  0    4,968, 58.1%
+`release_4`_             both        release 2.0, PASS   +88.4     0         +7.1       0 tracks  0    4,968, 58.1%
 =======================  ==========  ==================  ========  ========  =========  ========  ===  =======================
 
 .. _tile_place_1: tile_place_1.rst
@@ -107,3 +108,4 @@ Run                      Level       Stage reached       WNS (ps)  TNS (ps)  Hol
 .. _release_3: release_3.rst
 .. _coupling_3: coupling_3.rst
 .. _signoff_top_6: signoff_top_6.rst
+.. _release_4: release_4.rst
