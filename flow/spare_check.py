@@ -124,6 +124,26 @@ def centre(component, macros):
     return x + width / 2, y + height / 2
 
 
+# Spares that an ECO has taken: instance, master, cluster, x_um, y_um, role
+def read_taken(path):
+    taken = {}
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) < 6:
+            raise ValueError(f"{path} line {number}: {len(words)} fields, expected instance, master, "
+                             f"cluster, x_um, y_um and role")
+        try:
+            point = (float(words[3]), float(words[4]))
+        except ValueError:
+            raise ValueError(f"{path} line {number}: location {words[3]} {words[4]} is no number pair")
+        if words[0] in taken:
+            raise ValueError(f"{path} line {number}: {words[0]} is listed twice")
+        taken[words[0]] = {"master": words[1], "cluster": words[2], "point": point, "role": " ".join(words[5:])}
+    return taken
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -137,6 +157,8 @@ def main():
                         help="largest distance in um from a logic cell to the nearest cluster")
     parser.add_argument("--reach-skip", default="",
                         help="instances left out of the distance, such as the routing repair's repeaters")
+    parser.add_argument("--taken", help="spares that an ECO has made design cells, one a line: "
+                                        "instance master cluster x_um y_um role")
     options = parser.parse_args()
 
     macros = read_lefs(options.lef)
@@ -186,12 +208,44 @@ def main():
     if missing:
         raise ValueError(f"no LEF for {', '.join(missing[:5])}")
 
-    # Spare cells by cluster
+    # Taken spares
+    # A taken spare is a design cell, so it is held to no spare rule and
+    # counted with the design. The list must describe this very layout.
     spare_name = re.compile(rf"^{re.escape(options.prefix)}([A-Za-z0-9]+)_")
+    taken = read_taken(options.taken) if options.taken else {}
+    for name, entry in taken.items():
+        component = components.get(name)
+        found = spare_name.match(name)
+        if component is None:
+            faults.append(f"taken spare {name} is not in the DEF")
+            continue
+        if not found:
+            faults.append(f"taken {name} is no spare: its name does not start {options.prefix}<cluster>_")
+            continue
+        if entry["master"] != component["master"]:
+            faults.append(f"taken spare {name} is listed as {entry['master']}, but is a {component['master']}")
+        if entry["cluster"] not in (found.group(1), f"{options.prefix}{found.group(1)}"):
+            faults.append(f"taken spare {name} is listed in cluster {entry['cluster']}, not {found.group(1)}")
+        if component["place"] is None:
+            faults.append(f"taken spare {name} is not placed")
+            continue
+
+        # The list may give the cell's origin or its centre, so any point on the cell will do.
+        x, y = centre(component, macros)
+        width, height = macros[component["master"]]["size"]
+        if component["place"][2] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        listed_x, listed_y = entry["point"]
+        if abs(listed_x - x) > width / 2 + 0.5 or abs(listed_y - y) > height / 2 + 0.5:
+            faults.append(f"taken spare {name} is listed at {listed_x:.2f}, {listed_y:.2f} um, "
+                          f"but placed with its centre at {x:.2f}, {y:.2f} um")
+        print(f"taken spare {name} ({component['master']}) of cluster {found.group(1)}: {entry['role']}")
+
+    # Spare cells by cluster
     clusters = defaultdict(list)
     for name in components:
         found = spare_name.match(name)
-        if found:
+        if found and name not in taken:
             clusters[found.group(1)].append(name)
     if not clusters:
         faults.append(f"no instance named {options.prefix}<cluster>_<kind>")
@@ -256,7 +310,7 @@ def main():
         counted += 1
         if options.reach_skip and re.match(options.reach_skip, name):
             continue
-        if not spare_name.match(name) and component["place"]:
+        if (name in taken or not spare_name.match(name)) and component["place"]:
             logic.append((name, centre(component, macros)))
 
     spares = sum(len(members) for members in clusters.values())

@@ -247,6 +247,58 @@ def trace_chain(design, start_bit, end_bit, block_chains):
             bit = design.cells[name][1]["scan_out"][width - 1 - chain]
 
 
+def read_taken(path):
+    """Instances of the spares that an ECO has taken, as the DEF names them but without escapes."""
+    taken = set()
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) < 6:
+            sys.exit(f"FAIL: {path} line {number}: {len(words)} fields, expected instance, master, "
+                     f"cluster, x_um, y_um and role")
+        taken.add(words[0].replace("\\", ""))
+    return taken
+
+
+def read_eco_chains(path, top):
+    record = json.loads(Path(path).read_text())
+    if record.get("level") != top:
+        sys.exit(f"FAIL: {path} is for {record.get('level')}, not {top}")
+    entries = record.get("inserted")
+    if not isinstance(entries, list):
+        sys.exit(f"FAIL: {path} holds no list of inserted flip-flops")
+    for number, entry in enumerate(entries):
+        missing = [key for key in ("chain", "clock", "instance", "after", "before") if key not in entry]
+        if missing:
+            sys.exit(f"FAIL: {path} entry {number} has no {', '.join(missing)}")
+        entry["chain"] = int(entry["chain"])
+    return entries
+
+
+def check_inserted(inserted, bit, stages, fault, start_bit, end_bit):
+    """Each flip-flop inserted on this chain must sit between the two that the ECO names.
+    The chain's ports stand for the neighbours of its first and last stage."""
+    faults = []
+    names = [start_bit] + [stage[1] for stage in stages] + ([end_bit] if fault is None else [])
+    for entry in inserted:
+        if entry["chain"] != bit:
+            continue
+        name = entry["instance"]
+        if name not in names:
+            faults.append(f"chain {bit}: inserted {name} is not on the chain"
+                          + (" as far as it was traced" if fault else ""))
+            continue
+        place = names.index(name)
+        previous = names[place - 1]
+        following = names[place + 1] if place + 1 < len(names) else "the break"
+        if previous != entry["after"]:
+            faults.append(f"chain {bit}: inserted {name} follows {previous}, not {entry['after']}")
+        if following != entry["before"]:
+            faults.append(f"chain {bit}: inserted {name} feeds {following}, not {entry['before']}")
+    return faults
+
+
 def sector_lengths(count, chains):
     """Chain lengths of a clock whose flip-flops are cut into sectors of equal count."""
     return [(index + 1) * count // chains - index * count // chains for index in range(chains)]
@@ -267,6 +319,10 @@ def main():
                              "k*C to k*C+C-1 for a block of C chains")
     parser.add_argument("--spare-prefix", default="",
                         help="start of the names of spare flip-flops, which must be on no chain")
+    parser.add_argument("--taken", help="spares that an ECO has made design cells, one a line: "
+                                        "instance master cluster x_um y_um role")
+    parser.add_argument("--eco-chains", help="JSON of the flip-flops that an ECO put on chains, each with its "
+                                             "chain and the flip-flops before and after it")
     parser.add_argument("--shift-margin", type=int, default=96, help="shift cycles beyond the longest chain")
     parser.add_argument("--out", required=True, help="folder for the chain record and the testbench")
     options = parser.parse_args()
@@ -312,10 +368,30 @@ def main():
         listed.append((clock, [int(bit) for bit in bits.split(",")]))
     own_bits = {bit for _, bits in listed for bit in bits}
 
+    # Spares taken by an ECO, and the flip-flops that it put on chains
+    taken = read_taken(options.taken) if options.taken else set()
+    for name in sorted(taken - set(design.cells)):
+        faults.append(f"taken spare {name} is not in {options.top}")
+    inserted = read_eco_chains(options.eco_chains, options.top) if options.eco_chains else []
+    chain_clocks = {bit: clock for clock, bits in listed for bit in bits}
+    inserted_on = {}
+    for entry in inserted:
+        name, bit = entry["instance"], entry["chain"]
+        if name in inserted_on:
+            faults.append(f"{name} is inserted twice")
+        inserted_on[name] = bit
+        if name not in design.cells or not SCAN_FLOP_PATTERN.match(design.cell_of(name)):
+            faults.append(f"inserted {name} is no scan flip-flop of {options.top}")
+        if bit not in chain_clocks:
+            faults.append(f"inserted {name} names chain {bit}, which {options.top} does not own")
+        elif entry["clock"] != chain_clocks[bit]:
+            faults.append(f"inserted {name} names {entry['clock']} for chain {bit}, which is on {chain_clocks[bit]}")
+
     # Scan flip-flops by clock
     flops = {name: cell for name, (cell, _) in design.cells.items() if SCAN_FLOP_PATTERN.match(cell)}
     clock_of = {name: clock_root(design, design.pin_bit(name, "CLK")) for name in flops}
-    spares = {name for name in flops if options.spare_prefix and name.startswith(options.spare_prefix)}
+    spares = {name for name in flops
+              if options.spare_prefix and name.startswith(options.spare_prefix) and name not in taken}
     flops = {name: cell for name, cell in flops.items() if name not in spares}
     for name, clock in clock_of.items():
         if clock not in [listed_clock for listed_clock, _ in listed]:
@@ -324,13 +400,20 @@ def main():
     # Own chains
     records = []
     on_chain = {}
+    eco_flops = taken | set(inserted_on)
     for clock, bits in listed:
-        count = sum(1 for name in flops if clock_of[name] == clock)
+        # The chains were cut into equal sectors before the ECO, and each
+        # inserted flip-flop makes its own chain one longer.
+        count = sum(1 for name in flops if clock_of[name] == clock and name not in eco_flops)
         for bit, expected_length in zip(bits, sector_lengths(count, len(bits))):
+            added = sum(1 for chain in inserted_on.values() if chain == bit)
+            expected_length += added
             stages, fault = trace_chain(design, port_bit(module, "scan_in", bit),
                                         port_bit(module, "scan_out", bit), block_chains)
             if fault:
                 faults.append(f"chain {bit}: {fault}")
+            faults.extend(check_inserted(inserted, bit, stages, fault, port_bit(module, "scan_in", bit),
+                                         port_bit(module, "scan_out", bit)))
             for kind, name, _, _ in stages:
                 if name in on_chain:
                     faults.append(f"chain {bit}: {name} is also on chain {on_chain[name]}")
@@ -340,10 +423,11 @@ def main():
             length = sum(stage[2] for stage in stages)
             if length != expected_length:
                 faults.append(f"chain {bit}: {length} flip-flops traced, {expected_length} expected "
-                              f"({count} on {clock} in {len(bits)} chains)")
+                              f"({count} on {clock} in {len(bits)} chains"
+                              + (f", {added} inserted)" if added else ")"))
             records.append({"bit": bit, "clock": clock, "length": expected_length, "traced_length": length,
                             "parity": int(stages[-1][3]) if stages and not fault else 0,
-                            "complete": fault is None, "stages": stages})
+                            "complete": fault is None, "stages": stages, "inserted": added})
 
     # Chains through hard blocks: every block chain from its input pin
     width = module.widths.get("scan_in")
@@ -369,9 +453,12 @@ def main():
                         "parity": int(stages[-1][3]) if stages and not fault else 0,
                         "complete": fault is None, "stages": stages})
 
+    # A taken flip-flop may stay off the chains, but one on a chain must be listed as inserted.
     for name in flops:
-        if name not in on_chain:
+        if name not in on_chain and (name not in taken or name in inserted_on):
             faults.append(f"scan flip-flop {name} is on no chain")
+    for name in sorted((taken & set(on_chain)) - set(inserted_on)):
+        faults.append(f"taken flip-flop {name} is on chain {on_chain[name]}, which the ECO's list does not insert")
     for name in sorted(spares & set(on_chain)):
         faults.append(f"spare flip-flop {name} is on chain {on_chain[name]}")
 
@@ -392,7 +479,8 @@ def main():
     for record in records:
         print(f"chain {record['bit']:2d} {record['clock']:12s} {record['traced_length']:5d} traced, "
               f"{record['length']:5d} expected, {'inverting' if record['parity'] else 'in phase'}"
-              f"{'' if record['complete'] else ', broken'}")
+              f"{'' if record['complete'] else ', broken'}"
+              + (f", {record['inserted']} inserted" if record.get("inserted") else ""))
     print(f"{len(flops)} scan flip-flops, {len(spares)} spare ones left out, {len(faults)} faults")
     for fault in faults[:40]:
         print(f"  {fault}")
