@@ -9,10 +9,13 @@ include model/model.mk
 include tb/bench.mk
 include tests/tests.mk
 include tests/targets/targets.mk
-include flow/handoff.mk
 include flow/crosstalk.mk
 include flow/spares.mk
 include flow/hold.mk
+include eco/eco.mk
+include eco/layout.mk
+include eco/checks.mk
+include flow/handoff.mk
 
 LEVELS := mbist_tile mbist_top
 SIGNOFF_OUT := build/signoff
@@ -29,7 +32,10 @@ help:
 	@echo "make flat-timing setup and hold over both levels in every mode, flat"
 	@echo "make tile-place  the tile through detailed placement"
 	@echo "make top-place   the top through detailed placement"
-	@echo "make signoff     both levels rebuilt to GDS, sign-off and the project's checks"
+	@echo "make signoff     release 2.1: every level rebuilt to GDS with ECO 2, sign-off and the project's checks"
+	@echo "make signoff-base  release 2.0: both levels rebuilt to GDS, sign-off and the project's checks"
+	@echo "make eco-layout  ECO 2 on the routed top, into build/mbist_top_eco2"
+	@echo "make eco-checks  the project's checks on the ECO'd top"
 	@echo "make handoff     hand-off views of both levels with a manifest, in build/handoff"
 	@echo "make hold-margin the tile's hold slack flat in the top against alone"
 	@echo "make tile-exposure  the top's wiring over and beside the tiles"
@@ -41,7 +47,7 @@ help:
 # Continuous integration
 ci: ci-function ci-flow ci-equiv ci-early ci-floorplan
 
-ci-function: ci-function-tile ci-function-top
+ci-function: ci-function-tile ci-function-top ci-function-eco
 
 ci-function-tile:
 	signoff lock
@@ -49,6 +55,10 @@ ci-function-tile:
 
 ci-function-top:
 	signoff run signoff/mbist_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_mbist_top
+
+.PHONY: ci-function-eco
+ci-function-eco: eco-sources
+	signoff run signoff/mbist_top_eco2.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_mbist_top_eco2
 
 ci-flow: tile-place
 
@@ -67,16 +77,32 @@ top-units: $(TOP_DIR)/3_place.def
 	@grep -A2 "^===\|slack" $(TOP_DIR)/units.rpt | grep "===\|Startpoint\|slack"
 
 # Sign-off
-# Both levels are built again from nothing and each is signed off whole,
-# the tile first because the top's run needs its verdict. The project's
-# own checks run after. Every step runs, and any failure fails the target
-# at the end. SIGNOFF_ARGS=--release gives the release bars.
+# Release 2.1 is the tile and the top after ECO 2. Every level is built
+# again from nothing, the 2.0 top too, because the ECO starts from its
+# routed database. The tile is signed off first, because the top's run
+# needs its verdict, and then the ECO'd top under its own configuration.
+# The project's own checks run on the ECO's folder. Every step runs, and
+# any failure fails the target at the end. SIGNOFF_ARGS=--release gives
+# the release bars.
 SIGNOFF_ARGS ?=
 
 signoff:
+	rm -rf $(TILE_DIR) $(TOP_DIR) $(ECO_DIR)
+	$(MAKE) --no-print-directory tile-route tile-abstract top-route top-power-sources eco-layout eco-synth
+	@# The top's configuration reads the committed copy of the bump feed points
+	@diff <(grep -v '^#' $(TOP_DIR)/power_sources.toml) <(grep -v '^#' signoff/mbist_top.sources.toml) > /dev/null \
+	  || { echo "signoff/mbist_top.sources.toml differs from $(TOP_DIR)/power_sources.toml: copy it"; exit 1; }
+	@status=0; \
+	signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/mbist_tile.toml || status=1; \
+	signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/mbist_top_eco2.toml || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
+
+# Release 2.0: the tile and the top as routed, with the checks on that top
+.PHONY: signoff-base
+signoff-base:
 	rm -rf $(TILE_DIR) $(TOP_DIR)
 	$(MAKE) --no-print-directory tile-route tile-abstract top-route top-power-sources
-	@# The top's configuration reads the committed copy of the bump feed points
 	@diff <(grep -v '^#' $(TOP_DIR)/power_sources.toml) <(grep -v '^#' signoff/mbist_top.sources.toml) > /dev/null \
 	  || { echo "signoff/mbist_top.sources.toml differs from $(TOP_DIR)/power_sources.toml: copy it"; exit 1; }
 	@status=0; \
@@ -92,4 +118,18 @@ signoff:
 	$(MAKE) --no-print-directory spare-check || status=1; \
 	$(MAKE) --no-print-directory hold-causes HOLD_DIR=$(TILE_DIR) || status=1; \
 	$(MAKE) --no-print-directory hold-causes HOLD_DIR=$(TOP_DIR) || status=1; \
+	exit $$status
+
+# The project's checks on the ECO'd top, each on the ECO's folder, and the
+# tile's hold causes as for 2.0. The bad cases of the ECO's own checks run
+# here too, because they read the ECO's layout.
+.PHONY: eco-checks
+eco-checks:
+	@status=0; \
+	for check in eco-clock-check eco-flat-timing eco-tile-exposure eco-scan-sim eco-scan-spare-case eco-xcheck \
+	  eco-targets eco-crosstalk-bound eco-spare-check eco-spare-check-case eco-hold-causes eco-bench-case; do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || { echo "$$check FAILED"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory hold-causes HOLD_DIR=$(TILE_DIR) || status=1; \
 	exit $$status

@@ -833,7 +833,8 @@ synchronizer.
      - 1,900 (c = 0, 2) or 1,901 (c = 1, 3)
    * - 16 to 18
      - the top's ``clk_bist`` chains
-     - 2,545, 2,545 and 2,546
+     - 2,545, 2,545 and 2,546 (2,545, 2,546 and 2,546 after ECO 2, whose
+       register joins chain 17)
    * - 19
      - the top's ``clk_host`` chain
      - 278
@@ -941,9 +942,10 @@ Taking a spare in an ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A metal-only change takes its gates from the nearest cluster. The spare
-cells are ``dont_touch`` in the database, and the router refuses to connect
-a pin of such a cell, so the change first clears the mark on the cells it
-takes and sets it again once they are wired. For each input that the change
+cells and tie nets are ``dont_touch`` in the database, and the database
+refuses to connect a pin of such a cell or to take one off such a net, so
+the change clears the mark on the cells it takes, which are design cells
+from then on, and on a tie net only while a pin leaves it. For each input that the change
 uses, the pin is taken off ``spare_NN_tie`` and put on its new net, and the
 output is wired to its loads. Inputs that the new
 function does not need stay on the tie net, so an ``AOI21`` with ``B`` left
