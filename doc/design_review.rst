@@ -6,7 +6,9 @@ it, and rows DR-11 to DR-14 come from a second pass over the revised plan.
 Rows EC-1 to EC-5 come from the review of the plan for ECO 1, the
 ``TOP_STATUS`` summary bits made on the routed top of release 1.0, and rows
 R2-1 to R2-5 from the review of the plan for release 2.0, the next base
-layout with a smaller top, spare cells and the coupling bound closed.
+layout with a smaller top, spare cells and the coupling bound closed. Rows
+E2-1 to E2-4 come from the review of the plan for ECO 2, ``TOP_STATUS``
+[8] made from the spare cells of the routed 2.0 top.
 Each row is a fault that was shown with a failing case. The fix is in
 doc/plan.rst and doc/interface.rst. A serious fault would lose data or miss
 a requirement, and a minor one costs margin or miscounts a figure.
@@ -314,3 +316,54 @@ a requirement, and a minor one costs margin or miscounts a figure.
        so no ``[[allow]]`` entry is needed (one that matches nothing fails).
      - ``spares_1`` (each check on both levels' trials), ``make
        spare-check`` and the whole sign-off
+   * - E2-1
+     - A taken spare keeps its name (``spare_13_sdfh``), so the scan trace
+       finds a spare on a chain and a chain one flip-flop longer than its
+       balance rule allows, and the spare check fails every taken cell as
+       an untied input and a wired output.
+     - serious
+     - The ECO's stage writes the spares it takes and the chain it changed.
+       The spare check and the scan trace read both: a listed spare is a
+       design cell, an unlisted one is held to every spare rule.
+     - ``eco_2``: ``make eco-spare-check`` and ``make eco-scan-sim`` pass on
+       the ECO'd top, and ``eco-spare-check-case`` and
+       ``eco-scan-spare-case`` fail with the new flip-flop left off the
+       list
+   * - E2-2
+     - Synthesis merged ``read_data``'s synchronous reset into the read
+       mux's last gates, so a term of ``drop_seen`` and the address decode
+       alone loads 1 during reset with the bit set and address 0x00
+       selected, while the RTL loads 0.
+     - serious
+     - The term is ANDed with not reset, taken from the leaf of the
+       selected reset that feeds ``read_data[8]``'s own reset gate, after
+       the reset synchronizer's test-mode select.
+     - ``equiv`` and ``rtl`` of the ECO's sign-off (``eco_2``), and the
+       three ``reset_bist`` runs, which reset with the bit set and
+       ``TOP_STATUS`` selected (``eco_2_function``)
+   * - E2-3
+     - Bit 8 of the read mux carries the capture pointers' full flags over
+       long runs; two spare gates in series with them cost about 50 ps
+       against 3.5 ps of split setup, and a metal-only change can resize
+       nothing to win it back.
+     - serious
+     - The slack at ``read_data[8]``'s ``D`` and at every input of its last
+       gates was read first, at 1x and split. The term enters the AND4 on
+       the counters' side (242.6 ps split), and the patched placement is
+       judged by the coupling bound before routing.
+     - ``eco_2``: ``make eco-mux-slack`` before and after, the stage's
+       judgement before routing, and ``make eco-crosstalk-bound`` on the
+       ECO'd top (split +3.5 ps setup and +1.9 ps hold, as on 2.0)
+   * - E2-4
+     - ``mbist_counter`` registers its step before adding it, so a bit set
+       from ``drop_event`` rises a cycle before ``CAPTURE_DROPS``, and with
+       ``START`` in the next cycle it reads 1 while every counter reads 0.
+     - minor
+     - ``drop_seen`` is set from the counters' held steps, so both change
+       on the same edge.
+     - ``eco_2_function``: ``capture_full`` reads [8] and ``CAPTURE_DROPS``
+       2 on each of nine consecutive cycles and both read ``000011111``,
+       and every register read is checked against the earlier ones. The
+       bench may not probe inside the design, so no assertion compares
+       them in every cycle, and no drop can come in the cycle before an
+       accepted ``START``, which is refused while capturing

@@ -10,12 +10,42 @@ time and test the block, and the rules for placing the tile in another top.
 The ports and their behaviour are specified in the Ringsted-MBIST interface.
 
 Figures measured on the layout carry the name of the run that made them, as
-the runs are named in the Runs table. The block handed off is release 2.0,
-commit ``ba541f5``, released whole with the project's checks from a clean
-checkout in ``release_4``. Its tile is the layout of ``make_signoff_5`` and
-its top that of ``signoff_top_6``, to the byte, so figures carry those runs'
-names. Budgets and targets taken from
-the specification or the constraints carry no run name.
+the runs are named in the Runs table. The block handed off is release 2.1,
+the top of release 2.0 with ECO 2 made in metal, with the tile of 2.0. Its
+tile is the layout of ``make_signoff_5`` and its top that of ``eco_2``, to
+the byte, so figures carry those runs' names; a figure that ECO 2 left
+unchanged may still name ``signoff_top_6``, 2.0's top. Budgets and targets
+taken from the specification or the constraints carry no run name.
+
+Release 2.1
+-----------
+
+Release 2.1 adds ``TOP_STATUS`` [8], drop seen: it reads 1 once a capture
+bank in stop mode has dropped a fail record since the last accepted
+``START`` or ``rst_bist_n``, and 0 after either and after reset, so the
+host learns from one read whether any record was lost instead of reading
+the four ``CAPTURE_DROPS`` words, which wrap. The bit rises on the edge on
+which a ``CAPTURE_DROPS`` counter counts the drop, so while no counter has
+wrapped it reads 1 exactly when some ``CAPTURE_DROPS`` word is non-zero.
+Bits [31:9] stay 0, and nothing else in the register map, the link or the
+timing changes.
+
+The change was made on the routed 2.0 top with ten of its spare cells and
+new wiring on M2 to M4, so for the chip team:
+
+- The top's GDS, netlist and SPEF are new files. No cell was added, moved
+  or resized, and the base layers are those of 2.0. The masks that differ
+  from 2.0 are V1, M2, V2, M3, V3 and M4, where wires were drawn and
+  removed, and V4, M5, V5, M6, V6 and M7, where only wires of the 11
+  rerouted nets were removed. M1, M8 and M9 are unchanged.
+- No pin, pin place, outline, blockage or bump changes, so the top's LEF,
+  the SDCs of each mode and the placement rules below stay those of 2.0.
+  The tile and its views are unchanged.
+- The new register is on scan chain 17 of the top (``scan_out[17]``),
+  which grows from 2,545 to 2,546 flip-flops and now arrives at
+  ``scan_out`` as shifted in.
+- Clock insertion, skew, power and drop are within a tenth of a ps, mW or
+  percent of 2.0's (figures in the tables below).
 
 Release 2.0
 -----------
@@ -278,8 +308,9 @@ scan pins. The design has full scan with ``SDFH`` flip-flops, whose output
 is inverted, so a bit leaves a chain inverted once for each flip-flop.
 No chain crosses a clock domain or a level, so there are no lockup latches.
 The eight flip-flops of the reset synchronizers are not on a chain. The
-lengths below come from ``make scan-sim``, which shifted every chain of
-both levels on the layouts of ``signoff_top_6`` (the same lengths as in release 1.0).
+lengths below come from ``make eco-scan-sim``, which shifted every chain of
+both levels on the layouts of ``eco_2``; ECO 2's register made chain 17 one
+flip-flop longer than in 2.0.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -299,12 +330,12 @@ both levels on the layouts of ``signoff_top_6`` (the same lengths as in release 
      - ``clk_bist``
      - 1,901
      - inverted
-   * - 16, 17
+   * - 16
      - top
      - ``clk_bist``
      - 2,545
      - inverted
-   * - 18
+   * - 17, 18
      - top
      - ``clk_bist``
      - 2,546

@@ -991,6 +991,74 @@ Output and scan
    by one flip-flop and changes its parity, and the chain table under Test
    and the scan shift simulation change with it.
 
+ECO 2: drop seen
+----------------
+
+Release 2.1 adds ``TOP_STATUS`` [8], drop seen, to the routed top of
+release 2.0 in metal alone. The bit is 1 once a capture bank in stop mode
+has dropped a record since the last accepted ``START`` or ``rst_bist_n``,
+and it rises on the edge on which a ``CAPTURE_DROPS`` counter counts the
+drop. The specification, model and bench changes are the patch
+eco/drop_seen_spec.patch and the RTL change is eco/drop_seen_rtl.patch,
+both applied by ``make eco-sources`` to a copy under build/. Main's RTL,
+bench and flow scripts stay those of 2.0, so ``make`` still rebuilds the
+2.0 layouts, and the next base revision folds the patches in.
+
+In the RTL, ``drop_seen`` is set from the four drop counters' held steps
+and cleared with them (reset or start). On the routed top it is made of
+ten spares of 2.0, with every other cell, place and fill kept:
+
+.. list-table:: Spares taken by ECO 2
+   :header-rows: 1
+
+   * - Spare
+     - Function
+   * - ``spare_13_sdfh``
+     - ``drop_seen``, ``D`` the next state, ``QN`` its complement
+   * - ``spare_38_nand2``, ``spare_38_oai21`` (``A2`` tied)
+     - held step of counter 0 or 1, of counter 2 or 3
+   * - ``spare_38_nor2``
+     - no held step
+   * - ``spare_13_aoi21``
+     - next state, ``~((no held step & ~drop_seen) | clear)``
+   * - ``spare_13_nor2``
+     - register address 0x00, from the read mux's own decode
+   * - ``spare_28_nor2``
+     - ``drop_seen`` out of reset
+   * - ``spare_13_nand2``
+     - read term, inverted
+   * - ``spare_13_oai21`` (``A2`` tied), ``spare_13_inv_0``
+     - counter side of the AND4, gated by the term
+
+``read_data[8]``'s ``D`` comes from a NOR2 of the synchronous reset and an
+AND4 whose inputs are the complements of the mux's groups. Synthesis
+merged the reset into that NOR2, so the new term carries its own, taken
+from the same leaf of the selected reset after the reset synchronizer's
+test-mode select. The AND4's input D carries the capture pointers' full
+flags over long runs, so the term goes in on input B, the counters 0 and
+8 side, which had 242.6 ps of setup slack at SS in the coupling bound's
+split reading against 84.8 ps at ``D`` (``make eco-mux-slack``). Its two
+new gates in series cost 61 ps there, and the counter side keeps 181.2 ps.
+
+The register is on a ``clk_bist`` leaf already. It joins chain 17 between
+two neighbouring flip-flops of the same leaf, with ``SE`` from the nearest
+``scan_en`` buffer, so chain 17 grows to 2,546 flip-flops and changes its
+parity. The ECO's stage writes the spares it takes
+(build/mbist_top_eco2/layout/spares_taken.txt) and the chain it changed
+(scan_chains.json), and the spare check and scan trace read both.
+
+Only the 24 nets of the patch are routed: the 10 new ones, the tie nets of
+the three clusters, and 11 nets of 2.0 that gain or lose a pin. They are
+routed on M2 to M4 in a scratch database in which every other net's wiring
+is held, and spliced into the edited design. Before routing, the patched
+netlist is timed with 2.0's couplings and the patch nets estimated from
+the placement, and the stage stops where the coupling bound breaks.
+signoff/mbist_top_eco2.toml signs the ECO'd top off with the top's locked
+limits, a ``[frozen]`` table that keeps ports, placement, base layers,
+pins, outline and clock tree against 2.0's DEF, and goals of no cell
+added, removed, moved or resized and at most 36 nets rerouted
+(runs/eco_2.rst).
+
 Threshold voltages
 ------------------
 

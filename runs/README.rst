@@ -62,6 +62,8 @@ Run                      Level       Stage reached       WNS (ps)  TNS (ps)  Hol
 `coupling_3`_            mbist_top   coupling bound      +3.5      0         +1.9       n/a       0    4,968, 58.1%
 `signoff_top_6`_         both        sign-off, PASS      +88.4     0         +7.1       0 tracks  0    4,968, 58.1%
 `release_4`_             both        release 2.0, PASS   +88.4     0         +7.1       0 tracks  0    4,968, 58.1%
+`eco_2_function`_        mbist_top   ECO 2, bench        n/a       n/a       n/a        n/a       n/a  n/a
+`eco_2`_                 mbist_top   ECO 2, sign-off     +88.4     0         +7.1       0 tracks  0    4,968, 58.1%
 =======================  ==========  ==================  ========  ========  =========  ========  ===  =======================
 
 .. _tile_place_1: tile_place_1.rst
@@ -109,3 +111,5 @@ Run                      Level       Stage reached       WNS (ps)  TNS (ps)  Hol
 .. _coupling_3: coupling_3.rst
 .. _signoff_top_6: signoff_top_6.rst
 .. _release_4: release_4.rst
+.. _eco_2_function: eco_2_function.rst
+.. _eco_2: eco_2.rst

@@ -88,3 +88,33 @@ mbist_top_eco1,setup_slack_ns,0.05048
 mbist_top_eco1,synth_cells,21360
 mbist_top_eco1,timed_endpoints,49880
 mbist_top_eco1,wire_length_um,431963
+mbist_top_eco2,bench_bank_ops_per_kcycle,1000
+mbist_top_eco2,bench_busy_fraction_link0,1
+mbist_top_eco2,bench_busy_fraction_link1,1
+mbist_top_eco2,bench_busy_fraction_link2,1
+mbist_top_eco2,bench_busy_fraction_link3,1
+mbist_top_eco2,bench_held_fraction_tile0,0
+mbist_top_eco2,bench_held_fraction_tile1,0
+mbist_top_eco2,bench_held_fraction_tile2,0
+mbist_top_eco2,bench_held_fraction_tile3,0
+mbist_top_eco2,bench_issue_fraction_lowest,1
+mbist_top_eco2,bench_records_per_kcycle,4000
+mbist_top_eco2,bench_virus_from_ns,3125
+mbist_top_eco2,bench_virus_to_ns,3799
+mbist_top_eco2,bench_write_fraction_capture0,0.9987
+mbist_top_eco2,bench_write_fraction_capture1,0.9987
+mbist_top_eco2,bench_write_fraction_capture2,0.9987
+mbist_top_eco2,bench_write_fraction_capture3,0.9987
+mbist_top_eco2,cell_area_um2,4967.81
+mbist_top_eco2,core_area_um2,49070.3
+mbist_top_eco2,die_area_um2,99964.4
+mbist_top_eco2,excepted_endpoints,852
+mbist_top_eco2,exceptions,9
+mbist_top_eco2,hold_slack_ns,0.007109
+mbist_top_eco2,max_delays_ns,0.909
+mbist_top_eco2,period_ns,0.909
+mbist_top_eco2,power_mw,151.899
+mbist_top_eco2,setup_slack_ns,0.088444
+mbist_top_eco2,synth_cells,21287
+mbist_top_eco2,timed_endpoints,49886
+mbist_top_eco2,wire_length_um,620087
