@@ -11,7 +11,9 @@ The ports and their behaviour are specified in the Ringsted-MBIST interface.
 
 Figures measured on the layout carry the name of the run that made them, as
 the runs are named in the Runs table. The block handed off is release 2.1,
-the top of release 2.0 with ECO 2 made in metal, with the tile of 2.0. Its
+commit ``3183222``, released whole with the project's checks from a clean
+checkout in ``release_5``: the top of release 2.0 with ECO 2 made in metal,
+with the tile of 2.0. Its
 tile is the layout of ``make_signoff_5`` and its top that of ``eco_2``, to
 the byte, so figures carry those runs' names; a figure that ECO 2 left
 unchanged may still name ``signoff_top_6``, 2.0's top. Budgets and targets
@@ -453,7 +455,9 @@ corners, netlist, SPEF, SDC of each mode and GDS. The top comes as GDS
 with the tiles merged, LEF abstract, netlist, SPEF and SDC of each mode.
 The virus activity over the power window and the IR maps come with them.
 The tile's Liberty views agree with the flat tile within 0.44 ps at every
-port group (``make handoff`` in ``release_4``, which allows 2 ps).
+port group (``make handoff`` in ``release_5``, which allows 2 ps). For 2.1
+the top's GDS, netlist and SPEF are those of the ECO'd top
+(build/mbist_top_eco2), and the rest are as in 2.0.
 No timing model of the top is written, so the chip times the block flat
 from its netlists and SPEF, as ``make flat-timing`` does for both levels.
 The GDS holds no SRAM layout, because the fakeram macros are black boxes

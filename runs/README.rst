@@ -64,6 +64,7 @@ Run                      Level       Stage reached       WNS (ps)  TNS (ps)  Hol
 `release_4`_             both        release 2.0, PASS   +88.4     0         +7.1       0 tracks  0    4,968, 58.1%
 `eco_2_function`_        mbist_top   ECO 2, bench        n/a       n/a       n/a        n/a       n/a  n/a
 `eco_2`_                 mbist_top   ECO 2, sign-off     +88.4     0         +7.1       0 tracks  0    4,968, 58.1%
+`release_5`_             both        release 2.1, PASS   +88.4     0         +7.1       0 tracks  0    4,968, 58.1%
 =======================  ==========  ==================  ========  ========  =========  ========  ===  =======================
 
 .. _tile_place_1: tile_place_1.rst
@@ -113,3 +114,4 @@ Run                      Level       Stage reached       WNS (ps)  TNS (ps)  Hol
 .. _release_4: release_4.rst
 .. _eco_2_function: eco_2_function.rst
 .. _eco_2: eco_2.rst
+.. _release_5: release_5.rst
