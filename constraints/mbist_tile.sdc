@@ -13,10 +13,12 @@ if {$mode ni {func shift capture}} {
 }
 
 # clk_bist
+# 833 ps (1.2 GHz) at speed from release 3.0; 909 ps up to release 2.1
+set bist_speed_period 833
 if {$mode eq "shift"} {
     set bist_period 10000
 } else {
-    set bist_period 909
+    set bist_period $bist_speed_period
 }
 create_clock -name clk_bist -period $bist_period [get_ports clk_bist]
 set_clock_uncertainty -setup 30 [get_clocks clk_bist]

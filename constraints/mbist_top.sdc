@@ -13,11 +13,13 @@ if {$mode ni {func shift capture}} {
 }
 
 # Clocks
+# clk_bist is 833 ps (1.2 GHz) at speed from release 3.0; 909 ps up to release 2.1
+set bist_speed_period 833
 if {$mode eq "shift"} {
     set bist_period 10000
     set host_period 10000
 } else {
-    set bist_period 909
+    set bist_period $bist_speed_period
     set host_period 4000
 }
 create_clock -name clk_bist -period $bist_period [get_ports clk_bist]
@@ -103,7 +105,7 @@ set_output_delay {*}$host -min 0 [get_ports {scan_out[19]}]
 if {$mode eq "func"} {
     # rst_bist_n and rst_host_n are asserted at any time and enter through the reset synchronizers, so a
     # wire and buffer delay of one clk_bist period bounds them and hold is not checked.
-    set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_bist_n rst_host_n}]
+    set_max_delay $bist_speed_period -ignore_clock_latency -from [get_ports {rst_bist_n rst_host_n}]
     # An asynchronous reset input has no clock edge to hold against.
     set_false_path -hold -from [get_ports {rst_bist_n rst_host_n}]
 } else {
@@ -115,9 +117,9 @@ if {$mode eq "func"} {
 # Clock crossings
 # clk_bist and clk_host are asynchronous, and every crossing goes through a synchronizer, a held-data
 # handshake or the Gray-coded FIFO pointers, so the data path is bounded by one clk_bist period.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_bist] -to [get_clocks clk_host]
+set_max_delay $bist_speed_period -ignore_clock_latency -from [get_clocks clk_bist] -to [get_clocks clk_host]
 # The same bound from clk_host into clk_bist, for the requests, the pointers and the held data.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_host] -to [get_clocks clk_bist]
+set_max_delay $bist_speed_period -ignore_clock_latency -from [get_clocks clk_host] -to [get_clocks clk_bist]
 # The two clocks have no fixed phase, so a hold check across them means nothing.
 set_false_path -hold -from [get_clocks clk_bist] -to [get_clocks clk_host]
 # Likewise from clk_host into clk_bist.

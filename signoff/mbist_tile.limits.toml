@@ -14,10 +14,11 @@ ir_drop_pct = 0.6
 top_layer = "M6"
 top_supply_layer = "M6"
 
+# 1.2 GHz speed grade from release 3.0 (0.909 ns up to release 2.1)
 [[timing.clock]]
 name = "clk_bist"
 modes = ["func", "capture"]
-period_ns = 0.909
+period_ns = 0.833
 uncertainty_ns = [0.010, 0.030]
 
 [[timing.clock]]

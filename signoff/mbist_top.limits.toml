@@ -14,10 +14,11 @@ ir_drop_pct = 1.8
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# 1.2 GHz speed grade from release 3.0 (0.909 ns up to release 2.1)
 [[timing.clock]]
 name = "clk_bist"
 modes = ["func", "capture"]
-period_ns = 0.909
+period_ns = 0.833
 uncertainty_ns = [0.010, 0.030]
 
 [[timing.clock]]

@@ -543,6 +543,47 @@ package mbist_ref_pkg;
       if (filled) undecided = '0;
       return {28'd0, filled && wrap, filled && !wrap, 2'b00};
     endfunction
+
+    // TOP_STATUS [8] once capture has ended. A bank in stop mode drops
+    // what comes after its 256th entry. Repeats of a key further apart
+    // than the merge age and the spread each take an entry, as in
+    // build_expected, so more than 256 such entries make a drop, and 256
+    // failing reads or fewer can't. Between the two the merges decide, and
+    // such a bank is returned as undecided unless another bank has dropped.
+    function bit drop_seen_after(bit wrap, output logic [CAPTURE_BANKS-1:0] undecided);
+      longint      first[int];
+      int unsigned entries[CAPTURE_BANKS];
+      int unsigned reads[CAPTURE_BANKS];
+      bit          dropped;
+      foreach (reads[c]) begin
+        entries[c] = 0;
+        reads[c] = 0;
+      end
+      foreach (raw[t, b]) begin
+        foreach (raw[t][b][i]) begin
+          int     c;
+          int     key;
+          longint stamp;
+          c = capture_bank(t, b, record_address(raw[t][b][i]));
+          key = record_key(raw[t][b][i]);
+          stamp = longint'(record_stamp(raw[t][b][i]));
+          if (!first.exists(key) || stamp - first[key] > MERGE_AGE + arrival_spread) begin
+            first[key] = stamp;
+            entries[c]++;
+          end
+          reads[c]++;
+        end
+      end
+      dropped = 1'b0;
+      undecided = '0;
+      if (wrap) return 1'b0;
+      for (int c = 0; c < CAPTURE_BANKS; c++) begin
+        if (entries[c] > 256) dropped = 1'b1;
+        else if (reads[c] > 256) undecided[c] = 1'b1;
+      end
+      if (dropped) undecided = '0;
+      return dropped;
+    endfunction
   endclass
 
 endpackage
