@@ -271,6 +271,9 @@ Counters are 32 bits, wrap at 2^32 and are cleared by ``START``.
      - [0] capturing, [1] flushing the merge buffers, [2] a capture bank
        full, [3] a capture bank wrapped, [7:4] ``tile_busy`` of tiles 3 to
        0 as registered in the top
+
+       [8] drop seen: a capture bank in stop mode has dropped a record
+       since the last ``START``
    * - 0x01
      - ``CAPTURE_MODE``
      - RW
@@ -742,6 +745,15 @@ bank in wrap mode goes on at entry 0 and sets its wrapped flag.
 set (``CAPTURE_POINTER`` [9]), so a single read tells the host whether a
 bank has filled. Both are 0 after reset and are cleared with the flags by
 ``START``.
+
+``TOP_STATUS`` [8] is set when a bank in stop mode drops a record, on the
+same clock edge as the ``CAPTURE_DROPS`` counter that counts the drop, and
+it stays set until the next accepted ``START`` or ``rst_bist_n``. A
+``START`` or reset in the cycle that would set it wins, as it does for the
+counter. While no drop counter has wrapped, [8] is therefore 1 in exactly
+those cycles in which some ``CAPTURE_DROPS`` c is non-zero, and one read
+tells the host whether records were lost. A bank in wrap mode never drops
+and never sets [8]. Bits [31:9] read 0.
 
 Resets
 ------

@@ -3,15 +3,14 @@
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_MODES := func shift capture
-HANDOFF_PERIOD_NS := 0.909
+HANDOFF_PERIOD_NS := 0.833
 SUBMAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-# The top of the release: ECO 2 on the routed top, with its own sign-off
-# configuration and the patched bench that checks it
-HANDOFF_TOP_DIR = $(ECO_DIR)
-HANDOFF_TOP_REPORT = mbist_top_eco2
-HANDOFF_TOP_STEP = make eco-layout
-HANDOFF_BENCH = $(ECO_SRC)/tb/mbist_ref_pkg.sv $(ECO_SRC)/tb/mbist_tb.sv
+# The top of the release, with its sign-off report and the bench that checks it
+HANDOFF_TOP_DIR = $(TOP_DIR)
+HANDOFF_TOP_REPORT = mbist_top
+HANDOFF_TOP_STEP = make top-route
+HANDOFF_BENCH = tb/mbist_ref_pkg.sv tb/mbist_tb.sv
 
 TILE_HANDOFF_LIBS = $(SLOW_CELL_LIBS) $(TILE_MACRO_LIBS)
 TOP_HANDOFF_LIBS = $(SLOW_CELL_LIBS) $(TOP_SRAM_LIBS) $(TILE_VIEWS_DIR)/mbist_tile_slow.lib
@@ -21,7 +20,7 @@ TOP_HANDOFF_LIBS = $(SLOW_CELL_LIBS) $(TOP_SRAM_LIBS) $(TILE_VIEWS_DIR)/mbist_ti
 # the top's run needs the tile's whole-run report for the tile's power.
 # Every step runs, and any failure fails the target at the end.
 .PHONY: handoff handoff-copy handoff-sdc handoff-top-lef handoff-activity handoff-ir handoff-liberty
-handoff: $(TILE_VIEWS) $(HANDOFF_TOP_DIR)/final.def eco-sources
+handoff: $(TILE_VIEWS) $(HANDOFF_TOP_DIR)/final.def
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)/tile $(HANDOFF_DIR)/top $(HANDOFF_DIR)/activity $(HANDOFF_DIR)/ir $(HANDOFF_LOGS)
 	@status=0; \

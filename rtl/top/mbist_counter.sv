@@ -9,7 +9,8 @@ module mbist_counter #(
   input  logic                  clk,
   input  logic                  clear,
   input  logic [STEP_WIDTH-1:0] step,
-  output logic [31:0]           count
+  output logic [31:0]           count,
+  output logic [STEP_WIDTH-1:0] held_step
 );
 
   logic [STEP_WIDTH-1:0] step_held;
@@ -20,6 +21,9 @@ module mbist_counter #(
   logic [6:0][3:0]       nibble_next;
   logic [6:0]            nibble_full;
   logic [6:0]            carry_in;
+
+  // The step that the count takes on the next edge
+  assign held_step = step_held;
 
   // Low bits, and the carry that the next step will make
   assign low_sum       = {1'b0, count[3:0]} + 5'(step_held);
