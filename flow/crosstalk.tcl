@@ -96,6 +96,24 @@ foreach reading $readings {
   puts [format "near %s %s %s %s %s: %d endpoints within 10 ps, %d below 0" $scope $mode $corner $check $reading \
     [llength $near] $failing]
 }
+
+# Every failing endpoint of each reading, with its worst path's start and
+# clocks, for the grouping by path class (make gap-reading)
+set handle [open $out/endpoints_$tag.tsv w]
+puts $handle "reading\tcheck\tslack_ps\tstartpoint\tendpoint\tstart_clock\tend_clock"
+foreach reading $readings {
+  foreach path [find_timing_paths -path_delay $min_max -corner $reading -slack_max 0 -group_path_count 1000000 \
+    -endpoint_path_count 1] {
+    set start_clock [get_property $path startpoint_clock]
+    set end_clock [get_property $path endpoint_clock]
+    puts $handle [format "%s\t%s\t%.1f\t%s\t%s\t%s\t%s" $reading $check [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+      [expr { $start_clock eq "" ? "-" : [get_name $start_clock] }] \
+      [expr { $end_clock eq "" ? "-" : [get_name $end_clock] }]]
+  }
+}
+close $handle
+
 report_checks -path_delay $min_max -corner bound -sort_by_slack -group_path_count 10 -endpoint_path_count 1 \
   -fields {capacitance slew fanout net} -digits 1 > $out/paths_$tag.rpt
 report_checks -path_delay $min_max -corner split -sort_by_slack -group_path_count 10 -endpoint_path_count 1 \

@@ -432,3 +432,25 @@ tile-exposure-case: $(TILE_DIR)/final.def
 .PHONY: tile-exposure-case-run
 tile-exposure-case-run:
 	$(call tile_exposure,$(TILE_DIR)/final.def,$(BUILD)/flow/tile_exposure_case.log,)
+
+
+# The top's side of each tile port group, flat, in func at both corners
+# PORT_TILE_DIR and PORT_TOP_DIR name the routed levels to read.
+PORT_TILE_DIR ?= $(TILE_DIR)
+PORT_TOP_DIR ?= $(TOP_DIR)
+PORT_OUT ?= $(BUILD)/flow/port_sides
+
+.PHONY: port-sides
+port-sides:
+	@mkdir -p $(PORT_OUT)
+	@for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs='$(SLOW_CELL_LIBS)'; else libs='$(FAST_CELL_LIBS)'; fi; \
+	  SIGNOFF_MODE=func CHECK_CORNER=$$corner CHECK_LIBS="$$libs $(TILE_MACRO_LIBS) $(TOP_SRAM_LIBS)" \
+	  CHECK_NETLISTS='$(PORT_TILE_DIR)/final.v $(PORT_TOP_DIR)/final.v' CHECK_TOP=mbist_top CHECK_SDC=$(TOP_SDC) \
+	  CHECK_TOP_SPEF=$(PORT_TOP_DIR)/final.spef CHECK_BLOCK=mbist_tile CHECK_BLOCK_SPEF=$(PORT_TILE_DIR)/final.spef \
+	  PORT_UNCERTAINTY=$$([ $$corner = slow ] && echo 30 || echo 10) PORT_SIDES_OUT=$(PORT_OUT)/sides_$$corner.tsv \
+	    $(PNR_CMD) $(FLOW_SRC)/port_sides.tcl > $(PORT_OUT)/sides_$$corner.log 2>&1 \
+	    || { echo "FAIL: port sides at $$corner, see $(PORT_OUT)/sides_$$corner.log"; exit 1; }; \
+	  grep "^mean\|^done" $(PORT_OUT)/sides_$$corner.log; \
+	done
+	python3 $(FLOW_SRC)/port_budget.py $(PORT_OUT)/sides_slow.tsv $(PORT_OUT)/sides_fast.tsv --out $(PORT_OUT)/budget.txt
