@@ -67,14 +67,31 @@ source /opt/signoff/sdc.tcl
 set bist [at_mean_arrival clk_bist]
 
 # Link to the top
-# Each port meets a register at both ends, and the top's end lies up to 280 um away (150 ps of wire).
-# Its clock to output or setup, the wire and 100 ps of skew take about 360 ps, so the top gets 500 and the tile 409.
-set link_inputs [get_ports {rst_bist_n tile_id* cfg_valid cfg_write cfg_addr* cfg_wdata* rec_ready}]
-set link_outputs [get_ports {cfg_rdata* cfg_rvalid rec_valid rec_data* tile_busy}]
-set_input_delay {*}$bist -max 500 $link_inputs
-set_input_delay {*}$bist -min 0 $link_inputs
-set_output_delay {*}$bist -max 500 $link_outputs
-set_output_delay {*}$bist -min 0 $link_outputs
+# The top's side of each port group, measured flat at 833 ps and rounded up to 10 ps, plus 20 ps
+# (signoff/mbist_tile.toml gives the derivation). Hold keeps 0, which the flat reading covers.
+set link_budgets {
+    rec_data*   output 640
+    rec_valid   output 620
+    cfg_rvalid  output 500
+    cfg_rdata*  output 470
+    tile_busy   output 350
+    cfg_addr*   input  600
+    cfg_write   input  590
+    cfg_wdata*  input  510
+    rst_bist_n  input  500
+    tile_id*    input  500
+    cfg_valid   input  490
+    rec_ready   input  350
+}
+foreach {pattern direction budget} $link_budgets {
+    if {$direction eq "input"} {
+        set_input_delay {*}$bist -max $budget [get_ports $pattern]
+        set_input_delay {*}$bist -min 0 [get_ports $pattern]
+    } else {
+        set_output_delay {*}$bist -max $budget [get_ports $pattern]
+        set_output_delay {*}$bist -min 0 [get_ports $pattern]
+    }
+}
 
 # Scan
 # While shifting, the tester and the top's scan wiring get half the 10 ns period on each side. At speed

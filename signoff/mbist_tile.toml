@@ -20,9 +20,27 @@ name = "capture"
 sdc = ["constraints/mbist_tile.sdc"]
 
 # Port budgets
-# The top's side of each link needs about 360 ps of the 909 ps cycle
-# (150 ps of repeated wire, clock-to-output or setup, 100 ps of skew), so
-# 500 ps are outside the tile.
+# Each link group's budget is the top's side of it, measured flat at
+# 833 ps on the routed levels (make port-sides), rounded up to 10 ps, plus
+# 20 ps for the top's later changes. An output's side is the output delay
+# that gives the tile's own reading the flat slack, an input's side its
+# arrival at the tile's pin, both from the tile's mean register clock
+# arrival, worst over bits and the four tiles. Hold budgets stay 0, and the
+# flat reading of hold at every output is at least 0.3 ps above that.
+#
+#   group        side at SS (ps)  budget (ps)   measured on
+#   rec_data          613.2          640        release 2.1 at 833 ps
+#   rec_valid         591.4          620        release 2.1 at 833 ps
+#   cfg_rvalid        474.5          500        release 2.1 at 833 ps
+#   cfg_rdata         443.1          470        release 2.1 at 833 ps
+#   tile_busy         321.7          350        release 2.1 at 833 ps
+#   cfg_addr          570.4          600        release 2.1 at 833 ps
+#   cfg_write         562.7          590        release 2.1 at 833 ps
+#   cfg_wdata         483.8          510        release 2.1 at 833 ps
+#   rst_bist_n        473.1          500        release 2.1 at 833 ps
+#   cfg_valid         466.7          490        release 2.1 at 833 ps
+#   rec_ready         326.0          350        release 2.1 at 833 ps
+#   tile_id       static at the top  500
 [[timing.port]]
 name = "clk_*"
 driver = "BUFx8_ASAP7_75t_R"
@@ -33,6 +51,60 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "tile_busy"
+output_ns = [0.0, 0.35]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rec_ready"
+input_ns = [0.0, 0.35]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "cfg_rdata*"
+output_ns = [0.0, 0.47]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "cfg_valid"
+input_ns = [0.0, 0.49]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rec_data*"
+output_ns = [0.0, 0.64]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rec_valid"
+output_ns = [0.0, 0.62]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "cfg_addr*"
+input_ns = [0.0, 0.60]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "cfg_write"
+input_ns = [0.0, 0.59]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "cfg_wdata*"
+input_ns = [0.0, 0.51]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -66,11 +138,13 @@ reason = "scan chains are stitched after global placement"
 workload = "test=virus_workload"
 from_ns = "virus_from_ns"
 to_ns = "virus_to_ns"
-# The requirement's power per SRAM less the macro's own Liberty power on the
-# virus run (3.10 mW each), rounded up to 0.1 mW; the 256x32 macro's own
-# power already exceeds its 2.5 mW, so it gets nothing (tests/targets)
-macro_mw.fakeram_256x64 = 0.9
-macro_mw.fakeram7_128x64 = 0.9
+# The requirement's power per SRAM at 1.2 GHz (its 1.1 GHz figures times
+# 1.2/1.1: 4.36 mW for 256x64 and 128x64, 2.73 mW for 256x32) less the
+# macro's own Liberty power on the virus run at 833 ps (3.10 mW at 909 ps
+# times 1.2/1.1, about 3.38 mW), rounded up to 0.1 mW. The 256x32 macro's
+# own power already exceeds its figure, so it gets nothing (tests/targets)
+macro_mw.fakeram_256x64 = 1.0
+macro_mw.fakeram7_128x64 = 1.0
 
 # The rest of the RTL around the tile, for the testbench only
 [[macro]]
