@@ -97,9 +97,11 @@ reason = "scan chains are stitched after global placement"
 workload = "test=virus_workload"
 from_ns = "virus_from_ns"
 to_ns = "virus_to_ns"
-# The requirement's 6 mW per capture SRAM less its own Liberty power on the
-# virus run (3.20 to 3.55 mW, the lowest taken), rounded up to 0.1 mW (tests/targets)
-macro_mw.fakeram_256x128 = 2.8
+# The requirement's power per capture SRAM at 1.2 GHz (6 mW at 1.1 GHz
+# times 1.2/1.1, 6.55 mW) less its own Liberty power on the virus run at
+# 833 ps (3.20 mW at 909 ps, the lowest taken, times 1.2/1.1, about
+# 3.49 mW), rounded up to 0.1 mW (tests/targets)
+macro_mw.fakeram_256x128 = 3.1
 
 # Crossings
 [[crossing]]

@@ -8,12 +8,14 @@ import sys
 import tomllib
 from pathlib import Path
 
-# Power of each SRAM at 1.1 GHz with an access every cycle, in mW
+# Power of each SRAM with an access every cycle, in mW: the requirement's
+# figures at 1.1 GHz (2.5, 4.0, 4.0 and 6.0) scaled by 1.2/1.1 for clk_bist
+# at 833 ps
 REQUIRED_MW = {
-    "fakeram7_256x32": 2.5,
-    "fakeram_256x64": 4.0,
-    "fakeram7_128x64": 4.0,
-    "fakeram_256x128": 6.0,
+    "fakeram7_256x32": 2.73,
+    "fakeram_256x64": 4.36,
+    "fakeram7_128x64": 4.36,
+    "fakeram_256x128": 6.55,
 }
 
 
