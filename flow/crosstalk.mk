@@ -9,6 +9,11 @@ XTALK_TILE_RESULTS = $(XTALK_TILE_DIR)/orfs/results/asap7/mbist_tile/base
 XTALK_TOP_RESULTS = $(XTALK_TOP_DIR)/orfs/results/asap7/mbist_top/base
 XTALK_MODES = func shift capture
 
+# The crossbar arbitration's loop, from one input buffer's request into
+# the input buffers' registers, whatever else ends there
+XTALK_FOCUS_FROM = g_input\[[0-3]\]\.u_input_buffer\.head_request.*
+XTALK_FOCUS_TO = g_input\[[0-3]\]\.u_input_buffer\..*
+
 # Readings that fail the target where a slack goes below 0 (bound, split),
 # and an earlier run's results to set the figures against
 XTALK_JUDGED ?= bound split
@@ -48,6 +53,7 @@ define xtalk_timing
 	XTALK_LIBS='$(xtalk_$(4)_libs) $(call xtalk_$(2)_libs,$(4))' XTALK_NETLISTS='$(xtalk_$(2)_netlists)' \
 	XTALK_DESIGN=$(xtalk_$(2)_design) XTALK_SDC=$(xtalk_$(2)_sdc) XTALK_SPEF=$(xtalk_$(2)_spef) \
 	XTALK_BLOCK=mbist_tile XTALK_BLOCK_SPEF='$(xtalk_$(2)_block_spef)' XTALK_NETS='$(xtalk_$(2)_nets)' XTALK_OUT=$(5) \
+	XTALK_FOCUS_FROM='$(XTALK_FOCUS_FROM)' XTALK_FOCUS_TO='$(XTALK_FOCUS_TO)' \
 	  $(PNR_CMD) $(FLOW_SRC)/crosstalk.tcl > $(5)/timing_$(1)_$(3)_$(4).log 2>&1; \
 	grep "^slack\|^FAIL\|^BROKEN\|^Error" $(5)/timing_$(1)_$(3)_$(4).log || true
 endef
@@ -165,3 +171,15 @@ crosstalk-judged-case:
 	@grep -q "^BROKEN [a-z]*_[a-z]*_slow setup at factor $(XTALK_JUDGED_CASE_FACTOR)$$" $(XTALK_OUT)/judged_case.log \
 	  || { echo "the bound's setup reading did not fail"; exit 1; }
 	@echo "the crosstalk bound failed at a factor of $(XTALK_JUDGED_CASE_FACTOR), as it should"
+
+# Failing endpoints by path class, at 1x and in the split reading, of the
+# routed levels in XTALK_TILE_DIR and XTALK_TOP_DIR. Nothing is judged
+# here, but a timing run that stopped fails the target.
+GAP_OUT ?= $(BUILD)/gap
+
+.PHONY: gap-reading
+gap-reading:
+	@$(MAKE) --no-print-directory -j2 -f $(firstword $(MAKEFILE_LIST)) crosstalk-bound XTALK_OUT=$(GAP_OUT) \
+	  XTALK_JUDGED= XTALK_BEFORE= > $(GAP_OUT).log 2>&1 || { tail -20 $(GAP_OUT).log; exit 1; }
+	python3 $(FLOW_SRC)/gap_classes.py $(GAP_OUT) --modes '$(XTALK_MODES)' \
+	  --title 'Gap reading of $(XTALK_TILE_DIR) and $(XTALK_TOP_DIR)' --out $(GAP_OUT)/gap_classes.txt

@@ -114,6 +114,33 @@ foreach reading $readings {
 }
 close $handle
 
+# Worst path between two named groups of registers in each reading, where
+# the worst path of each endpoint hides it (XTALK_FOCUS_FROM and
+# XTALK_FOCUS_TO, cell name patterns as regular expressions)
+if { [info exists ::env(XTALK_FOCUS_FROM)] && $::env(XTALK_FOCUS_FROM) ne "" && $scope ne "tile" } {
+  set from [get_cells -regexp $::env(XTALK_FOCUS_FROM)]
+  set to [get_cells -regexp $::env(XTALK_FOCUS_TO)]
+  if { ![llength $from] || ![llength $to] } {
+    error "no registers match the focus patterns"
+  }
+  set handle [open $out/focus_$tag.rpt w]
+  foreach reading { nominal split } {
+    set paths [find_timing_paths -from $from -to $to -path_delay $min_max -corner $reading -group_path_count 1]
+    if { ![llength $paths] } {
+      error "no path between the focus registers in $reading"
+    }
+    set path [lindex $paths 0]
+    puts [format "focus %s %s %s %s %s worst %.1f ps from %s to %s" $scope $mode $corner $check $reading \
+      [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]]]
+    with_output_to_variable text { report_checks -from $from -to $to -path_delay $min_max -corner $reading \
+      -fields {capacitance slew fanout net} -digits 1 }
+    puts $handle "reading $reading"
+    puts $handle $text
+  }
+  close $handle
+}
+
 report_checks -path_delay $min_max -corner bound -sort_by_slack -group_path_count 10 -endpoint_path_count 1 \
   -fields {capacitance slew fanout net} -digits 1 > $out/paths_$tag.rpt
 report_checks -path_delay $min_max -corner split -sort_by_slack -group_path_count 10 -endpoint_path_count 1 \
