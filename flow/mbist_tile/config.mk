@@ -15,12 +15,11 @@ export MAX_ROUTING_LAYER = M6
 export CLOCK_NDR_LAYERS = M5:M6
 
 # Outline
-# The core is 1.6 times as wide as it is tall. The scan swap, taps and
-# placement repair add about 14% to the synthesized area, so 47.5% of the
-# synthesized cells and SRAMs gives 54% at detailed placement.
-export CORE_UTILIZATION = 47.5
-export CORE_ASPECT_RATIO = 0.625
-export CORE_MARGIN = 1.08
+# The outline of release 2.0 (135.826 x 85.701 um, 11,640 um2), which the
+# top's tile row and the chip's floorplan take as fixed. It was sized at
+# RTL freeze from 47.5% of the synthesized cells and SRAMs on a 1.6:1 core.
+export DIE_AREA = 0 0 135.826 85.701
+export CORE_AREA = 1.08 1.08 134.73 84.51
 
 export FOOTPRINT_TCL = $(LEVEL_SCRIPTS)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_SCRIPTS)/macros.tcl
@@ -48,6 +47,10 @@ export COUPLING_CLOCK_LEVELS = 2
 # entries' gates 0.1 ps short, so the tile's hold repair keeps 2 ps more
 # than the flow's margin.
 export HOLD_SLACK_MARGIN = 6
+
+# Setup repair keeps 20 ps in hand for the couplings, which the split
+# reading of the bound counts twice on late paths.
+export SETUP_SLACK_MARGIN = 20
 
 # Spare cells: 24 clusters, 1.1% of the cells
 export SPARE_CLUSTER_PITCH = 25
