@@ -1,5 +1,10 @@
 # After global routing
 
+# Threshold voltage recovery, with hold repaired after it
+if { [info exists ::env(VT_RECOVER_MARGIN)] && $::env(VT_RECOVER_MARGIN) ne "" } {
+  source [file join [file dirname [info script]] vt_recover.tcl]
+}
+
 # Spare cells for the repair's repeaters
 # The repair above adds repeaters along long wires after the clusters were
 # placed, so clusters are added where one now lies too far from all.
