@@ -32,20 +32,30 @@ if { [llength $sink_patterns] } {
   }
   lappend selections [list -to $pins]
 }
+# Each selection's capturing clock pins, with its margin: the sinks take
+# COUPLING_HOLD_SINK_MARGIN where it is set
+set margins [dict create]
+set worst 1e9
 foreach selection $selections {
-  lappend paths {*}[find_timing_paths {*}$selection -path_delay min -group_path_count 100000 -endpoint_path_count 1]
+  set margin $::env(COUPLING_HOLD_MARGIN)
+  if { [lindex $selection 0] eq "-to" && [coupling_env COUPLING_HOLD_SINK_MARGIN {}] ne "" } {
+    set margin $::env(COUPLING_HOLD_SINK_MARGIN)
+  }
+  set found [find_timing_paths {*}$selection -path_delay min -group_path_count 100000 -endpoint_path_count 1]
+  lappend paths {*}$found
+  foreach path $found {
+    dict lappend margins $margin [get_full_name [get_property $path endpoint_clock_pin]]
+    set worst [expr { min($worst, [get_property $path slack]) }]
+  }
 }
 if { ![llength $paths] } {
   utl::error FLW 1026 "no hold path starts at COUPLING_HOLD_PORTS or ends at COUPLING_HOLD_SINKS"
 }
-
 set clock_pins {}
-set worst 1e9
-foreach path $paths {
-  lappend clock_pins [get_full_name [get_property $path endpoint_clock_pin]]
-  set worst [expr { min($worst, [get_property $path slack]) }]
+dict for { margin names } $margins {
+  dict set margins $margin [get_pins [lsort -unique $names]]
+  lappend clock_pins {*}[dict get $margins $margin]
 }
-set clock_pins [get_pins [lsort -unique $clock_pins]]
 
 # A pin's uncertainty replaces its clock's, and no command returns the
 # clock's, so it is read from the slack of one path with the pin's at 0.
@@ -63,7 +73,9 @@ unset_clock_uncertainty -hold $probe_pin
 # leaf parts from the launching one high in the tree, that falls short
 # once the neighbours move. The capturing registers of these paths get
 # COUPLING_HOLD_MARGIN ps more uncertainty for one repair.
-set_clock_uncertainty -hold [expr { $clock_uncertainty + $::env(COUPLING_HOLD_MARGIN) }] $clock_pins
+dict for { margin pins } $margins {
+  set_clock_uncertainty -hold [expr { $clock_uncertainty + $margin }] $pins
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40 -verbose
 unset_clock_uncertainty -hold $clock_pins
 detailed_placement
@@ -74,6 +86,8 @@ foreach selection $selections {
   set path [lindex [find_timing_paths {*}$selection -path_delay min] 0]
   set after [expr { min($after, [get_property $path slack]) }]
 }
-utl::info FLW 1027 [format "hold at %d registers with %s ps more margin: %.1f ps before, %.1f after, aimed at %s" \
-  [llength $clock_pins] $::env(COUPLING_HOLD_MARGIN) $worst $after \
-  [expr { $::env(HOLD_SLACK_MARGIN) + $::env(COUPLING_HOLD_MARGIN) }]]
+dict for { margin pins } $margins {
+  utl::info FLW 1027 [format "hold at %d registers with %s ps more margin, aimed at %s" [llength $pins] $margin \
+    [expr { $::env(HOLD_SLACK_MARGIN) + $margin }]]
+}
+utl::info FLW 1028 [format "hold at the selected registers: %.1f ps before, %.1f after" $worst $after]

@@ -40,3 +40,19 @@ hold-causes-case:
 	  || { echo "the hold count did not stop on a database without hold buffers"; exit 1; }
 	@grep "FLW-0972" $(HOLD_CASE_LOG)
 	@echo "the hold count stopped on a database without hold buffers, as it should"
+
+# Hold buffers on the worst setup paths, flat, in func at the slow corner.
+# A hold buffer found there is listed with its path's clock skew, and
+# fails the check, since its hold miss is to be cut at the clock.
+SETUP_HOLD_PATHS ?= 20
+SETUP_HOLD_LOG = $(TOP_DIR)/setup_hold_buffers.log
+
+.PHONY: setup-hold-buffers
+setup-hold-buffers:
+	@SIGNOFF_MODE=func CHECK_CORNER=slow CHECK_LIBS='$(SLOW_CELL_LIBS) $(TILE_MACRO_LIBS) $(TOP_SRAM_LIBS)' \
+	CHECK_NETLISTS='$(TILE_DIR)/final.v $(TOP_DIR)/final.v' CHECK_TOP=mbist_top CHECK_SDC=$(TOP_SDC) \
+	CHECK_TOP_SPEF=$(TOP_DIR)/final.spef CHECK_BLOCK=mbist_tile CHECK_BLOCK_SPEF=$(TILE_DIR)/final.spef \
+	CHECK_PATH_COUNT=$(SETUP_HOLD_PATHS) $(PNR_CMD) $(FLOW_SRC)/setup_hold_buffers.tcl > $(SETUP_HOLD_LOG) 2>&1 \
+	  || $(call show_failure,$(SETUP_HOLD_LOG))
+	@grep "^path\|hold buffers on" $(SETUP_HOLD_LOG)
+	@grep -q "^0 hold buffers on" $(SETUP_HOLD_LOG)
