@@ -65,6 +65,8 @@ Run                      Level       Stage reached       WNS (ps)  TNS (ps)  Hol
 `eco_2_function`_        mbist_top   ECO 2, bench        n/a       n/a       n/a        n/a       n/a  n/a
 `eco_2`_                 mbist_top   ECO 2, sign-off     +88.4     0         +7.1       0 tracks  0    4,968, 58.1%
 `release_5`_             both        release 2.1, PASS   +88.4     0         +7.1       0 tracks  0    4,968, 58.1%
+`gap_1`_                 both        2.1 at 833 ps       +0.1      0         +7.1       n/a       n/a  4,968, 58.1%
+`release_rebuild_2`_     both        lock of 2.0, 2.1    n/a       n/a       n/a        n/a       n/a  n/a
 =======================  ==========  ==================  ========  ========  =========  ========  ===  =======================
 
 .. _tile_place_1: tile_place_1.rst
@@ -115,3 +117,5 @@ Run                      Level       Stage reached       WNS (ps)  TNS (ps)  Hol
 .. _eco_2_function: eco_2_function.rst
 .. _eco_2: eco_2.rst
 .. _release_5: release_5.rst
+.. _gap_1: gap_1.rst
+.. _release_rebuild_2: release_rebuild_2.rst
