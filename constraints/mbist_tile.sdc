@@ -68,20 +68,21 @@ set bist [at_mean_arrival clk_bist]
 
 # Link to the top
 # The top's side of each port group, measured flat at 833 ps and rounded up to 10 ps, plus 20 ps
-# (signoff/mbist_tile.toml gives the derivation). Hold keeps 0, which the flat reading covers.
+# (signoff/mbist_tile.toml gives the derivation). tile_id is static at the top. Hold keeps 0, which
+# the flat reading covers.
 set link_budgets {
-    rec_data*   output 640
-    rec_valid   output 620
-    cfg_rvalid  output 500
-    cfg_rdata*  output 470
-    tile_busy   output 350
-    cfg_addr*   input  600
-    cfg_write   input  590
-    cfg_wdata*  input  510
-    rst_bist_n  input  500
+    rec_valid   output 520
+    rec_data*   output 510
+    cfg_rdata*  output 410
+    tile_busy   output 380
+    cfg_rvalid  output 350
+    rst_bist_n  input  440
     tile_id*    input  500
-    cfg_valid   input  490
-    rec_ready   input  350
+    cfg_addr*   input  430
+    cfg_wdata*  input  430
+    cfg_write   input  370
+    cfg_valid   input  370
+    rec_ready   input  310
 }
 foreach {pattern direction budget} $link_budgets {
     if {$direction eq "input"} {

@@ -21,26 +21,30 @@ sdc = ["constraints/mbist_tile.sdc"]
 
 # Port budgets
 # Each link group's budget is the top's side of it, measured flat at
-# 833 ps on the routed levels (make port-sides), rounded up to 10 ps, plus
-# 20 ps for the top's later changes. An output's side is the output delay
-# that gives the tile's own reading the flat slack, an input's side its
-# arrival at the tile's pin, both from the tile's mean register clock
-# arrival, worst over bits and the four tiles. Hold budgets stay 0, and the
-# flat reading of hold at every output is at least 0.3 ps above that.
+# 833 ps (make port-sides), rounded up to 10 ps, plus 20 ps for the top's
+# later changes. An output's side is the output delay that gives the
+# tile's own reading the flat slack, an input's side its arrival at the
+# tile's pin, both from the tile's mean register clock arrival, worst over
+# bits and the four tiles. The sides were measured first on release 2.1
+# timed at 833 ps, then on the first 3.0 trial laid out at 833 ps, whose
+# top took less on every group but tile_busy, and the budgets follow the
+# trial. Hold budgets stay 0: the flat reading of hold at every output
+# is at least 9.9 ps above that, and every input arrives 12.8 ps or more
+# after the mean clock.
 #
-#   group        side at SS (ps)  budget (ps)   measured on
-#   rec_data          613.2          640        release 2.1 at 833 ps
-#   rec_valid         591.4          620        release 2.1 at 833 ps
-#   cfg_rvalid        474.5          500        release 2.1 at 833 ps
-#   cfg_rdata         443.1          470        release 2.1 at 833 ps
-#   tile_busy         321.7          350        release 2.1 at 833 ps
-#   cfg_addr          570.4          600        release 2.1 at 833 ps
-#   cfg_write         562.7          590        release 2.1 at 833 ps
-#   cfg_wdata         483.8          510        release 2.1 at 833 ps
-#   rst_bist_n        473.1          500        release 2.1 at 833 ps
-#   cfg_valid         466.7          490        release 2.1 at 833 ps
-#   rec_ready         326.0          350        release 2.1 at 833 ps
-#   tile_id       static at the top  500
+#   group        side (ps), 2.1   side (ps), trial   budget (ps)
+#   rec_data          613.2              483.9           510
+#   rec_valid         591.4              496.7           520
+#   cfg_rvalid        474.5              326.9           350
+#   cfg_rdata         443.1              383.9           410
+#   tile_busy         321.7              358.2           380
+#   cfg_addr          570.4              402.1           430
+#   cfg_write         562.7              345.6           370
+#   cfg_wdata         483.8              404.2           430
+#   rst_bist_n        473.1              413.1           440
+#   cfg_valid         466.7              348.1           370
+#   rec_ready         326.0              288.7           310
+#   tile_id      static at the top                     500
 [[timing.port]]
 name = "clk_*"
 driver = "BUFx8_ASAP7_75t_R"
@@ -55,56 +59,56 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
-name = "tile_busy"
+name = "cfg_rvalid"
 output_ns = [0.0, 0.35]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
-name = "rec_ready"
-input_ns = [0.0, 0.35]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
 name = "cfg_rdata*"
-output_ns = [0.0, 0.47]
+output_ns = [0.0, 0.41]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
-name = "cfg_valid"
-input_ns = [0.0, 0.49]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = "rec_data*"
-output_ns = [0.0, 0.64]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = "rec_valid"
-output_ns = [0.0, 0.62]
+name = "tile_busy"
+output_ns = [0.0, 0.38]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "cfg_addr*"
-input_ns = [0.0, 0.60]
+input_ns = [0.0, 0.43]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "cfg_write"
-input_ns = [0.0, 0.59]
+input_ns = [0.0, 0.37]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "cfg_wdata*"
-input_ns = [0.0, 0.51]
+input_ns = [0.0, 0.43]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_bist_n"
+input_ns = [0.0, 0.44]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "cfg_valid"
+input_ns = [0.0, 0.37]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rec_ready"
+input_ns = [0.0, 0.31]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -112,6 +116,18 @@ load_ff = 10
 name = "*"
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rec_data*"
+output_ns = [0.0, 0.51]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rec_valid"
+output_ns = [0.0, 0.52]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
