@@ -33,12 +33,13 @@ export PLACE_DENSITY = 0.62
 # Coupling at the link inputs
 # The link inputs' hold budget of 0 ps takes the capturing leaf's coupling in
 # full, so their port nets are spaced, the configuration registers' clock
-# leaves more so, and their hold repair keeps 12 ps more margin
-# (runs/coupling_2.rst).
+# leaves more so, and their hold repair keeps 20 ps more margin
+# (runs/coupling_2.rst; 12 ps left cfg_addr[4] 3.4 ps short in the split
+# reading at 833 ps, runs/speed_1.rst).
 export COUPLING_NDR_PINS = cfg_addr* cfg_write cfg_wdata*
 export COUPLING_NDR_SPACING = M4:M6 *2
 export COUPLING_HOLD_PORTS = cfg_addr* cfg_write cfg_wdata*
-export COUPLING_HOLD_MARGIN = 12
+export COUPLING_HOLD_MARGIN = 20
 export COUPLING_CLOCK_SINKS = u_config.*
 export COUPLING_CLOCK_NDR_SPACING = M5:M6 *4
 export COUPLING_CLOCK_LEVELS = 2
@@ -51,6 +52,12 @@ export HOLD_SLACK_MARGIN = 6
 # Setup repair keeps 20 ps in hand for the couplings, which the split
 # reading of the bound counts twice on late paths.
 export SETUP_SLACK_MARGIN = 20
+
+# SLVT recovery after global routing keeps the same 20 ps, and leaves the
+# link registers and their cones alone, because their budgets only
+# estimate the top's side.
+export VT_RECOVER_MARGIN = 20
+export VT_KEEP_PORT_CONES = 1
 
 # Spare cells: 24 clusters, 1.1% of the cells
 export SPARE_CLUSTER_PITCH = 25

@@ -110,6 +110,23 @@ export COUPLING_NDR_SPACING = M4:M6 *2
 export COUPLING_NDR_MIN_LENGTH = 150
 export COUPLING_HOLD_PORTS = scan_in*
 export COUPLING_HOLD_MARGIN = 35
+
+# The input buffers' entries sit on gated leaves that part from the
+# crossbar's and the tiles' high in the tree, and at 833 ps the split
+# reading left their scan hops and record inputs up to 7.6 ps short of
+# hold (trial_1 in runs/speed_1.rst), so their hold repair keeps 12 ps
+# more margin.
+export COUPLING_HOLD_SINKS = g_input[*].u_input_buffer.g_entry[*].*
+export COUPLING_HOLD_SINK_MARGIN = 12
+
+# Setup repair keeps 40 ps in hand for the couplings, which the split
+# reading counts twice on late paths (up to 75 ps on the capture SRAMs'
+# read data at 833 ps on release 2.1, runs/gap_1.rst). The SLVT recovery
+# after global routing keeps the same.
+export SETUP_SLACK_MARGIN = 40
+export VT_RECOVER_MARGIN = 40
+export VT_KEEP_PORT_CONES = 0
+
 export SELECT_REPEATER_ENDPOINTS = g_bank*.u_crossbar.out_record*
 # Repair leaves the repeaters of a long run at the least drive that meets
 # setup with the couplings counted once, and the split reading then broke
