@@ -2,7 +2,7 @@ Ringsted-MBIST interface
 ========================
 
 Ringsted-MBIST tests sixteen SRAMs in four identical tiles with March
-algorithms at 1.1 GHz and logs every failing read as a 128-bit fail record
+algorithms at 1.2 GHz and logs every failing read as a 128-bit fail record
 in four capture SRAMs at the top. A host drives the whole block over one
 32-bit packet link on ``clk_host``. This page gives what is seen at the
 ports and in the registers of both levels, fully enough to write a
@@ -21,7 +21,7 @@ Clocks, resets and modes
      - Period
      - Drives
    * - ``clk_bist``
-     - 909 ps (10 ns in ``shift``)
+     - 833 ps, 1.2 GHz (10 ns in ``shift``; 909 ps up to release 2.1)
      - the tiles, the record path, the merge buffers, the capture banks,
        the ``clk_bist`` side of both crossings
    * - ``clk_host``

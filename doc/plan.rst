@@ -191,6 +191,13 @@ bank's count is at least the high-water mark. The loop therefore has three
 registers: the operation register of S0, the count register and the hold
 register. While the hold is high, no generator registers a new operation.
 
+Note that the testbench does not check the loop's length. A high-water
+compare pipelined to four cycles with the mark lowered by one would
+overflow no FIFO and pass every run, yet break the requirement. Only the
+FIFO assertions in mbist_fail_fifo guard the loop, so they stay as they
+are, and the loop is left out of every timing change (release 3.0 among
+them).
+
 The count register in cycle c covers the reads in S1 to S4 and the records
 in the FIFO. The worst case for overflow is a blocked link (``rec_ready``
 low) while all reads fail, for example in the final ⇕(r0) element of
