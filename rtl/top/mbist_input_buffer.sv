@@ -43,11 +43,16 @@ module mbist_input_buffer #(
     target_onehot[target] = 1'b1;
   end
 
-  // Occupancy and head request. Everything that depends on pop is prepared for both cases
-  // and picked by pop last, because pop arrives late from the crossbar arbiters.
+  // Occupancy and head request. The next request is prepared from our own registers for
+  // both values of pop, so that only the arriving record's target (gated by beat) and pop
+  // come in at the last gates. Both arrive late, from the tile and the crossbar arbiters.
   logic [3:0] next_slot;
-  logic [3:0] request_if_pop;
-  logic [3:0] request_if_stay;
+  logic [3:0] held_if_pop;
+  logic [3:0] held_if_stay;
+  logic       arrival_if_pop;
+  logic       arrival_if_stay;
+  (* keep *) logic [3:0] request_if_pop;
+  (* keep *) logic [3:0] request_if_stay;
 
   always_comb begin
     count_next = count;
@@ -58,29 +63,39 @@ module mbist_input_buffer #(
     end
   end
 
-  assign next_slot     = {read_slot[2:0], read_slot[3]};
+  assign next_slot = {read_slot[2:0], read_slot[3]};
 
-  // Request of the next head, which may be the record arriving now
+  // Head candidates from our own registers. The last slot that holds a record, or that
+  // takes the arriving one, wins, as in a loop over the slots. An arrival wins only where
+  // no later slot holds a record.
   always_comb begin
-    request_if_pop  = '0;
-    request_if_stay = '0;
+    held_if_pop     = '0;
+    held_if_stay    = '0;
+    arrival_if_pop  = 1'b0;
+    arrival_if_stay = 1'b0;
     for (int slot = 0; slot < 4; slot++) begin
       if (next_slot[slot]) begin
         if (entry_valid[slot]) begin
-          request_if_pop = entry_target[slot];
-        end else if (beat && write_slot[slot]) begin
-          request_if_pop = target_onehot;
+          held_if_pop    = entry_target[slot];
+          arrival_if_pop = 1'b0;
+        end else if (write_slot[slot]) begin
+          arrival_if_pop = 1'b1;
         end
       end
       if (read_slot[slot]) begin
         if (entry_valid[slot]) begin
-          request_if_stay = entry_target[slot];
-        end else if (beat && write_slot[slot]) begin
-          request_if_stay = target_onehot;
+          held_if_stay    = entry_target[slot];
+          arrival_if_stay = 1'b0;
+        end else if (write_slot[slot]) begin
+          arrival_if_stay = 1'b1;
         end
       end
     end
   end
+
+  // Late inputs last
+  assign request_if_pop  = (beat && arrival_if_pop) ? target_onehot : held_if_pop;
+  assign request_if_stay = (beat && arrival_if_stay) ? target_onehot : held_if_stay;
 
   always_ff @(posedge clk) begin
     if (reset) begin
