@@ -81,11 +81,35 @@ module mbist_unload_reader (
     end
   end
 
-  // Word select on the bank's read data
-  logic [127:0] record;
+  // Word and bank select. Each bank's read data is first cut to the selected word, and that
+  // word is already zero unless the bank is selected, so the bank select is a plain OR. Only 32
+  // bits of each capture SRAM then travel to the FIFO, and each of the 16 selects drives 32
+  // gates. The words are kept nets, so that synthesis leaves that order in place.
+  logic [3:0]      bank_select;
+  logic [3:0]      word_select;
+  logic [3:0][3:0] select;
+  (* keep *) logic [3:0][31:0] bank_word;
 
-  assign record     = read_data[selected_bank];
+  always_comb begin
+    bank_select = 4'b0000;
+    bank_select[selected_bank] = 1'b1;
+    word_select = 4'b0000;
+    word_select[word] = 1'b1;
+    for (int source = 0; source < 4; source++) begin
+      select[source] = {4{bank_select[source]}} & word_select;
+    end
+  end
+
+  always_comb begin
+    for (int source = 0; source < 4; source++) begin
+      bank_word[source] = '0;
+      for (int part = 0; part < 4; part++) begin
+        bank_word[source] = bank_word[source] | ({32{select[source][part]}} & read_data[source][32 * part +: 32]);
+      end
+    end
+    fifo_data = bank_word[0] | bank_word[1] | bank_word[2] | bank_word[3];
+  end
+
   assign fifo_write = (state == WRITE);
-  assign fifo_data  = record[32 * word +: 32];
 
 endmodule
