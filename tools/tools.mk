@@ -33,3 +33,9 @@ TOOL_VERSIONS = $(shell $(GATESYN) --version 2>/dev/null | head -1) / \
 
 # Summary line of a synthesis log
 SYNTH_SUMMARY = grep -h "FLOW-040"
+
+# Equivalence of the top's RTL with that of a base commit (see rtl_equiv.sh)
+RTL_EQUIV_CMD = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(TOOLS_DIR)/rtl_equiv.sh
+
+# Worst synthesized path of each path group of a level (see synth_paths.tcl)
+SYNTH_PATHS_CMD = $(GATESYN) $(TOOLS_DIR)/synth_paths.tcl
