@@ -261,6 +261,67 @@ tile-equiv: $(TILE_DIR)/3_place.def
 top-equiv: $(TOP_DIR)/3_place.def
 	$(call equiv_check,mbist_top,$(SLOW_CELL_LIBS) $(TOP_SRAM_LIBS) $(TILE_VIEWS_DIR)/mbist_tile_slow.lib,clk_bist clk_host)
 
+# Worst synthesized path of each path class of the top, from a synthesis of its own
+# (build/mbist_top/paths), one "name endpoints [startpoints]" a line
+define TOP_PATH_GROUPS
+input_buffers g_input*
+head_request g_input*.u_input_buffer.head_request*
+tile_to_input g_input* u_tile_*
+arbiter_to_input g_input* g_bank*.u_crossbar.first_choice*
+crossbar g_bank*.u_crossbar.*
+merge g_bank*.u_merge.*
+unload_fifo u_unload_fifo.*
+sram_to_unload u_unload_fifo.* u_capture_*
+unload_reader u_unload_reader.*
+config_master u_config_master.*
+registers u_registers.*
+endef
+export TOP_PATH_GROUPS
+
+.PHONY: top-synth-paths
+top-synth-paths: $(TILE_VIEWS_DIR)/mbist_tile_slow.lib
+	@mkdir -p $(TOP_DIR)/paths
+	@SYNTH_TOP=mbist_top SYNTH_FILE_LISTS='$(TOP_FILE_LISTS)' SYNTH_SDC=$(TOP_SDC) SYNTH_OUT=$(TOP_DIR)/paths \
+	SYNTH_CELL_LIBS='$(SLOW_CELL_LIBS)' SYNTH_MACRO_LIBS='$(TOP_SRAM_LIBS) $(TILE_VIEWS_DIR)/mbist_tile_slow.lib' \
+	SYNTH_BLACKBOXES='' SYNTH_DONT_USE='$(DONT_USE_CELLS)' THREADS=$(THREADS) SYNTH_PATH_GROUPS="$$TOP_PATH_GROUPS" \
+	  $(SYNTH_PATHS_CMD) > $(TOP_DIR)/paths/synth.log 2>&1 || $(call show_failure,$(TOP_DIR)/paths/synth.log)
+	@$(SYNTH_SUMMARY) $(TOP_DIR)/paths/synth.log
+	@for group in $$(echo "$$TOP_PATH_GROUPS" | cut -d' ' -f1); do \
+	  printf '%-18s %s\n' $$group "$$(head -1 $(TOP_DIR)/paths/synth_paths/$$group.rpt)"; done
+
+# Equivalence of the top's RTL with the RTL of RTL_BASE, register for register, where a
+# restructuring of logic must keep every register's next state and every output
+RTL_BASE ?= 2eff804
+RTL_EQUIV_DIR := $(BUILD)/rtl_equiv
+
+# $(1) source tree, $(2) work folder
+rtl_equiv = SYNTH_TOP=mbist_top SYNTH_FILE_LISTS='$(TOP_FILE_LISTS)' SYNTH_SDC=$(TOP_SDC) \
+  SYNTH_CELL_LIBS='$(SLOW_CELL_LIBS)' SYNTH_MACRO_LIBS='$(TOP_SRAM_LIBS) $(TILE_VIEWS_DIR)/mbist_tile_slow.lib' \
+  SYNTH_BLACKBOXES='' SYNTH_DONT_USE='$(DONT_USE_CELLS)' THREADS=$(THREADS) \
+  EQUIV_LIBS='$(SLOW_CELL_LIBS) $(TOP_SRAM_LIBS) $(TILE_VIEWS_DIR)/mbist_tile_slow.lib' EQUIV_CLOCKS='clk_bist clk_host' \
+  $(RTL_EQUIV_CMD) $(RTL_BASE) $(1) $(2)
+
+.PHONY: top-rtl-equiv top-rtl-equiv-case
+top-rtl-equiv: $(TILE_VIEWS_DIR)/mbist_tile_slow.lib
+	@echo "equivalence of the top's RTL with that of $(RTL_BASE)"
+	@$(call rtl_equiv,.,$(RTL_EQUIV_DIR))
+
+# The check must find a difference in a copy of the RTL whose round-robin arbiters start one
+# head later, and only "not equivalent" (exit 1) counts.
+RTL_EQUIV_CASE_DIR := $(BUILD)/rtl_equiv_case
+top-rtl-equiv-case: $(TILE_VIEWS_DIR)/mbist_tile_slow.lib
+	@rm -rf $(RTL_EQUIV_CASE_DIR)/tree
+	@mkdir -p $(RTL_EQUIV_CASE_DIR)/tree/flow
+	@cp -r rtl $(RTL_EQUIV_CASE_DIR)/tree/
+	@cp -r $(FLOW_SRC)/mbist_top $(RTL_EQUIV_CASE_DIR)/tree/flow/
+	@sed -i 's/choice\[first_choice\] = 1.b1;/choice[first_choice + 2'"'"'d1] = 1'"'"'b1;/' \
+	  $(RTL_EQUIV_CASE_DIR)/tree/rtl/top/mbist_crossbar_port.sv
+	@! cmp -s rtl/top/mbist_crossbar_port.sv $(RTL_EQUIV_CASE_DIR)/tree/rtl/top/mbist_crossbar_port.sv \
+	  || { echo "the bad case was not made"; exit 1; }
+	@status=0; $(call rtl_equiv,$(RTL_EQUIV_CASE_DIR)/tree,$(RTL_EQUIV_CASE_DIR)) || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "the equivalence check found the changed arbiter, as it should"; \
+	else echo "the equivalence check gave exit $$status on the bad case, not 1"; exit 1; fi
+
 # Pictures of the routed levels, drawn by OpenROAD from the DEF
 # $(1) level, $(2) LEF files
 define save_image
