@@ -64,7 +64,7 @@ def main():
             derived[cell] = math.ceil(round(extra * 10, 6)) / 10 if extra > 0 else None
         for instance, cell, milliwatts in sorted(srams):
             added = f"{derived[cell]:.1f}" if derived[cell] else "none"
-            print(f"{name:<11} {instance:<30} {cell:<16} {milliwatts:10.3f} {REQUIRED_MW[cell]:8.1f} {added:>8}")
+            print(f"{name:<11} {instance:<30} {cell:<16} {milliwatts:10.3f} {REQUIRED_MW[cell]:8.2f} {added:>8}")
         seen |= lowest.keys()
 
         # The sign-off configuration must add exactly these figures.
