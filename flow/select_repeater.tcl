@@ -68,7 +68,7 @@ dict for {net_name loads} $critical_loads {
       lappend others $iterm
     }
   }
-  if { [llength $others] + [llength [lsort -unique $loads]] < $min_fanout } {
+  if { ![llength $others] || [llength $others] + [llength [lsort -unique $loads]] < $min_fanout } {
     continue
   }
   set groups_here [expr { max(1, min($group_count, [llength $others] / 8)) }]
