@@ -104,8 +104,9 @@ proc merge_pad { iterm aim bank measure } {
   set pin [sta::db_to_sta_pin $iterm]
   set arrival [{*}$measure]
   for { set count 0 } { $aim - $arrival > $::env(CLOCK_MERGE_WINDOW) } { incr count } {
-    if { $count == 8 } {
-      utl::error FLW 982 "padding of [get_full_name $pin] does not converge"
+    if { $count == 16 } {
+      utl::error FLW 982 [format "padding of %s does not converge: %.1f ps, aimed at %.1f" [get_full_name $pin] \
+        $arrival $aim]
     }
     set name clock_merge_padding_${bank}_[incr ::merge_padding_count]
     insert_buffer -buffer_cell $::merge_padding_cell -load_pins [list $pin] \
