@@ -80,7 +80,7 @@ foreach entry $candidates {
     dict incr counts $taken
   }
 }
-utl::info FLW 951 [format "SLVT recovery: %d candidates, %d to RVT, %d to LVT, %d kept, %d left alone on port cones" \
+utl::info FLW 1040 [format "SLVT recovery: %d candidates, %d to RVT, %d to LVT, %d kept, %d left alone on port cones" \
   [llength $candidates] [dict get $counts R] [dict get $counts L] [dict get $counts kept] $on_ports]
 
 # Hold repair after the changes, and setup read again
@@ -90,6 +90,6 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 foreach corner { slow fast } {
-  utl::info FLW 952 [format "after SLVT recovery and hold repair, %s: setup %.1f ps, hold %.1f ps" $corner \
+  utl::info FLW 1041 [format "after SLVT recovery and hold repair, %s: setup %.1f ps, hold %.1f ps" $corner \
     [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
