@@ -33,13 +33,13 @@ export PLACE_DENSITY = 0.62
 # Coupling at the link inputs
 # The link inputs' hold budget of 0 ps takes the capturing leaf's coupling in
 # full, so their port nets are spaced, the configuration registers' clock
-# leaves more so, and their hold repair keeps 20 ps more margin
-# (runs/coupling_2.rst; 12 ps left cfg_addr[4] 3.4 ps short in the split
-# reading at 833 ps, runs/speed_1.rst).
+# leaves more so, and their hold repair keeps 30 ps more margin
+# (runs/coupling_2.rst). At 833 ps, 12 ps left cfg_addr[4] 3.4 ps short in
+# the split reading and 20 ps left cfg_write 2.0 ps short (runs/speed_1.rst).
 export COUPLING_NDR_PINS = cfg_addr* cfg_write cfg_wdata*
 export COUPLING_NDR_SPACING = M4:M6 *2
 export COUPLING_HOLD_PORTS = cfg_addr* cfg_write cfg_wdata*
-export COUPLING_HOLD_MARGIN = 20
+export COUPLING_HOLD_MARGIN = 30
 export COUPLING_CLOCK_SINKS = u_config.*
 export COUPLING_CLOCK_NDR_SPACING = M5:M6 *4
 export COUPLING_CLOCK_LEVELS = 2

@@ -98,33 +98,39 @@ export CLOCK_MERGE_LEADS = u_incoming_gate 6 g_entry 12 u_out_gate 18
 # The record links, the read-back and write data of the tiles, the
 # crossbar's record outputs, the capture SRAMs' address and enables and
 # every net longer than 150 um are spaced on M4 to M6, and so are the scan
-# ports' nets, the inputs' hold repair keeping 35 ps more margin. The
-# crossbar's select nets are split by place (runs/coupling_2.rst). The
-# split reading left a scan hop between two gates 2 ps short, so the top's
-# hold repair keeps 2 ps more than the flow's margin, as the tile's does.
-export HOLD_SLACK_MARGIN = 6
+# ports' nets (runs/coupling_2.rst), and at 833 ps the register file's
+# read-back and the unload reader's address, which the split reading left
+# 14.4 and 7.9 ps short of setup. Spacing every net from 100 um instead
+# took as much routing room from the clock's trunk, which came out 29 ps
+# later than its tree estimate (trial_5 in runs/speed_1.rst). The crossbar's
+# select nets are split by place. At 833 ps the split reading left hold up
+# to 5.7 ps short on the crossbar's registers with 12 ps of margin, and a
+# scan input's hop 15.3 ps short with 35 ps more (trials 3 and 4), so the
+# top keeps 16 ps, and 50 ps more from the scan inputs.
+export HOLD_SLACK_MARGIN = 16
 export COUPLING_NDR_PINS = u_tile_*/rec_data* u_tile_*/rec_valid u_tile_*/cfg_rdata* u_tile_*/cfg_rvalid \
   u_tile_*/cfg_wdata* g_bank*.u_crossbar.out_record*/QN scan_in* scan_out* \
-  u_capture_*.u_sram.u_macro/addr_in* u_capture_*.u_sram.u_macro/ce_in u_capture_*.u_sram.u_macro/we_in
+  u_capture_*.u_sram.u_macro/addr_in* u_capture_*.u_sram.u_macro/ce_in u_capture_*.u_sram.u_macro/we_in \
+  u_registers.read_data*/QN u_unload_reader.read_address*/QN
 export COUPLING_NDR_SPACING = M4:M6 *2
 export COUPLING_NDR_MIN_LENGTH = 150
 export COUPLING_HOLD_PORTS = scan_in*
-export COUPLING_HOLD_MARGIN = 35
+export COUPLING_HOLD_MARGIN = 50
 
 # The input buffers' entries sit on gated leaves that part from the
-# crossbar's and the tiles' high in the tree, and at 833 ps the split
-# reading left their scan hops and record inputs up to 7.6 ps short of
-# hold (trial_1 in runs/speed_1.rst), so their hold repair keeps 12 ps
-# more margin.
+# crossbar's and the tiles' high in the tree. The split reading left their
+# record inputs from the tiles up to 7.6 ps short of hold with 6 ps of
+# margin (trial_1) and 6.1 ps short with 18 (trial_4, flat), so they keep
+# 26 ps in all.
 export COUPLING_HOLD_SINKS = g_input[*].u_input_buffer.g_entry[*].*
-export COUPLING_HOLD_SINK_MARGIN = 12
+export COUPLING_HOLD_SINK_MARGIN = 10
 
-# Setup repair keeps 40 ps in hand for the couplings, which the split
-# reading counts twice on late paths (up to 75 ps on the capture SRAMs'
-# read data at 833 ps on release 2.1, runs/gap_1.rst). The SLVT recovery
-# after global routing keeps the same.
-export SETUP_SLACK_MARGIN = 40
-export VT_RECOVER_MARGIN = 40
+# Setup repair keeps 75 ps in hand for the couplings, which the split
+# reading counts twice on late paths: release 2.1 lost up to 72.6 ps from
+# 1x to split at 833 ps (runs/gap_1.rst), and with 40 ps kept, trial_3's
+# register file reads lost 68 ps. The SLVT recovery keeps the same.
+export SETUP_SLACK_MARGIN = 75
+export VT_RECOVER_MARGIN = 75
 export VT_KEEP_PORT_CONES = 0
 
 export SELECT_REPEATER_ENDPOINTS = g_bank*.u_crossbar.out_record*
