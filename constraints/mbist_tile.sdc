@@ -67,22 +67,21 @@ source /opt/signoff/sdc.tcl
 set bist [at_mean_arrival clk_bist]
 
 # Link to the top
-# The top's side of each port group, measured flat at 833 ps and rounded up to 10 ps, plus 20 ps
-# (signoff/mbist_tile.toml gives the derivation). tile_id is static at the top. Hold keeps 0, which
-# the flat reading covers.
+# The top's side of each port group, the most measured flat at 833 ps, rounded up to 10 ps, plus
+# 20 ps (signoff/mbist_tile.toml gives the derivation). tile_id is static at the top.
 set link_budgets {
-    rec_valid   output 520
-    rec_data*   output 510
-    cfg_rdata*  output 410
+    rec_data*   output 590
+    rec_valid   output 540
+    cfg_rdata*  output 470
+    cfg_rvalid  output 460
     tile_busy   output 380
-    cfg_rvalid  output 350
-    rst_bist_n  input  440
+    rst_bist_n  input  570
+    cfg_addr*   input  540
+    cfg_write   input  490
+    cfg_valid   input  490
+    cfg_wdata*  input  480
+    rec_ready   input  360
     tile_id*    input  500
-    cfg_addr*   input  430
-    cfg_wdata*  input  430
-    cfg_write   input  370
-    cfg_valid   input  370
-    rec_ready   input  310
 }
 foreach {pattern direction budget} $link_budgets {
     if {$direction eq "input"} {
@@ -93,6 +92,9 @@ foreach {pattern direction budget} $link_budgets {
         set_output_delay {*}$bist -min 0 [get_ports $pattern]
     }
 }
+# The top's hold side of cfg_rdata and rec_data fell up to 2.2 ps under the tile's own reading, so
+# their hold budget is that rounded down to 10 ps.
+set_output_delay {*}$bist -min -10 [get_ports {cfg_rdata* rec_data*}]
 
 # Scan
 # While shifting, the tester and the top's scan wiring get half the 10 ns period on each side. At speed

@@ -21,30 +21,31 @@ sdc = ["constraints/mbist_tile.sdc"]
 
 # Port budgets
 # Each link group's budget is the top's side of it, measured flat at
-# 833 ps (make port-sides), rounded up to 10 ps, plus 20 ps for the top's
-# later changes. An output's side is the output delay that gives the
-# tile's own reading the flat slack, an input's side its arrival at the
-# tile's pin, both from the tile's mean register clock arrival, worst over
-# bits and the four tiles. The sides were measured first on release 2.1
-# timed at 833 ps, then on the first 3.0 trial laid out at 833 ps, whose
-# top took less on every group but tile_busy, and the budgets follow the
-# trial. Hold budgets stay 0: the flat reading of hold at every output
-# is at least 9.9 ps above that, and every input arrives 12.8 ps or more
-# after the mean clock.
+# 833 ps (make port-sides), rounded up to 10 ps, plus 20 ps. An output's
+# side is the output delay that gives the tile's own reading the flat
+# slack, an input's side its arrival at the tile's pin, both from the
+# tile's mean register clock arrival, worst over bits and the four tiles.
+# The top's side moves by up to 60 ps from one layout of the top to the
+# next, so the budget takes the most of the 3.0 trials (trial_1 with the
+# RTL of release 2.1, trials 3 to 6 with that of 3.0; runs/speed_1.rst),
+# and the sides of the released layout are checked against it
+# (runs/closure_1.rst). Release 2.1 at 833 ps is given beside. Hold
+# budgets are 0 but for cfg_rdata and rec_data, whose hold sides fell to
+# -2.2 and -2.1 ps (-10 ps).
 #
-#   group        side (ps), 2.1   side (ps), trial   budget (ps)
-#   rec_data          613.2              483.9           510
-#   rec_valid         591.4              496.7           520
-#   cfg_rvalid        474.5              326.9           350
-#   cfg_rdata         443.1              383.9           410
-#   tile_busy         321.7              358.2           380
-#   cfg_addr          570.4              402.1           430
-#   cfg_write         562.7              345.6           370
-#   cfg_wdata         483.8              404.2           430
-#   rst_bist_n        473.1              413.1           440
-#   cfg_valid         466.7              348.1           370
-#   rec_ready         326.0              288.7           310
-#   tile_id      static at the top                     500
+#   group         2.1  trial_1 trial_3 trial_4 trial_5 trial_6  budget (ps)
+#   rec_data      613.2   483.9   566.7   534.4   526.9   548.7      590
+#   rec_valid     591.4   496.7   509.6   517.1   463.6   473.4      540
+#   cfg_rvalid    474.5   326.9   398.7   349.0   437.9   414.9      460
+#   cfg_rdata     443.1   383.9   412.7   423.3   430.1   448.5      470
+#   tile_busy     321.7   358.2   340.6   338.2   340.2   342.6      380
+#   cfg_addr      570.4   402.1   510.8   446.6   492.0   510.0      540
+#   cfg_write     562.7   345.6   463.7   396.1   360.8   365.5      490
+#   cfg_wdata     483.8   404.2   455.3   425.7   447.8   441.8      480
+#   rst_bist_n    473.1   413.1   489.1   541.9   389.1   380.6      570
+#   cfg_valid     466.7   348.1   415.6   394.4   416.7   466.4      490
+#   rec_ready     326.0   288.7   304.6   304.6   337.9   339.0      360
+#   tile_id     static at the top                                 500
 [[timing.port]]
 name = "clk_*"
 driver = "BUFx8_ASAP7_75t_R"
@@ -60,13 +61,13 @@ load_ff = 10
 
 [[timing.port]]
 name = "cfg_rvalid"
-output_ns = [0.0, 0.35]
+output_ns = [0.0, 0.46]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "cfg_rdata*"
-output_ns = [0.0, 0.41]
+output_ns = [-0.01, 0.47]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -77,38 +78,26 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
-name = "cfg_addr*"
-input_ns = [0.0, 0.43]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
 name = "cfg_write"
-input_ns = [0.0, 0.37]
+input_ns = [0.0, 0.49]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "cfg_wdata*"
-input_ns = [0.0, 0.43]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = "rst_bist_n"
-input_ns = [0.0, 0.44]
+input_ns = [0.0, 0.48]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "cfg_valid"
-input_ns = [0.0, 0.37]
+input_ns = [0.0, 0.49]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "rec_ready"
-input_ns = [0.0, 0.31]
+input_ns = [0.0, 0.36]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -121,13 +110,25 @@ load_ff = 10
 
 [[timing.port]]
 name = "rec_data*"
-output_ns = [0.0, 0.51]
+output_ns = [-0.01, 0.59]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "rec_valid"
-output_ns = [0.0, 0.52]
+output_ns = [0.0, 0.54]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "cfg_addr*"
+input_ns = [0.0, 0.54]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_bist_n"
+input_ns = [0.0, 0.57]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
