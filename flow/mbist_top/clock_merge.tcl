@@ -224,29 +224,37 @@ foreach bank [lsort -integer [dict keys $banks]] {
   lassign [$shared getLocation] shared_x shared_y
   set tap NULL
   set tap_error 1e18
-  foreach net $taps {
-    set driver [merge_driver $net]
-    if { $driver eq "NULL" } {
-      continue
+  # Where every tap within reach would leave the bank late, the reach is
+  # doubled, and then lifted, since a bank clocked late breaks the skew
+  # target over both levels.
+  foreach reach [list $::env(CLOCK_MERGE_TAP_REACH) [expr { 2 * $::env(CLOCK_MERGE_TAP_REACH) }] 1e9] {
+    foreach net $taps {
+      set driver [merge_driver $net]
+      if { $driver eq "NULL" } {
+        continue
+      }
+      lassign [$driver getLocation] driver_x driver_y
+      if { abs($driver_x - $shared_x) + abs($driver_y - $shared_y) > [to_dbu $reach] } {
+        continue
+      }
+      $shared_input connect $net
+      estimate_parasitics -placement
+      set aim [tcl::mathfunc::max {*}[lmap arrival [merge_bank_arrivals $gates $corner $clock_name] lead $leads {
+        expr { $arrival + $lead }
+      }]]
+      set error [expr { $target - ($aim - [merge_mean $leads]) }]
+      if { $error < 0 } {
+        set error [expr { 1e6 - $error }]
+      }
+      if { $error < $tap_error } {
+        set tap $net
+        set tap_error $error
+      }
+      $shared_input disconnect
     }
-    lassign [$driver getLocation] driver_x driver_y
-    if { abs($driver_x - $shared_x) + abs($driver_y - $shared_y) > [to_dbu $::env(CLOCK_MERGE_TAP_REACH)] } {
-      continue
+    if { $tap_error < 1e6 } {
+      break
     }
-    $shared_input connect $net
-    estimate_parasitics -placement
-    set aim [tcl::mathfunc::max {*}[lmap arrival [merge_bank_arrivals $gates $corner $clock_name] lead $leads {
-      expr { $arrival + $lead }
-    }]]
-    set error [expr { $target - ($aim - [merge_mean $leads]) }]
-    if { $error < 0 } {
-      set error [expr { 1e6 - $error }]
-    }
-    if { $error < $tap_error } {
-      set tap $net
-      set tap_error $error
-    }
-    $shared_input disconnect
   }
   if { $tap eq "NULL" } {
     utl::error FLW 984 "no tap on the ungated tree for bank $bank"
@@ -285,6 +293,9 @@ foreach bank [lsort -integer [dict keys $banks]] {
   merge_pad $shared_input $target $bank [list merge_bank_mean $gates $corner $clock_name]
 
   set after [merge_bank_arrivals $gates $corner $clock_name]
+  if { abs([merge_mean $after] - $target) > 3 * $::env(CLOCK_MERGE_WINDOW) } {
+    utl::error FLW 991 [format "bank %s ends at a mean of %.1f ps, aimed at %.1f" $bank [merge_mean $after] $target]
+  }
   set padded [merge_padding_count $shared_input]
   foreach gate $gates old $before new $after lead $leads {
     incr padded [merge_padding_count [$gate findITerm CLK]]
