@@ -135,3 +135,29 @@ liberty-check-case:
 	  || { echo "the Liberty check did not judge the bad case"; cat $(LIBERTY_CASE_DIR)/check.log; exit 1; }
 	@grep "^FAIL" $(LIBERTY_CASE_DIR)/check.log | head -5
 	@echo "the Liberty check missed on the slow view at the fast corner, as it should"
+
+# Outline and pins of both levels against a released build
+# PIN_BASE names the folder that holds the released levels (mbist_tile
+# and the top in PIN_BASE_TOP), as a build folder does.
+PIN_BASE ?=
+PIN_BASE_TOP ?= mbist_top
+PIN_OUT := $(BUILD)/flow/pins
+
+.PHONY: pin-compare
+pin-compare:
+	@test -n "$(PIN_BASE)" || { echo "FAIL: give PIN_BASE, the build folder of the release to compare with"; exit 1; }
+	@mkdir -p $(PIN_OUT)
+	@ABSTRACT_LEFS='$(TOP_LEFS)' ABSTRACT_DEF=$(TOP_DIR)/final.def ABSTRACT_OUT=$(PIN_OUT)/mbist_top.lef \
+	  $(PNR_CMD) $(FLOW_SRC)/handoff_abstract.tcl > $(PIN_OUT)/abstract.log 2>&1 || $(call show_failure,$(PIN_OUT)/abstract.log)
+	@ABSTRACT_LEFS='$(subst $(TILE_VIEWS_DIR)/mbist_tile.lef,$(PIN_BASE)/mbist_tile/views/mbist_tile.lef,$(TOP_LEFS))' \
+	ABSTRACT_DEF=$(PIN_BASE)/$(PIN_BASE_TOP)/final.def ABSTRACT_OUT=$(PIN_OUT)/mbist_top_base.lef \
+	  $(PNR_CMD) $(FLOW_SRC)/handoff_abstract.tcl > $(PIN_OUT)/abstract_base.log 2>&1 \
+	  || $(call show_failure,$(PIN_OUT)/abstract_base.log)
+	@status=0; \
+	echo "top DEF:"; python3 $(FLOW_SRC)/pin_compare.py $(PIN_BASE)/$(PIN_BASE_TOP)/final.def $(TOP_DIR)/final.def || status=1; \
+	echo "top LEF:"; python3 $(FLOW_SRC)/pin_compare.py --lef-macro mbist_top $(PIN_OUT)/mbist_top_base.lef \
+	  $(PIN_OUT)/mbist_top.lef || status=1; \
+	echo "tile DEF:"; python3 $(FLOW_SRC)/pin_compare.py $(PIN_BASE)/mbist_tile/final.def $(TILE_DIR)/final.def || status=1; \
+	echo "tile LEF:"; python3 $(FLOW_SRC)/pin_compare.py --lef-macro mbist_tile $(PIN_BASE)/mbist_tile/views/mbist_tile.lef \
+	  $(TILE_VIEWS_DIR)/mbist_tile.lef || status=1; \
+	exit $$status
