@@ -516,3 +516,15 @@ port-sides:
 	  grep "^mean\|^done" $(PORT_OUT)/sides_$$corner.log; \
 	done
 	python3 $(FLOW_SRC)/port_budget.py $(PORT_OUT)/sides_slow.tsv $(PORT_OUT)/sides_fast.tsv --out $(PORT_OUT)/budget.txt
+
+
+# Leakage of each routed level at the typical corner, with and without its SLVT cells
+.PHONY: vt-leakage
+vt-leakage:
+	@LEAKAGE_LEVEL=mbist_tile LEAKAGE_LIBS='$(TYPICAL_CELL_LIBS) $(TILE_MACRO_LIBS)' \
+	LEAKAGE_ODB=$(mbist_tile_RESULTS)/6_final.odb $(PNR_CMD) $(FLOW_SRC)/vt_leakage.tcl > $(TILE_DIR)/vt_leakage.log 2>&1 \
+	  || $(call show_failure,$(TILE_DIR)/vt_leakage.log)
+	@LEAKAGE_LEVEL=mbist_top LEAKAGE_LIBS='$(TYPICAL_CELL_LIBS) $(TOP_SRAM_LIBS) $(TILE_VIEWS_DIR)/mbist_tile_typical.lib' \
+	LEAKAGE_ODB=$(mbist_top_RESULTS)/6_final.odb $(PNR_CMD) $(FLOW_SRC)/vt_leakage.tcl > $(TOP_DIR)/vt_leakage.log 2>&1 \
+	  || $(call show_failure,$(TOP_DIR)/vt_leakage.log)
+	@grep -h "^leakage" $(TILE_DIR)/vt_leakage.log $(TOP_DIR)/vt_leakage.log
