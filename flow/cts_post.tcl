@@ -183,6 +183,10 @@ if { [info exists ::env(SPARE_CLUSTER_PITCH)] && $::env(SPARE_CLUSTER_PITCH) ne 
   source [file join [file dirname [info script]] spare_cells.tcl]
 }
 
+if { [info exists ::env(PORT_BUFFER_CELL)] && $::env(PORT_BUFFER_CELL) ne "" } {
+  source [file join [file dirname [info script]] port_buffers.tcl]
+}
+
 # Timing repair
 # Hold buffers for the scan paths alone come to about half the flip-flops,
 # more than the repair allows itself by default.

@@ -5,6 +5,20 @@ if { [info exists ::env(VT_RECOVER_MARGIN)] && $::env(VT_RECOVER_MARGIN) ne "" }
   source [file join [file dirname [info script]] vt_recover.tcl]
 }
 
+# Scan enable tree
+# The constraints hold scan_en at its mode's value, so the repairs take
+# the tree for a constant and left slews of 366 ps on it at the top
+# (limit 320). It is repaired here with scan_en free.
+if { [info exists ::env(SCAN_ENABLE_REPAIR)] && $::env(SCAN_ENABLE_REPAIR) } {
+  global_route -start_incremental
+  unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+  repair_design -slew_margin 10
+  set_case_analysis 0 [get_ports $::env(SCAN_ENABLE_PORT)]
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
 # Spare cells for the repair's repeaters
 # The repair above adds repeaters along long wires after the clusters were
 # placed, so clusters are added where one now lies too far from all.

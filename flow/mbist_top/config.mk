@@ -133,6 +133,11 @@ export SETUP_SLACK_MARGIN = 75
 export VT_RECOVER_MARGIN = 75
 export VT_KEEP_PORT_CONES = 0
 
+# Port buffers and the scan enable tree, kept for sign-off's electrical
+# check (flow/port_buffers.tcl, flow/global_route_post.tcl)
+export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
+export SCAN_ENABLE_REPAIR = 1
+
 export SELECT_REPEATER_ENDPOINTS = g_bank*.u_crossbar.out_record*
 # Repair leaves the repeaters of a long run at the least drive that meets
 # setup with the couplings counted once, and the split reading then broke
