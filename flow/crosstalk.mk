@@ -18,6 +18,8 @@ XTALK_FOCUS_TO = g_input\[[0-3]\]\.u_input_buffer\..*
 # and an earlier run's results to set the figures against
 XTALK_JUDGED ?= bound split
 XTALK_BEFORE ?=
+# Open items of the judged readings (crosstalk-bound:SCOPE:READING rows)
+XTALK_PENDING ?= signoff/pending
 
 # Nets ranked by their share of coupling, among those of at least this
 # total capacitance (fF)
@@ -108,7 +110,8 @@ $(foreach scope,tile top flat,$(foreach mode,$(XTALK_MODES),$(eval $(call xtalk_
 
 crosstalk-bound: $(XTALK_RUNS)
 	@XTALK_SLOW_FACTOR=$(xtalk_slow_factor) python3 $(FLOW_SRC)/crosstalk_summary.py $(XTALK_OUT) --modes '$(XTALK_MODES)' --judge '$(XTALK_JUDGED)' \
-	  $(if $(XTALK_BEFORE),--before $(XTALK_BEFORE)) --table-out $(XTALK_OUT)/crosstalk_bound.txt
+	  $(if $(XTALK_BEFORE),--before $(XTALK_BEFORE)) $(if $(XTALK_PENDING),--pending $(XTALK_PENDING)) \
+	  --table-out $(XTALK_OUT)/crosstalk_bound.txt
 
 # The bound must stop on a tile extracted without couplings, where a
 # threshold of 1 nF puts every coupling to ground: the ranking finds no
@@ -180,6 +183,6 @@ GAP_OUT ?= $(BUILD)/gap
 .PHONY: gap-reading
 gap-reading:
 	@$(MAKE) --no-print-directory -j2 -f $(firstword $(MAKEFILE_LIST)) crosstalk-bound XTALK_OUT=$(GAP_OUT) \
-	  XTALK_JUDGED= XTALK_BEFORE= > $(GAP_OUT).log 2>&1 || { tail -20 $(GAP_OUT).log; exit 1; }
+	  XTALK_JUDGED= XTALK_BEFORE= XTALK_PENDING= > $(GAP_OUT).log 2>&1 || { tail -20 $(GAP_OUT).log; exit 1; }
 	python3 $(FLOW_SRC)/gap_classes.py $(GAP_OUT) --modes '$(XTALK_MODES)' \
 	  --title 'Gap reading of $(XTALK_TILE_DIR) and $(XTALK_TOP_DIR)' --out $(GAP_OUT)/gap_classes.txt

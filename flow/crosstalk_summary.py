@@ -110,6 +110,8 @@ def main():
     parser.add_argument("--judge", default="bound split", help="readings that fail the run: bound, split")
     parser.add_argument("--before", help="folder of an earlier run, to compare each reading with")
     parser.add_argument("--table-out")
+    parser.add_argument("--pending", help="list of open items; crosstalk-bound:SCOPE:READING rows keep a judged "
+                        "reading open instead of failed")
     args = parser.parse_args()
     folder = Path(args.folder)
     modes = args.modes.split()
@@ -185,25 +187,50 @@ def main():
     if args.table_out:
         Path(args.table_out).write_text(text)
 
+    # Open items: a row "crosstalk-bound:SCOPE:READING reason" keeps that
+    # judged reading open in every mode, and a row with nothing under it
+    # fails, as sign-off treats its own pending rows.
+    pending = {}
+    if args.pending:
+        for line in Path(args.pending).read_text().splitlines():
+            fields = line.split(None, 1)
+            if fields and fields[0].startswith("crosstalk-bound:"):
+                pending[fields[0]] = fields[1] if len(fields) > 1 else ""
+    used = set()
     broken = []
+    opened = []
     for (scope, mode), row in rows.items():
         for name in judged:
             for reading in JUDGED[name]:
                 if reading in row and row[reading]["slack"] < 0.0:
-                    broken.append(f"{scope}_{mode} {TITLES[reading]}: {row[reading]['slack']:.1f} ps, "
-                                  f"{row[reading]['failing']} endpoints, {row[reading]['path']}")
+                    text = (f"{scope}_{mode} {TITLES[reading]}: {row[reading]['slack']:.1f} ps, "
+                            f"{row[reading]['failing']} endpoints, {row[reading]['path']}")
+                    key = f"crosstalk-bound:{scope}:{reading}"
+                    if key in pending:
+                        used.add(key)
+                        opened.append(text)
+                    else:
+                        broken.append(text)
+    for key in sorted(set(pending) - used):
+        faults.append(f"{key} is listed open in {args.pending}, but nothing under it fails")
     for item in missing:
         print(f"FAIL missing {item}")
     for item in faults:
         print(f"FAIL {item}")
     for item in broken:
         print(f"BROKEN {item}")
+    for item in opened:
+        print(f"OPEN {item}")
     if missing or faults:
         print(f"{len(missing) + len(faults)} of the crosstalk checks could not run")
         return 1
     if broken:
         print(f"the crosstalk bound breaks in {len(broken)} judged readings ({judged_note})")
         return 1
+    if opened:
+        print(f"the crosstalk bound holds in every scope and mode ({judged_note} judged) but for "
+              f"{len(opened)} readings listed open in {args.pending}")
+        return 0
     print(f"the crosstalk bound holds in every scope and mode ({judged_note} judged)")
     return 0
 
