@@ -8,7 +8,8 @@ Rows EC-1 to EC-5 come from the review of the plan for ECO 1, the
 R2-1 to R2-5 from the review of the plan for release 2.0, the next base
 layout with a smaller top, spare cells and the coupling bound closed. Rows
 E2-1 to E2-4 come from the review of the plan for ECO 2, ``TOP_STATUS``
-[8] made from the spare cells of the routed 2.0 top.
+[8] made from the spare cells of the routed 2.0 top, and rows S3-1 to
+S3-5 from the review of the plan for release 3.0, ``clk_bist`` at 833 ps.
 Each row is a fault that was shown with a failing case. The fix is in
 doc/plan.rst and doc/interface.rst. A serious fault would lose data or miss
 a requirement, and a minor one costs margin or miscounts a figure.
@@ -367,3 +368,61 @@ a requirement, and a minor one costs margin or miscounts a figure.
        bench may not probe inside the design, so no assertion compares
        them in every cycle, and no drop can come in the cycle before an
        accepted ``START``, which is refused while capturing
+   * - S3-1
+     - The flat worst path at 909 ps is a one-cycle loop from input buffer
+       2's ``head_request`` into input buffer 1's, 780 ps of data and
+       +0.1 ps at 833 ps. Buffers moved beside their tiles would stand up
+       to about 437 um apart, and every arbiter takes all four requests,
+       so the loop would gain about 170 ps of wire.
+     - serious
+     - The four input buffers and the per-bank arbiters stay together in
+       the crossbar's region. The request is decoded ahead of the late
+       inputs, and ``pop`` no longer runs through the record mux's select.
+     - ``gap_1`` (the loop alone: +0.1 ps at 1x, -5.2 ps split, flat),
+       ``rtl_speed_1``, and the closure record's routed worst path through
+       the arbitration, flat (``closure_1``)
+   * - S3-2
+     - The top's worst path leaves ``u_tile_1`` at ``rec_valid`` and
+       passes 11 gates of top logic before ``head_request``, so the top's
+       side of that port needs about 573 ps against the 360 ps that the
+       500 ps budget assumed, and a tile change that costs 30 ps there
+       passes the tile and fails the top.
+     - serious
+     - The ``rec_`` and ``cfg_`` budgets are the most of the top's measured
+       side over the 3.0 trials plus 20 ps, the SLVT recovery leaves the
+       tile's link registers and their cones alone, and every tile
+       revision was timed flat.
+     - signoff/mbist_tile.toml (the derivation), ``make port-sides`` on
+       release 2.1 and on each trial (``gap_1``, ``speed_1``), and the
+       released layout's sides against the budgets (``closure_1``)
+   * - S3-3
+     - The top's VSS drop scales from 1.586% to about 1.73% against 1.8%,
+       and sign-off's ``ir`` needs routed nets, so the drop can't be judged
+       before routing, while the top's grid over the tiles is full.
+     - serious
+     - The drop was read on the first routed trial of the 3.0 top, before
+       the tile was frozen: 1.668% VDD and 1.745% VSS. It called for no
+       change to the tile's M6 supply pins or the top's vias onto them.
+     - ``speed_1`` (the trial's ``ir``) and the whole sign-off's ``ir`` of
+       both levels (``closure_1``)
+   * - S3-4
+     - The flat and the top's worst setup paths end through a hold buffer
+       at ``head_request[2]``, and SLVT on that cone shortens its early
+       paths too, so a hold repair after the Vt change adds delay where
+       setup is scarcest.
+     - minor
+     - Hold is repaired after the SLVT recovery, setup is read again after
+       it, and the hold buffers are counted by cause.
+     - ``make setup-hold-buffers`` (no hold buffer on the 20 worst setup
+       paths, flat) and ``make hold-causes`` on both levels
+       (``closure_1``)
+   * - S3-5
+     - The locked bench does not guard the three-cycle stall loop. A
+       high-water compare pipelined to four cycles with the mark lowered
+       by one overflows no FIFO and passes every run.
+     - minor
+     - The stall loop is kept out of the RTL changes, the tile's FIFO
+       assertions stay as they are, and doc/plan.rst says that the bench
+       does not check the loop's length.
+     - ``rtl_speed_1`` (the list of RTL changes, none in the tile) and
+       rtl/tile/mbist_fail_fifo.sv unchanged since release 2.0

@@ -10,14 +10,43 @@ time and test the block, and the rules for placing the tile in another top.
 The ports and their behaviour are specified in the Ringsted-MBIST interface.
 
 Figures measured on the layout carry the name of the run that made them, as
-the runs are named in the Runs table. The block handed off is release 2.1,
-commit ``3183222``, released whole with the project's checks from a clean
-checkout in ``release_5``: the top of release 2.0 with ECO 2 made in metal,
-with the tile of 2.0. Its
-tile is the layout of ``make_signoff_5`` and its top that of ``eco_2``, to
-the byte, so figures carry those runs' names; a figure that ECO 2 left
-unchanged may still name ``signoff_top_6``, 2.0's top. Budgets and targets
-taken from the specification or the constraints carry no run name.
+the runs are named in the Runs table. The block handed off is release 3.0,
+the 1.2 GHz grade, released whole with the project's checks from a clean
+checkout in ``release_6``. Its layouts are those of ``closure_1`` to the
+byte, so figures carry that name. Budgets and targets taken from the
+specification or the constraints carry no run name. Release 2.1 stays
+available at tag ``v2.1`` for a chip that runs ``clk_bist`` at 909 ps.
+
+Release 3.0
+-----------
+
+Release 3.0 runs ``clk_bist`` at 833 ps (1.2 GHz) in ``func`` and
+``capture``. ``shift`` stays at 10 ns and ``clk_host`` at 4 ns. It drops
+into the chip in place of 2.1:
+
+- The top's outline (575.5 x 173.7 um), pins, pin layer and pin order are
+  those of 2.1; the top's LEF pins and outline compare equal with
+  ``v2.1``'s (``closure_1``). The tile keeps its outline of
+  135.826 x 85.701 um and its pins.
+- Both levels were laid out again, so the GDS, netlist and SPEF of both,
+  the tile's LEF abstract and its Liberty at three corners are new files.
+  The tile's Liberty arcs follow its new link budgets, which now come
+  from the top's measured side of each port group (310 to 590 ps outside
+  the tile instead of 500 ps).
+- The SDCs of each mode give ``clk_bist`` 833 ps and bound the clock
+  crossings and the reset inputs at 833 ps. Nothing else in them changes.
+- ``TOP_STATUS`` [8], drop seen, which release 2.1 added in metal, is now
+  part of the RTL with the same behaviour. The function is otherwise that
+  of 2.1.
+- The insertion delay to the farthest tile flip-flop is 586.3 ps at the
+  slow corner, in the band of 575 to 615 ps, and the skew over both
+  levels 53.0 ps slow and 30.2 ps fast (``closure_1``, ``make
+  clock-check``); the chip balances the PLL's distribution to that figure.
+- The SRAMs' power scales by 1.2/1.1 with the clock, so the virus power
+  and the drop of both levels rise (figures in `Power`_).
+- One target stays open: the coupling bound's split reading misses by
+  27.4 ps on the config master's read-back runs at the top (see the
+  README).
 
 Release 2.1
 -----------
@@ -165,7 +194,7 @@ Inputs are timed as driven by ``BUFx4_ASAP7_75t_R`` and the clocks by
 Clocks
 ------
 
-``clk_bist`` (909 ps) and ``clk_host`` (4 ns) are asynchronous and enter at
+``clk_bist`` (833 ps) and ``clk_host`` (4 ns) are asynchronous and enter at
 the south-west corner on M3 (see the pin table). In ``shift`` both run at
 10 ns.
 
@@ -173,12 +202,12 @@ the south-west corner on M3 (see the pin table). In ``shift`` both run at
 clients. The specification asks for an insertion delay of 595 ps (575 to
 615 ps) at the slow corner from the ``clk_bist`` pin to the farthest tile
 flip-flop, and the chip's other clients of the PLL are built to 595 ps. This
-block presents 589.5 ps at the slow corner to its farthest tile flip-flop,
+block presents 586.3 ps at the slow corner to its farthest tile flip-flop,
 within the band, and the chip must balance the PLL's distribution to the
 block's figure. ``make clock-check`` times both levels flat and gives these
 figures.
 
-.. list-table:: ``clk_bist`` arrival at the registers of both levels (``signoff_top_6``)
+.. list-table:: ``clk_bist`` arrival at the registers of both levels (``closure_1``)
    :header-rows: 1
 
    * - Corner
@@ -187,22 +216,20 @@ figures.
      - Skew
      - Required
    * - slow
-     - 522.1 ps
-     - 589.5 ps (farthest tile flip-flop)
-     - 67.4 ps
+     - 533.3 ps
+     - 586.3 ps (farthest tile flip-flop)
+     - 53.0 ps
      - 575 to 615 ps, skew at most 100 ps
    * - fast
-     - 308.5 ps
-     - 349.9 ps
-     - 41.4 ps
+     - 318.7 ps
+     - 348.9 ps
+     - 30.2 ps
      - skew at most 100 ps
 
-At the slow corner the tiles' registers lie between 557.6 and 589.5 ps and
-the top's own between 522.1 and 577.9 ps. At the fast corner they lie
-between 323.4 and 349.9 ps and between 308.5 and 342.9 ps. The typical
-corner is not timed flat. Sign-off puts the mean arrival at the top's
-``clk_bist`` port registers at 564.7 ps slow, 417.1 ps typical and 333.3 ps
-fast (``signoff_top_6``).
+At the slow corner the tiles' registers lie between 559.9 and 586.3 ps and
+the top's own between 533.3 and 573.5 ps. At the fast corner they lie
+between 330.3 and 348.9 ps and between 318.7 and 344.7 ps. The typical
+corner is not timed flat.
 
 ``clk_host`` has a small tree of its own in the host corner and no
 insertion target. Its registers see it 92 to 109 ps after the pin at the
@@ -245,7 +272,7 @@ Resets
 asynchronously and released through a two-stage synchronizer in its own
 domain, so the chip may assert a reset at any time and for any length, and
 needs no synchronizer of its own. In ``func`` the path from each reset pin
-is bounded by one ``clk_bist`` period (909 ps), and recovery at the
+is bounded by one ``clk_bist`` period (833 ps), and recovery at the
 synchronizers has +449.7 ps of slack at the slow corner (``signoff_top_6``).
 
 .. list-table::
@@ -302,7 +329,7 @@ domain, so the tester holds both resets high while it shifts and captures.
    * - ``capture``
      - 1
      - 0
-     - 909 ps and 4 ns
+     - 833 ps and 4 ns
      - held high
 
 In ``shift`` the tester gets 4 ns of the 10 ns period on each side of the
@@ -511,10 +538,12 @@ sign-off of the tile, and another top needs the same.
        (103.7 ps) fast (``make_signoff_5``). The Liberty view carries the
        same insertion for the top's tree builder.
    * - port timing
-     - Every tile port is registered inside the tile. The top gets 500 ps
-       of the 909 ps cycle outside the tile, counted from the mean clock
-       arrival at the tile's registers, and must register each tile
-       output before any logic. In ``shift`` the scan ports get 5 ns
+     - Every tile port is registered inside the tile. Each port group
+       gets the top's measured side of it plus 20 ps outside the tile
+       (310 to 590 ps of the 833 ps cycle, in signoff/mbist_tile.toml),
+       counted from the mean clock arrival at the tile's registers. A top
+       of its own must keep within those budgets, which the tile's
+       Liberty view carries. In ``shift`` the scan ports get 5 ns
        outside.
    * - reset and ties
      - ``rst_bist_n`` must be synchronous to ``clk_bist`` at the tile's

@@ -751,20 +751,21 @@ The budgets start from the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
    * - Item
      - Figure
    * - ``clk_bist`` period
-     - 909 ps
+     - 833 ps (909 ps up to release 2.1)
    * - after 5% OCV and 30 ps uncertainty
-     - 909 x 0.95 - 30 = 834 ps
+     - 833 x 0.95 - 30 = 761 ps
    * - RVT scan flip-flop, clock to output
      - about 105 ps (about 75 ps LVT)
    * - setup of the capturing flip-flop
      - about 35 ps
    * - left for logic and wire
-     - about 690 ps
+     - about 620 ps
    * - RVT XOR2
      - about 47 ps, about 57 ps with its wire and load
 
-So a cycle holds about twelve RVT gates between flip-flops, and the RTL is
-pipelined to that depth. The merge lookup (12-bit compare, hit select, OR
+So a cycle holds about eleven RVT gates between flip-flops (twelve at
+909 ps, for which the RTL was pipelined), and more where LVT and SLVT
+stand. The merge lookup (12-bit compare, hit select, OR
 and count) is the known tight path at about 700 ps in RVT. It gets LVT
 flip-flops, is placed compactly beside its entries, and uses SLVT only
 where placed timing asks for it.
@@ -776,27 +777,33 @@ where placed timing asks for it.
      - Budget
    * - SRAM read data to the S2 register
      - 218 ps from the macro (with its 10% derate, 240 ps) plus a short
-       wire, in the 834 ps
+       wire, in the 761 ps
    * - record link, tile output register to input buffer
      - about 105 ps in the tile, about 150 ps of repeated wire over 280 um,
        35 ps of setup
    * - tile ports (``rec_*``, ``cfg_*``, ``tile_busy``, ``rst_bist_n``)
-     - 500 ps outside the tile, 409 ps inside less the uncertainty, both
-       counted from the mean clock arrival at the tile's registers
+     - the top's measured side of each group plus 20 ps outside the tile
+       (310 to 520 ps), the rest of the 833 ps inside less the
+       uncertainty, both counted from the mean clock arrival at the tile's
+       registers
    * - host link inputs
      - 1.8 ns external of 4 ns, 2.2 ns for the top
    * - host link outputs
      - 1.6 ns external of 4 ns, 2.4 ns for the top
    * - crossings and asynchronous reset assertion
-     - at most one ``clk_bist`` period (909 ps), hold not checked
+     - at most one ``clk_bist`` period (833 ps), hold not checked
 
-Each tile port is driven by or lands on a flip-flop inside the tile, and
-the top registers each tile output before any logic. Outside the tile a
-port path holds the top's register (105 ps from clock to output, or its
-setup), up to 150 ps of wire for the outer tiles and up to 100 ps of skew
-between the levels, about 360 ps in all. The top gets 500 ps of the cycle
-for it, and the tile keeps 409 ps less its uncertainty for its own
-register and the wire to the port.
+Each tile port is driven by or lands on a flip-flop inside the tile. The
+first budgets assumed that the top registers each tile output before any
+logic, about 360 ps outside with the wire and the skew between the
+levels, and gave the top 500 ps. As built, ``rec_valid`` and ``rec_data``
+pass the top's request decode before the input buffers' ``head_request``
+registers, so at 833 ps each group's budget is the top's side of it
+measured flat (``make port-sides``), rounded up to 10 ps, plus 20 ps. The
+side of an output is the output delay that gives the tile's own reading
+the flat slack, and that of an input its arrival at the tile's pin. The
+tile's sign-off configuration gives the table, and every tile revision is
+timed flat as well as alone.
 The host ports also meet a flip-flop next to the pins, and their budgets
 count from the mean clock arrival at those flip-flops.
 
@@ -1001,70 +1008,11 @@ Output and scan
 ECO 2: drop seen
 ----------------
 
-Release 2.1 adds ``TOP_STATUS`` [8], drop seen, to the routed top of
-release 2.0 in metal alone. The bit is 1 once a capture bank in stop mode
-has dropped a record since the last accepted ``START`` or ``rst_bist_n``,
-and it rises on the edge on which a ``CAPTURE_DROPS`` counter counts the
-drop. The specification, model and bench changes are the patch
-eco/drop_seen_spec.patch and the RTL change is eco/drop_seen_rtl.patch,
-both applied by ``make eco-sources`` to a copy under build/. Main's RTL,
-bench and flow scripts stay those of 2.0, so ``make`` still rebuilds the
-2.0 layouts, and the next base revision folds the patches in.
-
-In the RTL, ``drop_seen`` is set from the four drop counters' held steps
-and cleared with them (reset or start). On the routed top it is made of
-ten spares of 2.0, with every other cell, place and fill kept:
-
-.. list-table:: Spares taken by ECO 2
-   :header-rows: 1
-
-   * - Spare
-     - Function
-   * - ``spare_13_sdfh``
-     - ``drop_seen``, ``D`` the next state, ``QN`` its complement
-   * - ``spare_38_nand2``, ``spare_38_oai21`` (``A2`` tied)
-     - held step of counter 0 or 1, of counter 2 or 3
-   * - ``spare_38_nor2``
-     - no held step
-   * - ``spare_13_aoi21``
-     - next state, ``~((no held step & ~drop_seen) | clear)``
-   * - ``spare_13_nor2``
-     - register address 0x00, from the read mux's own decode
-   * - ``spare_28_nor2``
-     - ``drop_seen`` out of reset
-   * - ``spare_13_nand2``
-     - read term, inverted
-   * - ``spare_13_oai21`` (``A2`` tied), ``spare_13_inv_0``
-     - counter side of the AND4, gated by the term
-
-``read_data[8]``'s ``D`` comes from a NOR2 of the synchronous reset and an
-AND4 whose inputs are the complements of the mux's groups. Synthesis
-merged the reset into that NOR2, so the new term carries its own, taken
-from the same leaf of the selected reset after the reset synchronizer's
-test-mode select. The AND4's input D carries the capture pointers' full
-flags over long runs, so the term goes in on input B, the counters 0 and
-8 side, which had 242.6 ps of setup slack at SS in the coupling bound's
-split reading against 84.8 ps at ``D`` (``make eco-mux-slack``). Its two
-new gates in series cost 61 ps there, and the counter side keeps 181.2 ps.
-
-The register is on a ``clk_bist`` leaf already. It joins chain 17 between
-two neighbouring flip-flops of the same leaf, with ``SE`` from the nearest
-``scan_en`` buffer, so chain 17 grows to 2,546 flip-flops and changes its
-parity. The ECO's stage writes the spares it takes
-(build/mbist_top_eco2/layout/spares_taken.txt) and the chain it changed
-(scan_chains.json), and the spare check and scan trace read both.
-
-Only the 24 nets of the patch are routed: the 10 new ones, the tie nets of
-the three clusters, and 11 nets of 2.0 that gain or lose a pin. They are
-routed on M2 to M4 in a scratch database in which every other net's wiring
-is held, and spliced into the edited design. Before routing, the patched
-netlist is timed with 2.0's couplings and the patch nets estimated from
-the placement, and the stage stops where the coupling bound breaks.
-signoff/mbist_top_eco2.toml signs the ECO'd top off with the top's locked
-limits, a ``[frozen]`` table that keeps ports, placement, base layers,
-pins, outline and clock tree against 2.0's DEF, and goals of no cell
-added, removed, moved or resized and at most 36 nets rerouted
-(runs/eco_2.rst).
+Release 2.1 added ``TOP_STATUS`` [8], drop seen, to the routed top of
+release 2.0 in metal alone, from ten spare cells (runs/eco_2.rst). From
+release 3.0 it stands in the RTL: ``drop_seen`` is set from the four drop
+counters' held steps and cleared with them (reset or start), and the ECO's
+patches, stage and configuration stay at tag ``v2.1``.
 
 Threshold voltages
 ------------------
@@ -1250,3 +1198,45 @@ each forced read of a bank, and banks 1 and 3 start with the opposite
 pattern to banks 0 and 2. A bank's own records therefore toggle every bit
 of the fail vector, and the link, which sends the four banks' records in
 turn, changes every bit of the low half on three beats in four.
+
+Release 3.0: the 1.2 GHz grade
+------------------------------
+
+Release 3.0 runs ``clk_bist`` at 833 ps in ``func`` and ``capture``;
+``shift`` stays at 10 ns and ``clk_host`` at 4 ns. It drops into the chip
+in place of 2.1: the top's outline, pins and pin order are those of 2.1,
+and the tile keeps its outline, given now as a fixed die and core instead
+of a utilization of the synthesized area. ECO 2 is folded into the RTL.
+
+Timed at 833 ps, release 2.1 failed nothing at 1x, and the top failed the
+coupling bound's split reading by up to 72.5 ps (runs/gap_1.rst). The
+levers were taken in this order:
+
+- RTL, with no added cycle and every register unchanged: the input
+  buffers' head request decoded ahead of the late inputs, the crossbar's
+  grant and ``pop`` taken off the 128-bit record mux's select, and the
+  capture SRAMs' read data cut to the word before the bank select
+  (runs/rtl_speed_1.rst). The four input buffers and the per-bank arbiters
+  stay together in the crossbar's region, because the arbitration is a
+  one-cycle loop through all four buffers, and buffers beside their tiles
+  would stand up to about 440 um apart. The stall loop, the tile's RTL and
+  its FIFO assertions are unchanged.
+- Layout: setup repair keeps 75 ps in hand at the top and 20 ps in the
+  tile, since the split reading takes up to 73 ps from a path's 1x slack
+  on the top's long runs. After global routing, a recovery pass returns
+  every SLVT cell that keeps the same margin to RVT or LVT, with the tile's
+  link registers and their cones left alone, and hold is repaired after
+  it (``flow/vt_recover.tcl``).
+- Hold in the split reading fails where a capturing leaf parts from the
+  launching one high in the tree. The input buffers' entries, the scan
+  inputs and the tile's link inputs keep hold margin of their own, and the
+  top's hold margin is 16 ps (runs/speed_1.rst).
+- The tile's link budgets follow the top's measured side of each port
+  group plus 20 ps (Timing budgets above), and every tile revision was
+  timed flat as well as alone.
+
+Useful skew is not used beyond what the tree builder and the repair give
+within the 100 ps skew target. The SRAM powers of the requirement, given
+at 1.1 GHz with an access every cycle, are scaled by 1.2/1.1 (256x32
+2.73 mW, 256x64 and 128x64 4.36 mW, 256x128 6.55 mW), and ``macro_mw``
+follows from them.
