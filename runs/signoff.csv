@@ -53,7 +53,7 @@ mbist_top,exceptions,9
 mbist_top,hold_slack_ns,0.015043
 mbist_top,max_delays_ns,0.833
 mbist_top,period_ns,0.833
-mbist_top,power_mw,51.4014
+mbist_top,power_mw,167.368
 mbist_top,setup_slack_ns,0.084453
 mbist_top,synth_cells,21489
 mbist_top,timed_endpoints,49886
