@@ -45,8 +45,13 @@ into the chip in place of 2.1:
 - The SRAMs' power scales by 1.2/1.1 with the clock, so the virus power
   and the drop of both levels rise (figures in `Power`_).
 - One target stays open: the coupling bound's split reading misses by
-  27.4 ps on the config master's read-back runs at the top (see the
-  README).
+  18.3 ps of setup on eight long read-back and capture runs at the top
+  (see the README).
+
+The clock, power and drop figures below are those of 3.0 (``closure_1``).
+Figures elsewhere on this page that name a 2.0 run (``make_signoff_5``,
+``signoff_top_6``) describe floorplan, pins and grid, which 3.0 keeps, or
+were not measured again for 3.0.
 
 Release 2.1
 -----------
@@ -408,20 +413,20 @@ net, and the current of a single bump was not analysed.
      - Mean per bump
      - Run
    * - virus
-     - 151.9 mW
-     - 217.0 mA
-     - 12.1 mA
-     - ``signoff_top_6``
+     - 167.4 mW
+     - 239.1 mA
+     - 13.3 mA
+     - ``closure_1``
    * - 1.25 times the virus
-     - 189.9 mW
-     - 271.2 mA
-     - 15.1 mA
-     - ``signoff_top_6``
+     - 209.3 mW
+     - 298.9 mA
+     - 16.6 mA
+     - ``closure_1``
 
-Of the 151.9 mW, the four tiles draw 105.0 mW (26.26 mW each,
-``make_signoff_5``), the capture SRAMs 24.7 mW and the top's logic and
-clock 22.2 mW. The SRAMs together account for 85.2 mW, which is an
-estimate (see `Estimates and gaps`_).
+Of the 167.4 mW, the four tiles draw 116.0 mW (28.99 mW each,
+``closure_1``), and the top's capture SRAMs, logic and clock the rest. The
+SRAMs' power is the requirement's at 1.1 GHz scaled by 1.2/1.1 for
+833 ps, which is an estimate (see `Estimates and gaps`_).
 
 The requirement allows 3% static drop per rail in the block's drop map at
 1.25 times the virus power, and the limit is shared between the levels,
@@ -440,20 +445,20 @@ load, so the figures at 1.25 times are sign-off's scaled by 1.25
      - Share at 1.25 times
      - Run
    * - ``mbist_tile``, from its M6 pins
-     - 0.270%, 0.262%
-     - 0.337%, 0.327%
+     - 0.295%, 0.286%
+     - 0.369%, 0.358%
      - 0.75%
-     - ``make_signoff_5``
+     - ``closure_1``
    * - ``mbist_top``, from the bumps
-     - 1.516%, 1.586%
-     - 1.896%, 1.983%
+     - 1.674%, 1.751%
+     - 2.093%, 2.189%
      - 2.25%
-     - ``signoff_top_6``
+     - ``closure_1``
    * - both levels summed
-     - 1.786%, 1.848%
-     - 2.233%, 2.310% (15.6 mV, 16.2 mV)
+     - 1.969%, 2.037%
+     - 2.461%, 2.547%
      - 3%
-     - ``make_signoff_5``, ``signoff_top_6``
+     - ``closure_1``
 
 The block's drop is counted from ideal supplies at the bump feed points.
 What the block presents to the chip is the static drop of both levels
