@@ -168,13 +168,16 @@ spacing of the missed runs alone (``trial_6``), and 40 ps more setup
 margin at the read-back registers through the repair (``trial_10``, worse
 at -34.0 ps). A margin of 100 ps everywhere left the repair 233.9 ps short
 (``trial_8``). These runs lose up to 106 ps from 1x to split, and the repair
-meets them at 1x with 75 ps. ``trial_9`` is the released layout: setup
-+74.1 ps flat at 1x and +5.2 ps at twice the coupling, hold met in every
-reading, and the split reading -27.4 ps on six endpoints of ``func``
+meets them at 1x with 75 ps. ``trial_9`` read setup +74.1 ps flat at 1x
+and +5.2 ps at twice the coupling, hold met in every reading, and the
+split reading -27.4 ps on six endpoints of ``func``
 (``u_config_master.tile_rdata[117]`` to
-``u_config_master.response_data[21]``). The miss stands in
-signoff/pending as two rows that ``make crosstalk-bound`` reads, and
-the README lists it.
+``u_config_master.response_data[21]``). Its top then failed sign-off's
+electrical check (an input port without its buffer, and slews on the scan
+enable tree), and the layout with those two fixes is the released one
+(``closure_1``): split -18.3 ps on eight endpoints, bound +19.0 ps, hold
+in the split reading +0.8 ps. The miss stands in signoff/pending as two
+rows that ``make crosstalk-bound`` reads, and the README lists it.
 
 IR drop on the first routed trial
 ---------------------------------
