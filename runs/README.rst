@@ -67,6 +67,10 @@ Run                      Level       Stage reached       WNS (ps)  TNS (ps)  Hol
 `release_5`_             both        release 2.1, PASS   +88.4     0         +7.1       0 tracks  0    4,968, 58.1%
 `gap_1`_                 both        2.1 at 833 ps       +0.1      0         +7.1       n/a       n/a  4,968, 58.1%
 `release_rebuild_2`_     both        lock of 2.0, 2.1    n/a       n/a       n/a        n/a       n/a  n/a
+`rtl_speed_1`_           mbist_top   RTL, synthesis      n/a       n/a       n/a        n/a       n/a  n/a
+`speed_1`_               both        GDS, 10 trials      +78.5     0         +15.2      0 tracks  0    n/a
+`closure_1`_             both        sign-off, record    +84.5     0         +15.0      0 tracks  0    5,277, 58.5%
+`release_6`_             both        release 3.0         +84.5     0         +15.0      0 tracks  0    5,277, 58.5%
 =======================  ==========  ==================  ========  ========  =========  ========  ===  =======================
 
 .. _tile_place_1: tile_place_1.rst
@@ -119,3 +123,7 @@ Run                      Level       Stage reached       WNS (ps)  TNS (ps)  Hol
 .. _release_5: release_5.rst
 .. _gap_1: gap_1.rst
 .. _release_rebuild_2: release_rebuild_2.rst
+.. _rtl_speed_1: rtl_speed_1.rst
+.. _speed_1: speed_1.rst
+.. _closure_1: closure_1.rst
+.. _release_6: release_6.rst
