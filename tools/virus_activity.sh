@@ -17,7 +17,7 @@ done
 # Two states would hide an unknown that reaches a power pin, so the run
 # keeps four, as sign-off's gate-level runs do.
 run=(${SIM_CMD:-poppy sim} -nospecify --threads "${THREADS:-4}" --seed 1 -f "$work/cells/cells.f" "$@"
-  --top mbist_tb +test=virus_workload +period_ns="${PERIOD_NS:-0.909}")
+  --top mbist_tb +test=virus_workload +period_ns="${PERIOD_NS:-0.833}")
 
 # Whole run: it must pass, and it prints the window
 status=0
@@ -45,4 +45,4 @@ if [ $status -ne 0 ] || [ ! -s "$saif" ] || ! grep -q "^HANDOFF WINDOW $((from *
   echo "FAIL: activity of the virus window (exit $status), see $work/window.log"
   exit 1
 fi
-echo "virus window $from to $to ns at ${PERIOD_NS:-0.909} ns, $(du -h "$saif" | cut -f1) in $saif"
+echo "virus window $from to $to ns at ${PERIOD_NS:-0.833} ns, $(du -h "$saif" | cut -f1) in $saif"
