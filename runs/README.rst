@@ -70,6 +70,7 @@ Run                      Level       Stage reached       WNS (ps)  TNS (ps)  Hol
 `rtl_speed_1`_           mbist_top   RTL, synthesis      n/a       n/a       n/a        n/a       n/a  n/a
 `speed_1`_               both        GDS, 10 trials      +78.5     0         +15.2      0 tracks  0    n/a
 `closure_1`_             both        sign-off, record    +84.5     0         +15.0      0 tracks  0    5,277, 58.5%
+`release_6`_             both        release 3.0, PASS   +84.5     0         +15.0      0 tracks  0    5,277, 58.5%
 =======================  ==========  ==================  ========  ========  =========  ========  ===  =======================
 
 .. _tile_place_1: tile_place_1.rst
@@ -125,3 +126,4 @@ Run                      Level       Stage reached       WNS (ps)  TNS (ps)  Hol
 .. _rtl_speed_1: rtl_speed_1.rst
 .. _speed_1: speed_1.rst
 .. _closure_1: closure_1.rst
+.. _release_6: release_6.rst
