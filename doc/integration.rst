@@ -342,9 +342,8 @@ scan pins. The design has full scan with ``SDFH`` flip-flops, whose output
 is inverted, so a bit leaves a chain inverted once for each flip-flop.
 No chain crosses a clock domain or a level, so there are no lockup latches.
 The eight flip-flops of the reset synchronizers are not on a chain. The
-lengths below come from ``make eco-scan-sim``, which shifted every chain of
-both levels on the layouts of ``eco_2``; ECO 2's register made chain 17 one
-flip-flop longer than in 2.0.
+lengths below come from ``make scan-sim``, which shifted every chain of
+both levels on the layouts of 3.0 (``release_6``); they equal 2.1's.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -486,10 +485,8 @@ it. The tile comes as LEF abstract, Liberty at the slow, typical and fast
 corners, netlist, SPEF, SDC of each mode and GDS. The top comes as GDS
 with the tiles merged, LEF abstract, netlist, SPEF and SDC of each mode.
 The virus activity over the power window and the IR maps come with them.
-The tile's Liberty views agree with the flat tile within 0.44 ps at every
-port group (``make handoff`` in ``release_5``, which allows 2 ps). For 2.1
-the top's GDS, netlist and SPEF are those of the ECO'd top
-(build/mbist_top_eco2), and the rest are as in 2.0.
+The tile's Liberty views agree with the flat tile within 0.42 ps at every
+port group (``make handoff`` in ``release_6``, which allows 2 ps).
 No timing model of the top is written, so the chip times the block flat
 from its netlists and SPEF, as ``make flat-timing`` does for both levels.
 The GDS holds no SRAM layout, because the fakeram macros are black boxes
