@@ -1,10 +1,15 @@
 #!/bin/bash
-# Lays out a released tag beside a lock folder of its day:
-#   DIR/shared/lock/{signoff/*.limits.toml, tb/...} from the tag, and DIR/TAG a clone at the tag.
+# A released tag in a clone of its own, and the lock folder of its day
+# Usage: release_lock.sh TAG CLONE LOCK, from the repository. LOCK gets the tag's two limits files
+# and its bench, and must stand where sign-off looks for the lock beside CLONE.
 set -euo pipefail
-tag=$1; dir=$2; repo=${3:-$(git rev-parse --show-toplevel)}
-mkdir -p "$dir/shared/lock"
+tag=$1
+clone=$2
+lock=$3
+repo=$(git rev-parse --show-toplevel)
+
+mkdir -p "$lock"
 git -C "$repo" archive "$tag" signoff/mbist_tile.limits.toml signoff/mbist_top.limits.toml \
-  tb/mbist_tb.sv tb/mbist_ref_pkg.sv tb/sram_fault_pkg.sv tb/cells | tar -x -C "$dir/shared/lock"
-git clone -q "$repo" "$dir/$tag"
-git -C "$dir/$tag" checkout -q "$tag"
+  tb/mbist_tb.sv tb/mbist_ref_pkg.sv tb/sram_fault_pkg.sv tb/cells | tar -x -C "$lock"
+git clone -q "$repo" "$clone"
+git -C "$clone" checkout -q "$tag"

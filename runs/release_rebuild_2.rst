@@ -7,10 +7,11 @@ of 2.1 (the 2.0 bench with ECO 2's checks). Neither matches what 2.0 and
 their tb/ is the 2.0 bench, since ECO 2's bench changes stood as a patch
 in eco/. So each is rebuilt in a fresh clone of its tag beside a lock
 folder of its own, holding that tag's two limits files and its tb/.
-flow/release_lock.sh lays the two out from a tag::
+flow/release_lock.sh lays the two out from a tag, with the lock folder
+placed where sign-off looks for it beside the clone::
 
-    flow/release_lock.sh v2.1 /work/lock21      # /work/lock21/shared/lock and /work/lock21/v2.1
-    cd /work/lock21/v2.1 && signoff lock
+    flow/release_lock.sh v2.1 <dir>/v2.1 <the lock folder beside <dir>/v2.1>
+    cd <dir>/v2.1 && signoff lock
 
 Run on this machine from commit ``2eff804``, for both tags::
 
@@ -21,8 +22,8 @@ Run on this machine from commit ``2eff804``, for both tags::
 
 The eight locked files are the two limits files and tb/mbist_tb.sv,
 tb/mbist_ref_pkg.sv, tb/sram_fault_pkg.sv and the bench's three cell
-models. The folder that the script lays out is named ``shared`` because
-sign-off looks for ``../shared/lock`` from the checkout's root.
+models. The script was since given the lock folder as an argument, and
+``signoff lock`` passed again for ``v2.1`` with it at commit ``ac6c22a``.
 
 Rebuild
 -------
