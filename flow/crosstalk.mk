@@ -18,7 +18,7 @@ XTALK_FOCUS_TO = g_input\[[0-3]\]\.u_input_buffer\..*
 # and an earlier run's results to set the figures against
 XTALK_JUDGED ?= bound split
 XTALK_BEFORE ?=
-# Open items of the judged readings (crosstalk-bound:SCOPE:READING rows)
+# Open items of the judged readings (crosstalk-bound.SCOPE.READING rows)
 XTALK_PENDING ?= signoff/pending
 
 # Nets ranked by their share of coupling, among those of at least this

@@ -110,7 +110,7 @@ def main():
     parser.add_argument("--judge", default="bound split", help="readings that fail the run: bound, split")
     parser.add_argument("--before", help="folder of an earlier run, to compare each reading with")
     parser.add_argument("--table-out")
-    parser.add_argument("--pending", help="list of open items; crosstalk-bound:SCOPE:READING rows keep a judged "
+    parser.add_argument("--pending", help="list of open items; crosstalk-bound.SCOPE.READING rows keep a judged "
                         "reading open instead of failed")
     args = parser.parse_args()
     folder = Path(args.folder)
@@ -187,14 +187,15 @@ def main():
     if args.table_out:
         Path(args.table_out).write_text(text)
 
-    # Open items: a row "crosstalk-bound:SCOPE:READING reason" keeps that
+    # Open items: a row "crosstalk-bound.SCOPE.READING reason" keeps that
     # judged reading open in every mode, and a row with nothing under it
-    # fails, as sign-off treats its own pending rows.
+    # fails, as sign-off treats its own pending rows. The key has no colon,
+    # since keys with one are sign-off's own (NAME:CHECK:ITEM).
     pending = {}
     if args.pending:
         for line in Path(args.pending).read_text().splitlines():
             fields = line.split(None, 1)
-            if fields and fields[0].startswith("crosstalk-bound:"):
+            if fields and fields[0].startswith("crosstalk-bound."):
                 pending[fields[0]] = fields[1] if len(fields) > 1 else ""
     used = set()
     broken = []
@@ -205,7 +206,7 @@ def main():
                 if reading in row and row[reading]["slack"] < 0.0:
                     text = (f"{scope}_{mode} {TITLES[reading]}: {row[reading]['slack']:.1f} ps, "
                             f"{row[reading]['failing']} endpoints, {row[reading]['path']}")
-                    key = f"crosstalk-bound:{scope}:{reading}"
+                    key = f"crosstalk-bound.{scope}.{reading}"
                     if key in pending:
                         used.add(key)
                         opened.append(text)
