@@ -323,6 +323,26 @@ top-rtl-equiv-case: $(TILE_VIEWS_DIR)/mbist_tile_slow.lib
 	if [ $$status -eq 1 ]; then echo "the equivalence check found the changed arbiter, as it should"; \
 	else echo "the equivalence check gave exit $$status on the bad case, not 1"; exit 1; fi
 
+# A capture bank's full flag from the carry of its pointer, proved equal to release 3.0's flag
+# at every cycle by top-rtl-equiv with RTL_BASE=8837ad3 (the commit that made the change). The
+# check must find a difference in a copy whose flag is set from the pointer's next value, which
+# is 0x00 in the cycle after START as well, and only "not equivalent" (exit 1) counts.
+FULL_EQUIV_CASE_DIR := $(BUILD)/full_equiv_case
+.PHONY: top-full-equiv-case
+top-full-equiv-case: RTL_BASE = 8837ad3
+top-full-equiv-case: $(TILE_VIEWS_DIR)/mbist_tile_slow.lib
+	@rm -rf $(FULL_EQUIV_CASE_DIR)/tree
+	@mkdir -p $(FULL_EQUIV_CASE_DIR)/tree/flow
+	@cp -r rtl $(FULL_EQUIV_CASE_DIR)/tree/
+	@cp -r $(FLOW_SRC)/mbist_top $(FULL_EQUIV_CASE_DIR)/tree/flow/
+	@sed -i 's/end else if (accept \&\& pointer_carry \&\& !wrap_mode) begin/end else if (!wrap_mode \&\& (accept ? pointer_next : pointer) == 8'"'"'d0) begin/' \
+	  $(FULL_EQUIV_CASE_DIR)/tree/rtl/top/mbist_capture_bank.sv
+	@! cmp -s rtl/top/mbist_capture_bank.sv $(FULL_EQUIV_CASE_DIR)/tree/rtl/top/mbist_capture_bank.sv \
+	  || { echo "the bad case was not made"; exit 1; }
+	@status=0; $(call rtl_equiv,$(FULL_EQUIV_CASE_DIR)/tree,$(FULL_EQUIV_CASE_DIR)) || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "the equivalence check found the flag taken from the pointer's next value, as it should"; \
+	else echo "the equivalence check gave exit $$status on the bad flag, not 1"; exit 1; fi
+
 # Pictures of the routed levels, drawn by OpenROAD from the DEF
 # $(1) level, $(2) LEF files
 define save_image

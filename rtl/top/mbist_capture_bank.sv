@@ -35,21 +35,31 @@ module mbist_capture_bank (
     .read_data  (read_data)
   );
 
-  // Write pointer and flags
+  // Write pointer and flags. The pointer's increment carries out on the 256th write since
+  // START, and that carry sets full in stop mode or wrapped in wrap mode. Neither flag is taken
+  // from the pointer's next value, which is 0x00 after START as well.
+  logic [7:0] pointer_next;
+  logic       pointer_carry;
+
+  assign {pointer_carry, pointer_next} = {1'b0, pointer} + 9'd1;
+
   always_ff @(posedge clk) begin
     if (reset || clear) begin
       pointer <= 8'd0;
-      full    <= 1'b0;
       wrapped <= 1'b0;
     end else if (accept) begin
-      pointer <= pointer + 8'd1;
-      if (pointer == 8'hFF) begin
-        if (wrap_mode) begin
-          wrapped <= 1'b1;
-        end else begin
-          full <= 1'b1;
-        end
+      pointer <= pointer_next;
+      if (pointer_carry && wrap_mode) begin
+        wrapped <= 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || clear) begin
+      full <= 1'b0;
+    end else if (accept && pointer_carry && !wrap_mode) begin
+      full <= 1'b1;
     end
   end
 
