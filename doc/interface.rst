@@ -256,6 +256,16 @@ Top registers
 
 Counters are 32 bits, wrap at 2^32 and are cleared by ``START``.
 
+All top registers have one sample point. A ``READ`` of a top register
+returns every bit of it as it stood in the ``clk_bist`` cycle in which the
+command reaches the configuration master from the command crossing, for
+every register alike: the counters, their snapshots, ``TOP_STATUS``
+[8:0], ``CAPTURE_MODE`` and the pointers and flags of ``CAPTURE_POINTER``.
+Every bit passes through one read-back register at its source and the
+read mux's output register on its way to the answer, so the answer leaves
+the ``clk_bist`` side one ``clk_bist`` cycle later than in release 3.0,
+from the same sample point.
+
 .. list-table::
    :header-rows: 1
 

@@ -1,5 +1,7 @@
 // Capture bank: logs records from its merge buffer into a 256x128 SRAM at a write pointer,
-// and lends the SRAM to the unload reader while nothing is being captured
+// and lends the SRAM to the unload reader while nothing is being captured. The pointer and the
+// flags leave the bank only as read-back copies registered here, one cycle behind, so that
+// full and the pointer drive only the bank's own logic.
 module mbist_capture_bank (
   input  logic         clk,
   input  logic         reset,
@@ -10,13 +12,16 @@ module mbist_capture_bank (
   input  logic         read_enable,
   input  logic [7:0]   read_address,
   output logic [127:0] read_data,
-  output logic [7:0]   pointer,
-  output logic         full,
-  output logic         wrapped,
+  output logic [7:0]   readback_pointer,
+  output logic         readback_full,
+  output logic         readback_wrapped,
   output logic         write_event,
   output logic         drop_event
 );
 
+  logic [7:0] pointer;
+  logic       full;
+  logic       wrapped;
   logic       accept;
   logic       drop;
   logic [7:0] address;
@@ -61,6 +66,13 @@ module mbist_capture_bank (
     end else if (accept && pointer_carry && !wrap_mode) begin
       full <= 1'b1;
     end
+  end
+
+  // Read-back copies
+  always_ff @(posedge clk) begin
+    readback_pointer <= pointer;
+    readback_full    <= full;
+    readback_wrapped <= wrapped;
   end
 
   always_ff @(posedge clk) begin

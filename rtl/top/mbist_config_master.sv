@@ -2,7 +2,8 @@
 // tile register accesses over the cfg bus, top register accesses, START, STOP, SNAPSHOT and the
 // launch of an unload, and answers with a status and read data. The tiles' answers are
 // registered as they arrive, and tile read data is taken one cycle after the tile raises
-// cfg_rvalid. Commands that would disturb a capture answer BUSY.
+// cfg_rvalid. A top register read answers two cycles after the command, since the read mux's
+// sources and its output are each a register. Commands that would disturb a capture answer BUSY.
 module mbist_config_master (
   input  logic              clk,
   input  logic              reset,
@@ -36,7 +37,8 @@ module mbist_config_master (
   typedef enum logic [1:0] {
     IDLE,
     TILE_READ,
-    TOP_READ
+    TOP_READ,
+    TOP_ANSWER
   } state_t;
 
   state_t state;
@@ -206,7 +208,13 @@ module mbist_config_master (
           end
         end
 
+        // The read mux's output register takes the read-back stage's values of the command's
+        // cycle on this edge
         TOP_READ: begin
+          state <= TOP_ANSWER;
+        end
+
+        TOP_ANSWER: begin
           response_valid <= 1'b1;
           response_data  <= register_data;
           state          <= IDLE;

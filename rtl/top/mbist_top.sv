@@ -307,9 +307,9 @@ module mbist_top (
     .read_enable  (unload_read_enable[0]),
     .read_address (unload_read_address),
     .read_data    (capture_read_data[0]),
-    .pointer      (capture_pointer[0]),
-    .full         (capture_full[0]),
-    .wrapped      (capture_wrapped[0]),
+    .readback_pointer (capture_pointer[0]),
+    .readback_full    (capture_full[0]),
+    .readback_wrapped (capture_wrapped[0]),
     .write_event  (write_event[0]),
     .drop_event   (drop_event[0])
   );
@@ -324,9 +324,9 @@ module mbist_top (
     .read_enable  (unload_read_enable[1]),
     .read_address (unload_read_address),
     .read_data    (capture_read_data[1]),
-    .pointer      (capture_pointer[1]),
-    .full         (capture_full[1]),
-    .wrapped      (capture_wrapped[1]),
+    .readback_pointer (capture_pointer[1]),
+    .readback_full    (capture_full[1]),
+    .readback_wrapped (capture_wrapped[1]),
     .write_event  (write_event[1]),
     .drop_event   (drop_event[1])
   );
@@ -341,9 +341,9 @@ module mbist_top (
     .read_enable  (unload_read_enable[2]),
     .read_address (unload_read_address),
     .read_data    (capture_read_data[2]),
-    .pointer      (capture_pointer[2]),
-    .full         (capture_full[2]),
-    .wrapped      (capture_wrapped[2]),
+    .readback_pointer (capture_pointer[2]),
+    .readback_full    (capture_full[2]),
+    .readback_wrapped (capture_wrapped[2]),
     .write_event  (write_event[2]),
     .drop_event   (drop_event[2])
   );
@@ -358,9 +358,9 @@ module mbist_top (
     .read_enable  (unload_read_enable[3]),
     .read_address (unload_read_address),
     .read_data    (capture_read_data[3]),
-    .pointer      (capture_pointer[3]),
-    .full         (capture_full[3]),
-    .wrapped      (capture_wrapped[3]),
+    .readback_pointer (capture_pointer[3]),
+    .readback_full    (capture_full[3]),
+    .readback_wrapped (capture_wrapped[3]),
     .write_event  (write_event[3]),
     .drop_event   (drop_event[3])
   );
@@ -395,9 +395,9 @@ module mbist_top (
     .hit_event            (hit_event),
     .write_event          (write_event),
     .drop_event           (drop_event),
-    .pointer              (capture_pointer),
-    .full                 (capture_full),
-    .wrapped              (capture_wrapped)
+    .readback_pointer     (capture_pointer),
+    .readback_full        (capture_full),
+    .readback_wrapped     (capture_wrapped)
   );
 
   // Configuration master

@@ -2,6 +2,13 @@
 // Capturing starts with an accepted START. Once the start has settled for eight cycles and the
 // record path is seen empty, the merge buffers are flushed, and capturing ends when they are
 // empty. Event inputs arrive from registers one cycle after the event.
+//
+// Read-back stage: every source of the read mux is one register behind the state it shows, so
+// that a read returns every bit of every register as it stood on one edge, and the runs from
+// the sources into the read mux start at registers that drive nothing else. The capture banks
+// register their pointer and flags beside them (read-back copies), the status bits are
+// registered here, and the counters, their snapshots and drop_seen run one cycle behind, since
+// their steps, clear and snapshot strobe pass one register before they reach them.
 module mbist_top_registers (
   input  logic        clk,
   input  logic        reset,
@@ -25,9 +32,9 @@ module mbist_top_registers (
   input  logic [3:0]  hit_event,
   input  logic [3:0]  write_event,
   input  logic [3:0]  drop_event,
-  input  logic [3:0][7:0] pointer,
-  input  logic [3:0]  full,
-  input  logic [3:0]  wrapped
+  input  logic [3:0][7:0] readback_pointer,
+  input  logic [3:0]  readback_full,
+  input  logic [3:0]  readback_wrapped
 );
 
   import mbist_pkg::*;
@@ -88,7 +95,35 @@ module mbist_top_registers (
     end
   end
 
-  // Counters, in the order of their register numbers from CAPTURE_DROPS
+  // Read-back stage of the status bits and of the counters' inputs. capturing_seen is both the
+  // status bit and RUN_CYCLES' step, one cycle behind capturing as the other counters' steps
+  // are behind theirs.
+  logic        capturing_seen;
+  logic        flushing_seen;
+  logic        wrap_mode_seen;
+  logic [3:0]  tile_busy_read;
+  logic [11:0] bank_event_delayed;
+  logic        all_occupied_delayed;
+  logic [3:0]  full_event_delayed;
+  logic [3:0]  hit_event_delayed;
+  logic        clear_delayed;
+  logic        snapshot_delayed;
+
+  always_ff @(posedge clk) begin
+    capturing_seen       <= capturing;
+    flushing_seen        <= flushing;
+    wrap_mode_seen       <= wrap_mode;
+    tile_busy_read       <= tile_busy_seen;
+    bank_event_delayed   <= {beat_seen, write_event, drop_event};
+    all_occupied_delayed <= all_occupied_seen;
+    full_event_delayed   <= full_event;
+    hit_event_delayed    <= hit_event;
+    clear_delayed        <= reset | start;
+    snapshot_delayed     <= snapshot;
+  end
+
+  // Counters, in the order of their register numbers from CAPTURE_DROPS. Each counts its
+  // delayed step and is cleared by the delayed clear, so it is one cycle behind.
   logic [15:0][31:0] counter;
   logic [11:0]       bank_event;
   logic [11:0]       bank_held_step;
@@ -96,11 +131,13 @@ module mbist_top_registers (
   logic [2:0]        full_records_step;
   logic [2:0]        merge_hits_step;
 
-  assign bank_event = {beat_seen, write_event, drop_event};
-  assign clear      = reset | start;
+  assign bank_event = bank_event_delayed;
+  assign clear      = clear_delayed;
 
-  assign full_records_step = 3'(full_event[0]) + 3'(full_event[1]) + 3'(full_event[2]) + 3'(full_event[3]);
-  assign merge_hits_step   = 3'(hit_event[0]) + 3'(hit_event[1]) + 3'(hit_event[2]) + 3'(hit_event[3]);
+  assign full_records_step = 3'(full_event_delayed[0]) + 3'(full_event_delayed[1]) + 3'(full_event_delayed[2])
+                           + 3'(full_event_delayed[3]);
+  assign merge_hits_step   = 3'(hit_event_delayed[0]) + 3'(hit_event_delayed[1]) + 3'(hit_event_delayed[2])
+                           + 3'(hit_event_delayed[3]);
 
   for (genvar index = 0; index < 12; index++) begin : g_bank_counter
     mbist_counter #(
@@ -119,7 +156,7 @@ module mbist_top_registers (
   ) u_full_cycles (
     .clk       (clk),
     .clear     (clear),
-    .step      (all_occupied_seen),
+    .step      (all_occupied_delayed),
     .count     (counter[12]),
     .held_step ()
   );
@@ -139,7 +176,7 @@ module mbist_top_registers (
   ) u_run_cycles (
     .clk       (clk),
     .clear     (clear),
-    .step      (capturing),
+    .step      (capturing_seen),
     .count     (counter[14]),
     .held_step ()
   );
@@ -155,7 +192,8 @@ module mbist_top_registers (
   );
 
   // Drop seen. It is set from the held steps of the CAPTURE_DROPS counters, so it rises on the
-  // edge on which they count, and a clear in the same cycle wins, as it does for them.
+  // edge on which they count, and a clear in the same cycle wins, as it does for them. It takes
+  // their delayed clear, so it is one cycle behind with them.
   logic drop_seen;
 
   always_ff @(posedge clk) begin
@@ -166,13 +204,14 @@ module mbist_top_registers (
     end
   end
 
-  // Snapshots of CAPTURE_WRITES to MERGE_HITS
+  // Snapshots of CAPTURE_WRITES to MERGE_HITS, taken on the delayed strobe from the counters,
+  // which are one cycle behind as well
   logic [11:0][31:0] snapshot_copy;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       snapshot_copy <= '0;
-    end else if (snapshot) begin
+    end else if (snapshot_delayed) begin
       for (int index = 0; index < 12; index++) begin
         snapshot_copy[index] <= counter[4 + index];
       end
@@ -185,11 +224,12 @@ module mbist_top_registers (
   always_comb begin
     read_value = 32'd0;
     if (read_address == TOP_STATUS) begin
-      read_value = {23'd0, drop_seen, tile_busy_seen, |wrapped, |full, flushing, capturing};
+      read_value = {23'd0, drop_seen, tile_busy_read, |readback_wrapped, |readback_full, flushing_seen, capturing_seen};
     end else if (read_address == TOP_CAPTURE_MODE) begin
-      read_value = {31'd0, wrap_mode};
+      read_value = {31'd0, wrap_mode_seen};
     end else if (read_address[7:2] == TOP_CAPTURE_POINTER[7:2]) begin
-      read_value = {22'd0, wrapped[read_address[1:0]], full[read_address[1:0]], pointer[read_address[1:0]]};
+      read_value = {22'd0, readback_wrapped[read_address[1:0]], readback_full[read_address[1:0]],
+                    readback_pointer[read_address[1:0]]};
     end else if (read_address >= TOP_CAPTURE_DROPS && read_address <= TOP_MERGE_HITS) begin
       read_value = counter[4'(read_address - TOP_CAPTURE_DROPS)];
     end else begin
