@@ -248,6 +248,9 @@ Register addresses
 A broadcast write reaches all four tiles on the same ``clk_bist`` cycle. A
 read ignores bit 10. A read of an unused register number returns zero. A
 write to a read-only or unused register has no effect and answers ``OK``.
+A tile's read data and read valid pass a register where they enter the
+top and another in the configuration master, so a ``READ`` of a tile
+register answers one ``clk_bist`` cycle later than in release 3.0.
 Tile register 0 (``CONTROL``) is written only by ``START``, ``STOP`` and
 ``SNAPSHOT``, so a ``WRITE`` to it answers ``BAD``.
 

@@ -1,8 +1,8 @@
 // Configuration master on clk_bist. It carries out one command from the host crossing at a time:
 // tile register accesses over the cfg bus, top register accesses, START, STOP, SNAPSHOT and the
-// launch of an unload, and answers with a status and read data. The tiles' answers are
-// registered as they arrive, and tile read data is taken one cycle after the tile raises
-// cfg_rvalid. A top register read answers two cycles after the command, since the read mux's
+// launch of an unload, and answers with a status and read data. The tiles' answers come from
+// the registers where they enter the top and are registered here again, so tile read data is
+// taken two cycles after the tile raises cfg_rvalid. A top register read answers two cycles after the command, since the read mux's
 // sources and its output are each a register. Commands that would disturb a capture answer BUSY.
 module mbist_config_master (
   input  logic              clk,
@@ -68,8 +68,8 @@ module mbist_config_master (
   assign unload_count     = command_header[8:0];
 
   // Tile answers
-  // They cross from the tiles to the configuration master in a cycle of their own, because the
-  // far tile is some 500 um away.
+  // They cross from the registers at the tiles' ports to the configuration master in a cycle of
+  // their own, because the far tile is some 500 um away.
   logic [3:0][31:0] tile_rdata;
   logic [3:0]       tile_rvalid;
 

@@ -202,6 +202,33 @@ module mbist_top (
   // The top's own chains are stitched by the flow
   assign scan_out[19:16] = 4'b0000;
 
+  // Tile answers
+  // Each tile's read data and read valid enter the top through a register of their own, which
+  // the layout places by the tile's ports. The configuration master registers them again and
+  // ORs them after that, so the run across the south band is register to register.
+  logic [3:0][31:0] tile_answer_data;
+  logic [3:0]       tile_answer_valid;
+
+  for (genvar tile = 0; tile < 4; tile++) begin : g_answer
+    logic [31:0] data;
+    logic        valid;
+
+    always_ff @(posedge clk_bist) begin
+      data <= cfg_rdata[tile];
+    end
+
+    always_ff @(posedge clk_bist) begin
+      if (bist_crossing_reset) begin
+        valid <= 1'b0;
+      end else begin
+        valid <= cfg_rvalid[tile];
+      end
+    end
+
+    assign tile_answer_data[tile]  = data;
+    assign tile_answer_valid[tile] = valid;
+  end
+
   // Input buffers
   logic [3:0][3:0]   head_request;
   logic [3:0][127:0] head_record;
@@ -436,8 +463,8 @@ module mbist_top (
     .cfg_write        (cfg_write),
     .cfg_addr         (cfg_addr),
     .cfg_wdata        (cfg_wdata),
-    .cfg_rdata        (cfg_rdata),
-    .cfg_rvalid       (cfg_rvalid)
+    .cfg_rdata        (tile_answer_data),
+    .cfg_rvalid       (tile_answer_valid)
   );
 
   // Unload reader and FIFO
