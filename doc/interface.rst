@@ -453,7 +453,11 @@ into their snapshot registers. The tiles copy one cycle after the top.
 ``UNLOAD`` is refused with ``BUSY`` while capturing. Otherwise it reads
 ``count`` entries of the capture bank starting at ``first``, wrapping from
 255 to 0. An entry not written since the last ``START`` returns undefined
-data.
+data. Each word is read from the capture SRAM on its own and registered
+beside the SRAM before it enters the unload FIFO, one word at a time and
+only while the FIFO has room, so a word reaches the FIFO four ``clk_bist``
+cycles after its read is issued, one cycle later than in release 3.0. The
+order of the words is unchanged.
 
 Algorithms
 ----------

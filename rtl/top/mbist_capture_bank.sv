@@ -1,7 +1,9 @@
 // Capture bank: logs records from its merge buffer into a 256x128 SRAM at a write pointer,
 // and lends the SRAM to the unload reader while nothing is being captured. The pointer and the
 // flags leave the bank only as read-back copies registered here, one cycle behind, so that
-// full and the pointer drive only the bank's own logic.
+// full and the pointer drive only the bank's own logic. For an unload, the bank registers the
+// word of its read data that the unload reader selects, beside the SRAM, with a registered copy
+// of the select; the word is zero unless the reader selects this bank.
 module mbist_capture_bank (
   input  logic         clk,
   input  logic         reset,
@@ -11,7 +13,8 @@ module mbist_capture_bank (
   input  logic [127:0] write_record,
   input  logic         read_enable,
   input  logic [7:0]   read_address,
-  output logic [127:0] read_data,
+  input  logic [3:0]   read_select,
+  output logic [31:0]  read_word,
   output logic [7:0]   readback_pointer,
   output logic         readback_full,
   output logic         readback_wrapped,
@@ -19,6 +22,7 @@ module mbist_capture_bank (
   output logic         drop_event
 );
 
+  logic [127:0] read_data;
   logic [7:0] pointer;
   logic       full;
   logic       wrapped;
@@ -66,6 +70,23 @@ module mbist_capture_bank (
     end else if (accept && pointer_carry && !wrap_mode) begin
       full <= 1'b1;
     end
+  end
+
+  // Unload word. The reader's select does not change from a word's read to its write, so its
+  // copy here is in time for the SRAM's read data.
+  logic [3:0]  select_copy;
+  logic [31:0] word_next;
+
+  always_comb begin
+    word_next = '0;
+    for (int part = 0; part < 4; part++) begin
+      word_next = word_next | ({32{select_copy[part]}} & read_data[32 * part +: 32]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    select_copy <= read_select;
+    read_word   <= word_next;
   end
 
   // Read-back copies

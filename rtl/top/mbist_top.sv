@@ -269,7 +269,8 @@ module mbist_top (
   logic [3:0]        merge_pending;
   logic [3:0]        hit_event;
   logic [3:0]        full_event;
-  logic [3:0][127:0] capture_read_data;
+  logic [3:0][3:0]   unload_read_select;
+  logic [3:0][31:0]  capture_read_word;
   logic [3:0][7:0]   capture_pointer;
   logic [3:0]        capture_full;
   logic [3:0]        capture_wrapped;
@@ -333,7 +334,8 @@ module mbist_top (
     .write_record (merge_record[0]),
     .read_enable  (unload_read_enable[0]),
     .read_address (unload_read_address),
-    .read_data    (capture_read_data[0]),
+    .read_select  (unload_read_select[0]),
+    .read_word    (capture_read_word[0]),
     .readback_pointer (capture_pointer[0]),
     .readback_full    (capture_full[0]),
     .readback_wrapped (capture_wrapped[0]),
@@ -350,7 +352,8 @@ module mbist_top (
     .write_record (merge_record[1]),
     .read_enable  (unload_read_enable[1]),
     .read_address (unload_read_address),
-    .read_data    (capture_read_data[1]),
+    .read_select  (unload_read_select[1]),
+    .read_word    (capture_read_word[1]),
     .readback_pointer (capture_pointer[1]),
     .readback_full    (capture_full[1]),
     .readback_wrapped (capture_wrapped[1]),
@@ -367,7 +370,8 @@ module mbist_top (
     .write_record (merge_record[2]),
     .read_enable  (unload_read_enable[2]),
     .read_address (unload_read_address),
-    .read_data    (capture_read_data[2]),
+    .read_select  (unload_read_select[2]),
+    .read_word    (capture_read_word[2]),
     .readback_pointer (capture_pointer[2]),
     .readback_full    (capture_full[2]),
     .readback_wrapped (capture_wrapped[2]),
@@ -384,7 +388,8 @@ module mbist_top (
     .write_record (merge_record[3]),
     .read_enable  (unload_read_enable[3]),
     .read_address (unload_read_address),
-    .read_data    (capture_read_data[3]),
+    .read_select  (unload_read_select[3]),
+    .read_word    (capture_read_word[3]),
     .readback_pointer (capture_pointer[3]),
     .readback_full    (capture_full[3]),
     .readback_wrapped (capture_wrapped[3]),
@@ -484,7 +489,8 @@ module mbist_top (
     .count        (unload_count),
     .read_enable  (unload_read_enable),
     .read_address (unload_read_address),
-    .read_data    (capture_read_data),
+    .read_select  (unload_read_select),
+    .read_word    (capture_read_word),
     .fifo_full    (fifo_full),
     .fifo_write   (fifo_write),
     .fifo_data    (fifo_write_data)

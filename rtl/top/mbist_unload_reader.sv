@@ -1,7 +1,8 @@
 // Unload reader: reads a range of one capture bank and writes each record into the unload FIFO
 // as four words, most significant first. Every word is a read of its own, issued only when the
-// FIFO has room. We are the FIFO's only writer, so that room is still there when the data
-// arrives two cycles later, and the SRAM output never has to hold.
+// FIFO has room. The bank registers the selected word beside its SRAM, so the word arrives three
+// cycles after the read is issued. We are the FIFO's only writer and keep one word in flight,
+// so that room is still there when the word arrives, and the SRAM output never has to hold.
 module mbist_unload_reader (
   input  logic              clk,
   input  logic              reset,
@@ -11,16 +12,18 @@ module mbist_unload_reader (
   input  logic [8:0]        count,
   output logic [3:0]        read_enable,
   output logic [7:0]        read_address,
-  input  logic [3:0][127:0] read_data,
+  output logic [3:0][3:0]   read_select,
+  input  logic [3:0][31:0]  read_word,
   input  logic              fifo_full,
   output logic              fifo_write,
   output logic [31:0]       fifo_data
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     READ,
     WAIT,
+    LATCH,
     WRITE
   } state_t;
 
@@ -58,7 +61,13 @@ module mbist_unload_reader (
           end
         end
 
+        // The SRAM reads on the edge that ends WAIT, and the bank registers the selected word
+        // on the edge that ends LATCH
         WAIT: begin
+          state <= LATCH;
+        end
+
+        LATCH: begin
           state <= WRITE;
         end
 
@@ -81,14 +90,11 @@ module mbist_unload_reader (
     end
   end
 
-  // Word and bank select. Each bank's read data is first cut to the selected word, and that
-  // word is already zero unless the bank is selected, so the bank select is a plain OR. Only 32
-  // bits of each capture SRAM then travel to the FIFO, and each of the 16 selects drives 32
-  // gates. The words are kept nets, so that synthesis leaves that order in place.
-  logic [3:0]      bank_select;
-  logic [3:0]      word_select;
-  logic [3:0][3:0] select;
-  (* keep *) logic [3:0][31:0] bank_word;
+  // Word and bank select, sent to every bank while an unload runs. Each bank cuts its read data
+  // to the selected word beside its SRAM and registers it, zero unless the bank is selected, so
+  // the bank select here is a plain OR of the four registered words.
+  logic [3:0] bank_select;
+  logic [3:0] word_select;
 
   always_comb begin
     bank_select = 4'b0000;
@@ -96,19 +102,11 @@ module mbist_unload_reader (
     word_select = 4'b0000;
     word_select[word] = 1'b1;
     for (int source = 0; source < 4; source++) begin
-      select[source] = {4{bank_select[source]}} & word_select;
+      read_select[source] = (state != IDLE) ? ({4{bank_select[source]}} & word_select) : 4'b0000;
     end
   end
 
-  always_comb begin
-    for (int source = 0; source < 4; source++) begin
-      bank_word[source] = '0;
-      for (int part = 0; part < 4; part++) begin
-        bank_word[source] = bank_word[source] | ({32{select[source][part]}} & read_data[source][32 * part +: 32]);
-      end
-    end
-    fifo_data = bank_word[0] | bank_word[1] | bank_word[2] | bank_word[3];
-  end
+  assign fifo_data = read_word[0] | read_word[1] | read_word[2] | read_word[3];
 
   assign fifo_write = (state == WRITE);
 
