@@ -38,6 +38,7 @@ help:
 	@echo "make spare-check the spare cell clusters of both routed levels"
 	@echo "make hold-causes the hold buffers of a level by cause (HOLD_DIR)"
 	@echo "make alive-proof the command crossing's alive flag, proved (outside CI)"
+	@echo "make full-flag-proof  a capture bank's full flag against release 3.0's, proved (outside CI)"
 
 # Continuous integration
 ci: ci-function ci-flow ci-equiv ci-early ci-floorplan
@@ -88,7 +89,8 @@ signoff:
 	exit $$status
 
 # The project's checks on the routed levels
-PROJECT_CHECKS := clock-check flat-timing tile-exposure scan-sim xcheck targets crosstalk-bound spare-check
+PROJECT_CHECKS := clock-check flat-timing tile-exposure scan-sim xcheck targets crosstalk-bound spare-check \
+  full-flag-proof
 
 .PHONY: project-checks
 project-checks:

@@ -126,3 +126,36 @@ alive-proof:
 	@cd tests/formal && ! sby -f --prefix $(FORMAL_DIR)/alive alive.sby slow > $(FORMAL_DIR)/slow.log 2>&1
 	@grep -q "DONE (FAIL" $(FORMAL_DIR)/slow.log || { echo "the alive proof did not fail with three clk_bist edges"; exit 1; }
 	@echo "alive proof, task slow: fails, as it should with three clk_bist edges a clk_host period"
+
+# A capture bank's full flag, proved equal to release 3.0's at every cycle
+# (full_harness.sv): the read-back copies equal 3.0's flags and pointer one
+# cycle behind, from reset on, by induction. The same proof must fail on a
+# copy whose flag is taken from the pointer's next value, which is 0x00 in
+# the cycle after START as well, and only that fail counts.
+FULL_FLAG_RELEASE := 8837ad3
+FULL_FLAG_DIR := $(FORMAL_DIR)/full_flag
+
+.PHONY: full-flag-proof
+full-flag-proof:
+	@rm -rf $(FULL_FLAG_DIR) && mkdir -p $(FULL_FLAG_DIR)/src
+	@git show $(FULL_FLAG_RELEASE):rtl/top/mbist_capture_bank.sv \
+	  | sed 's/^module mbist_capture_bank (/module mbist_capture_bank_released (/' > $(FULL_FLAG_DIR)/src/bank_released.sv
+	@grep -q "^module mbist_capture_bank_released (" $(FULL_FLAG_DIR)/src/bank_released.sv \
+	  || { echo "FAIL: release $(FULL_FLAG_RELEASE)'s bank was not laid out"; exit 1; }
+	@cp rtl/top/mbist_capture_bank.sv $(FULL_FLAG_DIR)/src/bank.sv
+	@sed 's/end else if (accept \&\& pointer_carry \&\& !wrap_mode) begin/end else if (!wrap_mode \&\& (accept ? pointer_next : pointer) == 8'"'"'d0) begin/' \
+	  rtl/top/mbist_capture_bank.sv > $(FULL_FLAG_DIR)/src/bank_next_value.sv
+	@! cmp -s rtl/top/mbist_capture_bank.sv $(FULL_FLAG_DIR)/src/bank_next_value.sv \
+	  || { echo "FAIL: the bad flag was not made"; exit 1; }
+	@printf '%s\n' '// SRAM with free read data, for the proof' 'module mbist_sram_256x128 (' \
+	  '  input logic clk, input logic enable, input logic write, input logic [7:0] address,' \
+	  '  input logic [127:0] write_data, output logic [127:0] read_data);' 'endmodule' \
+	  > $(FULL_FLAG_DIR)/src/mbist_sram_256x128.sv
+	@cp tests/formal/full_flag.sby tests/formal/full_harness.sv $(FULL_FLAG_DIR)/
+	@cd $(FULL_FLAG_DIR) && sby -f full_flag.sby flag > flag.log 2>&1; \
+	  grep -q "DONE (PASS" flag.log || { echo "FAIL full flag proof"; tail -5 flag.log; exit 1; }
+	@echo "full flag proof: the flag equals release $(FULL_FLAG_RELEASE)'s at every cycle"
+	@cd $(FULL_FLAG_DIR) && ! sby -f full_flag.sby next_value > next_value.log 2>&1
+	@grep -q "DONE (FAIL" $(FULL_FLAG_DIR)/next_value.log \
+	  || { echo "the full flag proof did not fail on the flag from the pointer's next value"; exit 1; }
+	@echo "full flag proof, flag from the pointer's next value: fails, as it should"

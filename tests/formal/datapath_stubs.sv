@@ -83,10 +83,11 @@ module mbist_capture_bank (
   input  logic [127:0] write_record,
   input  logic         read_enable,
   input  logic [7:0]   read_address,
-  output logic [127:0] read_data,
-  output logic [7:0]   pointer,
-  output logic         full,
-  output logic         wrapped,
+  input  logic [3:0]   read_select,
+  output logic [31:0]  read_word,
+  output logic [7:0]   readback_pointer,
+  output logic         readback_full,
+  output logic         readback_wrapped,
   output logic         write_event,
   output logic         drop_event
 );
@@ -115,9 +116,9 @@ module mbist_top_registers (
   input  logic [3:0]  hit_event,
   input  logic [3:0]  write_event,
   input  logic [3:0]  drop_event,
-  input  logic [3:0][7:0] pointer,
-  input  logic [3:0]  full,
-  input  logic [3:0]  wrapped
+  input  logic [3:0][7:0] readback_pointer,
+  input  logic [3:0]  readback_full,
+  input  logic [3:0]  readback_wrapped
 );
 endmodule
 
@@ -159,7 +160,8 @@ module mbist_unload_reader (
   input  logic [8:0]        count,
   output logic [3:0]        read_enable,
   output logic [7:0]        read_address,
-  input  logic [3:0][127:0] read_data,
+  output logic [3:0][3:0]   read_select,
+  input  logic [3:0][31:0]  read_word,
   input  logic              fifo_full,
   output logic              fifo_write,
   output logic [31:0]       fifo_data
