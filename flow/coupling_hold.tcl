@@ -32,16 +32,37 @@ if { [llength $sink_patterns] } {
   }
   lappend selections [list -to $pins]
 }
-# Each selection's capturing clock pins, with its margin: the sinks take
-# COUPLING_HOLD_SINK_MARGIN where it is set
+# Registers that capture a hardened block's output (COUPLING_HOLD_THROUGH,
+# the block's output pins) take the sinks' margin too
+set through_patterns [coupling_env COUPLING_HOLD_THROUGH {}]
+if { [llength $through_patterns] } {
+  set through_pins [get_pins $through_patterns]
+  if { ![llength $through_pins] } {
+    utl::error FLW 1032 "no pin matches COUPLING_HOLD_THROUGH"
+  }
+  lappend selections [list -through $through_pins]
+}
+# Each selection's capturing clock pins, with its margin: the sinks and the
+# registers behind the block outputs take COUPLING_HOLD_SINK_MARGIN where it
+# is set
 set margins [dict create]
 set worst 1e9
 foreach selection $selections {
   set margin $::env(COUPLING_HOLD_MARGIN)
-  if { [lindex $selection 0] eq "-to" && [coupling_env COUPLING_HOLD_SINK_MARGIN {}] ne "" } {
+  if { [lindex $selection 0] in {-to -through} && [coupling_env COUPLING_HOLD_SINK_MARGIN {}] ne "" } {
     set margin $::env(COUPLING_HOLD_SINK_MARGIN)
   }
   set found [find_timing_paths {*}$selection -path_delay min -group_path_count 100000 -endpoint_path_count 1]
+  if { [lindex $selection 0] eq "-through" } {
+    set registers {}
+    foreach path $found {
+      if { ![catch { get_property $path endpoint_clock_pin } clock_pin] && $clock_pin ne "" } {
+        lappend registers $path
+      }
+    }
+    set found $registers
+    utl::info FLW 1033 "[llength $found] registers capture the outputs named by COUPLING_HOLD_THROUGH"
+  }
   lappend paths {*}$found
   foreach path $found {
     dict lappend margins $margin [get_full_name [get_property $path endpoint_clock_pin]]

@@ -189,8 +189,13 @@ if { [info exists ::env(PORT_BUFFER_CELL)] && $::env(PORT_BUFFER_CELL) ne "" } {
 
 # Timing repair
 # Hold buffers for the scan paths alone come to about half the flip-flops,
-# more than the repair allows itself by default.
+# more than the repair allows itself by default. Where the level sets hold
+# margins by class, the scan hops within one leaf are repaired at the base
+# after the rest (hold_classes.tcl).
+source [file join [file dirname [info script]] hold_classes.tcl]
+hold_class_exclude
 repair_timing_helper -max_buffer_percent 40
+hold_class_base_repair
 detailed_placement
 check_placement -verbose
 

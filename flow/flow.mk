@@ -126,7 +126,8 @@ $(BUILD)/$(1)/2_floorplan.def: $(BUILD)/$(1)/floorplan.stamp
 
 $(BUILD)/$(1)/place.stamp: FORCE $(BUILD)/$(1)/2_floorplan.def
 	$$(call write_stamp,$$@,$(BUILD)/$(1)/floorplan.stamp $(FLOW_SRC)/scan_stitch.tcl \
-	  $(FLOW_SRC)/report_stage.tcl $(FLOW_SRC)/global_place_post.tcl $(FLOW_SRC)/detail_place_post.tcl)
+	  $(FLOW_SRC)/report_stage.tcl $(FLOW_SRC)/global_place_post.tcl $(FLOW_SRC)/source_place.tcl \
+	  $(FLOW_SRC)/detail_place_post.tcl)
 
 $(BUILD)/$(1)/3_place.def: $(BUILD)/$(1)/place.stamp
 	@echo "placement of $(1)"
@@ -139,7 +140,7 @@ $(BUILD)/$(1)/3_place.def: $(BUILD)/$(1)/place.stamp
 $(BUILD)/$(1)/cts.stamp: FORCE $(BUILD)/$(1)/3_place.def
 	$$(call write_stamp,$$@,$(BUILD)/$(1)/place.stamp $(FLOW_SRC)/cts_pre.tcl $(FLOW_SRC)/cts_post.tcl \
 	  $(FLOW_SRC)/spare_cells.tcl $(FLOW_SRC)/report_stage.tcl $(FLOW_SRC)/port_buffers.tcl \
-	  $$(wildcard $(FLOW_SRC)/$(1)/clock_*.tcl))
+	  $(FLOW_SRC)/hold_classes.tcl $$(wildcard $(FLOW_SRC)/$(1)/clock_*.tcl))
 
 $(BUILD)/$(1)/4_cts.def: $(BUILD)/$(1)/cts.stamp
 	@echo "clock tree of $(1)"
@@ -152,7 +153,7 @@ $(BUILD)/$(1)/grt.stamp: FORCE $(BUILD)/$(1)/4_cts.def
 	$$(call write_stamp,$$@,$(BUILD)/$(1)/cts.stamp $(FLOW_SRC)/global_route_post.tcl \
 	  $(FLOW_SRC)/global_route_pre.tcl $(FLOW_SRC)/coupling_util.tcl $(FLOW_SRC)/coupling_ndr.tcl \
 	  $(FLOW_SRC)/coupling_hold.tcl $(FLOW_SRC)/coupling_drive.tcl $(FLOW_SRC)/select_repeater.tcl $(FLOW_SRC)/spare_cells.tcl \
-	  $(FLOW_SRC)/vt_recover.tcl)
+	  $(FLOW_SRC)/vt_recover.tcl $(FLOW_SRC)/hold_classes.tcl)
 
 $(BUILD)/$(1)/5_1_grt_summary.txt: $(BUILD)/$(1)/grt.stamp
 	@echo "global route of $(1)"

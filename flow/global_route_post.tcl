@@ -19,6 +19,16 @@ if { [info exists ::env(SCAN_ENABLE_REPAIR)] && $::env(SCAN_ENABLE_REPAIR) } {
   estimate_parasitics -global_routing
 }
 
+# Hold at the base margin on the scan hops within one leaf, which the
+# repairs above left out (hold_classes.tcl)
+if { [info exists ::env(HOLD_BASE_MARGIN)] && $::env(HOLD_BASE_MARGIN) ne "" } {
+  global_route -start_incremental
+  hold_class_base_repair
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
 # Spare cells for the repair's repeaters
 # The repair above adds repeaters along long wires after the clusters were
 # placed, so clusters are added where one now lies too far from all.

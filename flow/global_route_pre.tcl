@@ -3,6 +3,10 @@
 
 source [file join [file dirname [info script]] coupling_util.tcl]
 set scripts [file dirname [info script]]
+# Scan hops within one leaf stay out of the hold repairs at the full margin
+# until the end of the stage (hold_classes.tcl, global_route_post.tcl)
+source [file join $scripts hold_classes.tcl]
+hold_class_exclude
 if { [coupling_env SELECT_REPEATER_ENDPOINTS {}] ne "" } {
   source [file join $scripts select_repeater.tcl]
 }

@@ -38,11 +38,19 @@ export CROSSBAR_REGION_OFFSET = 0.0
 # ports in a region of CROSSBAR_REGION_WIDTH on the centre line, and the
 # clk_host logic and reset synchronizers in a corner region of
 # HOST_CORNER_SIZE (width, height) at the south-west. MERGE_PATTERN picks a
-# merge buffer's cells and its bank number from the flat netlist, and
-# CROSSBAR_PATTERN the crossbar ports' registers.
-export MERGE_PATTERN = ^g_bank\[([0-9]+)\]\.u_merge\.
+# merge buffer's cells, with its capture bank's registers (its pointer and
+# flags, their read-back copies and the unload word and select), and their
+# bank number from the flat netlist, and CROSSBAR_PATTERN the crossbar
+# ports' registers.
+export MERGE_PATTERN = ^(?:g_bank\[|u_capture_)([0-9]+)(?:\]\.u_merge)?\.
 export CROSSBAR_PATTERN = ^(g_bank\[[0-9]+\]\.u_crossbar|g_input\[[0-9]+\]\.u_input_buffer|u_unload_reader|u_unload_fifo\.g_slot\[[0-9]+\])\.
 export HOST_CORNER_SIZE = 100.0 40.0
+# Each tile's read data and read valid enter the top through registers that
+# stand just outside the tile at its ports (flow/source_place.tcl).
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/source_place.tcl
+export SOURCE_PLACE_PATTERN = ^g_answer\[[0-9]+\]\.
+export SOURCE_PLACE_OFFSET = 1.0
+export SOURCE_PLACE_DEPTH = 8
 # The regions have done their work once the cells are placed (cts_pre.tcl).
 export RELEASE_REGIONS = 1
 
@@ -106,8 +114,14 @@ export CLOCK_MERGE_LEADS = u_incoming_gate 6 g_entry 12 u_out_gate 18
 # select nets are split by place. At 833 ps the split reading left hold up
 # to 5.7 ps short on the crossbar's registers with 12 ps of margin, and a
 # scan input's hop 15.3 ps short with 35 ps more (trials 3 and 4), so the
-# top keeps 16 ps, and 50 ps more from the scan inputs.
+# top keeps 16 ps, and 50 ps more from the scan inputs. Hold margins go by
+# path class (flow/hold_classes.tcl): 16 ps at the top's registers and on
+# scan hops between clock leaves, and the base of 6 ps only at the scan
+# inputs of hops within one leaf, where the wire is a few microns long and
+# launch and capture share the leaf. 3.0 gave every endpoint 16 ps, and
+# 3,339 of its 6,167 hold buffers stood on such hops.
 export HOLD_SLACK_MARGIN = 16
+export HOLD_BASE_MARGIN = 6
 export COUPLING_NDR_PINS = u_tile_*/rec_data* u_tile_*/rec_valid u_tile_*/cfg_rdata* u_tile_*/cfg_rvalid \
   u_tile_*/cfg_wdata* g_bank*.u_crossbar.out_record*/QN scan_in* scan_out* \
   u_capture_*.u_sram.u_macro/addr_in* u_capture_*.u_sram.u_macro/ce_in u_capture_*.u_sram.u_macro/we_in \
@@ -121,8 +135,11 @@ export COUPLING_HOLD_MARGIN = 50
 # crossbar's and the tiles' high in the tree. The split reading left their
 # record inputs from the tiles up to 7.6 ps short of hold with 6 ps of
 # margin (trial_1) and 6.1 ps short with 18 (trial_4, flat), so they keep
-# 26 ps in all.
+# 26 ps in all. Every other register that captures a tile output (the
+# tile-read stages, the busy bits) takes the same (COUPLING_HOLD_THROUGH).
 export COUPLING_HOLD_SINKS = g_input[*].u_input_buffer.g_entry[*].*
+export COUPLING_HOLD_THROUGH = u_tile_*/rec_data* u_tile_*/rec_valid u_tile_*/cfg_rdata* u_tile_*/cfg_rvalid \
+  u_tile_*/tile_busy
 export COUPLING_HOLD_SINK_MARGIN = 10
 
 # Setup repair keeps 75 ps in hand for the couplings, which the split

@@ -33,7 +33,7 @@ foreach inst [block_macros] {
 set merge_groups {}
 foreach inst [$block getInsts] {
   set name [string map {\\ ""} [$inst getName]]
-  if { [regexp $::env(MERGE_PATTERN) $name -> index] } {
+  if { ![[$inst getMaster] isBlock] && [regexp $::env(MERGE_PATTERN) $name -> index] } {
     dict lappend merge_groups $index $inst
   }
 }
