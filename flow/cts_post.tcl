@@ -187,6 +187,11 @@ if { [info exists ::env(PORT_BUFFER_CELL)] && $::env(PORT_BUFFER_CELL) ne "" } {
   source [file join [file dirname [info script]] port_buffers.tcl]
 }
 
+# Scan chains by clock leaf, where the level asks for it
+if { [info exists ::env(SCAN_LEAF_ORDER)] && $::env(SCAN_LEAF_ORDER) } {
+  source [file join [file dirname [info script]] scan_leaf_order.tcl]
+}
+
 # Timing repair
 # Hold buffers for the scan paths alone come to about half the flip-flops,
 # more than the repair allows itself by default. Where the level sets hold

@@ -140,7 +140,7 @@ $(BUILD)/$(1)/3_place.def: $(BUILD)/$(1)/place.stamp
 $(BUILD)/$(1)/cts.stamp: FORCE $(BUILD)/$(1)/3_place.def
 	$$(call write_stamp,$$@,$(BUILD)/$(1)/place.stamp $(FLOW_SRC)/cts_pre.tcl $(FLOW_SRC)/cts_post.tcl \
 	  $(FLOW_SRC)/spare_cells.tcl $(FLOW_SRC)/report_stage.tcl $(FLOW_SRC)/port_buffers.tcl \
-	  $(FLOW_SRC)/hold_classes.tcl $$(wildcard $(FLOW_SRC)/$(1)/clock_*.tcl))
+	  $(FLOW_SRC)/hold_classes.tcl $(FLOW_SRC)/scan_leaf_order.tcl $$(wildcard $(FLOW_SRC)/$(1)/clock_*.tcl))
 
 $(BUILD)/$(1)/4_cts.def: $(BUILD)/$(1)/cts.stamp
 	@echo "clock tree of $(1)"

@@ -45,6 +45,14 @@ export CROSSBAR_REGION_OFFSET = 0.0
 export MERGE_PATTERN = ^(?:g_bank\[|u_capture_)([0-9]+)(?:\]\.u_merge)?\.
 export CROSSBAR_PATTERN = ^(g_bank\[[0-9]+\]\.u_crossbar|g_input\[[0-9]+\]\.u_input_buffer|u_unload_reader|u_unload_fifo\.g_slot\[[0-9]+\])\.
 export HOST_CORNER_SIZE = 100.0 40.0
+# The register file stands in a column east of the crossbar's region
+# (flow/mbist_top/regions.tcl).
+export REGISTER_FILE_PATTERN = ^u_registers\.
+export REGISTER_FILE_WIDTH = 40.0
+# The configuration master stands west of the westmost merge column, above
+# the host corner (flow/mbist_top/regions.tcl).
+export CONFIG_MASTER_PATTERN = ^u_config_master\.
+export CONFIG_MASTER_WIDTH = 40.0
 # Each tile's read data and read valid enter the top through registers that
 # stand just outside the tile at its ports (flow/source_place.tcl).
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/source_place.tcl
@@ -64,6 +72,11 @@ export POST_PDN_TCL = $(LEVEL_SCRIPTS)/tile_blockage.tcl
 # Scan chains: clock, then the scan port bits that it owns. Bits 0 to 15
 # pass through the tiles in the RTL.
 export SCAN_CHAINS = clk_bist:16,17,18 clk_host:19
+# Once the tree is built, each chain's flip-flops are brought together by
+# clock leaf (flow/scan_leaf_order.tcl), so that most hops lie within one
+# leaf and take the base hold margin: the first trial of 3.1 had 1,060 hold
+# buffers on hops between two leaves of one clock gate.
+export SCAN_LEAF_ORDER = 1
 
 export PLACE_DENSITY = 0.55
 
