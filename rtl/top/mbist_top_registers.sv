@@ -219,25 +219,47 @@ module mbist_top_registers (
   end
 
   // Read mux
+  // The address is decoded into one-hot selects, registered. The address is the command
+  // crossing's header, which stays from the command's arrival until the next request, so the
+  // selects registered on the edge after the arrival are those of the read while the mux's
+  // output register takes the read-back stage's values of the command's cycle. Each source then
+  // meets its select in one gate and an OR tree, with no decode behind the long runs from the
+  // banks and the counters.
+  logic        select_status;
+  logic        select_mode;
+  logic [3:0]  select_pointer;
+  logic [15:0] select_counter;
+  logic [11:0] select_snapshot;
+
+  always_ff @(posedge clk) begin
+    select_status <= (read_address == TOP_STATUS);
+    select_mode   <= (read_address == TOP_CAPTURE_MODE);
+    for (int index = 0; index < 4; index++) begin
+      select_pointer[index] <= (read_address == TOP_CAPTURE_POINTER + 8'(index));
+    end
+    for (int index = 0; index < 16; index++) begin
+      select_counter[index] <= (read_address == TOP_CAPTURE_DROPS + 8'(index));
+    end
+    for (int index = 0; index < 12; index++) begin
+      select_snapshot[index] <= (read_address == TOP_SNAPSHOT_BASE + 8'(index));
+    end
+  end
+
   logic [31:0] read_value;
 
   always_comb begin
-    read_value = 32'd0;
-    if (read_address == TOP_STATUS) begin
-      read_value = {23'd0, drop_seen, tile_busy_read, |readback_wrapped, |readback_full, flushing_seen, capturing_seen};
-    end else if (read_address == TOP_CAPTURE_MODE) begin
-      read_value = {31'd0, wrap_mode_seen};
-    end else if (read_address[7:2] == TOP_CAPTURE_POINTER[7:2]) begin
-      read_value = {22'd0, readback_wrapped[read_address[1:0]], readback_full[read_address[1:0]],
-                    readback_pointer[read_address[1:0]]};
-    end else if (read_address >= TOP_CAPTURE_DROPS && read_address <= TOP_MERGE_HITS) begin
-      read_value = counter[4'(read_address - TOP_CAPTURE_DROPS)];
-    end else begin
-      for (int index = 0; index < 12; index++) begin
-        if (read_address == TOP_SNAPSHOT_BASE + 8'(index)) begin
-          read_value = snapshot_copy[index];
-        end
-      end
+    read_value = {32{select_status}}
+               & {23'd0, drop_seen, tile_busy_read, |readback_wrapped, |readback_full, flushing_seen, capturing_seen};
+    read_value = read_value | ({32{select_mode}} & {31'd0, wrap_mode_seen});
+    for (int index = 0; index < 4; index++) begin
+      read_value = read_value | ({32{select_pointer[index]}}
+                 & {22'd0, readback_wrapped[index], readback_full[index], readback_pointer[index]});
+    end
+    for (int index = 0; index < 16; index++) begin
+      read_value = read_value | ({32{select_counter[index]}} & counter[index]);
+    end
+    for (int index = 0; index < 12; index++) begin
+      read_value = read_value | ({32{select_snapshot[index]}} & snapshot_copy[index]);
     end
   end
 
