@@ -6,7 +6,9 @@ of ``closure_1`` (listed again, as the rebuild of 3.0 read them, in
 ``release_rebuild_3``): capture bank 0's pointer into the register file's
 ``read_data``, its ``full`` into its own ``write_event``, and the unload
 reader's ``selected_bank`` into the unload FIFO. Four changes of the top's
-RTL take these runs at their cause. The tile's RTL is not touched.
+RTL take these runs at their cause, and a fifth, after the third layout
+trial, takes the address decode off the read-back runs. The tile's RTL is
+not touched.
 
 .. list-table::
    :header-rows: 1
@@ -52,6 +54,17 @@ RTL take these runs at their cause. The tile's RTL is not touched.
        while an unload runs.
      - ``u_unload_reader.selected_bank[1]`` to
        ``u_unload_fifo.g_slot[0, 3, 4, 5, 7].word[16]``
+   * - ``cfee56d``
+     - Register file: the read address is decoded into one-hot selects,
+       registered on the edge after the command's arrival (the header stays
+       from the arrival until the next request), and each source meets its
+       select in one gate and an OR tree. A read returns the same value on
+       the same cycle.
+     - the read-back runs of ``closure_1`` (``u_capture_0.pointer[5]``
+       and ``[4]`` to ``u_registers.read_data``), of which the third
+       layout trial's worst split path is one more: after the 250 um run
+       from ``u_capture_0.readback_wrapped`` the bit passed six gates of
+       decode and mux into ``read_data[3]`` (-30.7 ps, ``speed_2``)
 
 Sample point
 ------------
@@ -70,24 +83,38 @@ as on 3.0's RTL, which shows it: ``busy_by_cycle`` (in ``collision``) reads
 the drops taken on cycle 790 as before. Both runs were made first, on
 ``a639b47``.
 
+The review's failing case for R31-1 was made on this RTL: in a copy whose
+``drop_seen`` takes the drop events and ``START`` undelayed, so that the
+counters are one register behind and the flag is not, ``capture_full``
+fails::
+
+    drop by cycle: over cycles 529 to 537 after START, TOP_STATUS [8] 000111111, CAPTURE_DROPS 2 000001111
+    BENCH FAIL capture_full: drop seen: by cycle: TOP_STATUS [8] reads 000111111 against CAPTURE_DROPS 2 000001111
+
+(the copy's change: ``if (reset | start) drop_seen <= 0; else if
+(|drop_event) drop_seen <= 1;`` in place of the delayed clear and held
+steps).
+
 Checks after each change
 ------------------------
 
 - The locked bench, built in Verilator at 0.833 ns (``make bench
-  BENCH_PERIOD=0.833``): 12 of 12 runs pass after each of the four
-  changes.
+  BENCH_PERIOD=0.833``): 12 of 12 runs pass after each of the five
+  changes, and the cycle runs read the same patterns after each.
 - Sign-off's function checks (``signoff run signoff/mbist_top.toml --only
-  lock,design,bench,coverage,mutants``) on ``a639b47``, ``8f35730`` and
-  ``f9a6d69``: bench 16 of 16; lines 99.41%, 99.41%, 99.22%; branches
-  98.19%, 98.20%, 97.96% (bars 90%); mutants 29 of 30 and control 19 of 20
-  on each (bars 85% and 70%), with the same two survivors as 3.0. The one
-  line that ``f9a6d69`` leaves uncovered is the unload reader's
-  ``default`` state, which no legal state reaches.
+  lock,design,bench,coverage,mutants``) on ``a639b47``, ``8f35730``,
+  ``f9a6d69`` and ``cfee56d``: bench 16 of 16; lines 99.41%, 99.41%,
+  99.22%, 99.22%; branches 98.19%, 98.20%, 97.96%, 97.92% (bars 90%);
+  mutants 29 of 30 and control 19 of 20 on each (bars 85% and 70%), with
+  the same two survivors as 3.0. The one line that ``f9a6d69`` leaves
+  uncovered is the unload reader's ``default`` state, which no legal state
+  reaches.
 - Synthesized netlist against the RTL: ``make top-rtl-equiv
   RTL_BASE=<commit>`` in a checkout of each of the four commits, which
   compares the commit's word-level RTL with its own synthesized netlist
   register by register in both directions: equivalent, certificates
-  checked, for ``b21d076``, ``a639b47``, ``8f35730`` and ``f9a6d69``.
+  checked, for ``b21d076``, ``a639b47``, ``8f35730``, ``f9a6d69`` and
+  ``cfee56d``.
 - ``full`` against 3.0's: ``make top-rtl-equiv RTL_BASE=8837ad3`` on
   ``b21d076`` proved the whole top equal to 3.0 register for register, in
   both directions. ``make full-flag-proof`` (``09e4150``) proves the final
