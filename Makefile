@@ -39,6 +39,8 @@ help:
 	@echo "make hold-causes the hold buffers of a level by cause (HOLD_DIR)"
 	@echo "make alive-proof the command crossing's alive flag, proved (outside CI)"
 	@echo "make full-flag-proof  a capture bank's full flag against release 3.0's, proved (outside CI)"
+	@echo "make port-sides  the top's side of each tile port group against the tile's budgets"
+	@echo "make pin-compare both levels' outline, pins and pin order against release 3.0's"
 
 # Continuous integration
 ci: ci-function ci-flow ci-equiv ci-early ci-floorplan
@@ -90,7 +92,7 @@ signoff:
 
 # The project's checks on the routed levels
 PROJECT_CHECKS := clock-check flat-timing tile-exposure scan-sim xcheck targets crosstalk-bound spare-check \
-  full-flag-proof
+  full-flag-proof setup-hold-buffers port-sides pin-compare
 
 .PHONY: project-checks
 project-checks:

@@ -537,7 +537,8 @@ port-sides:
 	    || { echo "FAIL: port sides at $$corner, see $(PORT_OUT)/sides_$$corner.log"; exit 1; }; \
 	  grep "^mean\|^done" $(PORT_OUT)/sides_$$corner.log; \
 	done
-	python3 $(FLOW_SRC)/port_budget.py $(PORT_OUT)/sides_slow.tsv $(PORT_OUT)/sides_fast.tsv --out $(PORT_OUT)/budget.txt
+	python3 $(FLOW_SRC)/port_budget.py $(PORT_OUT)/sides_slow.tsv $(PORT_OUT)/sides_fast.tsv --out $(PORT_OUT)/budget.txt \
+	  --budgets signoff/mbist_tile.toml
 
 
 # Leakage of each routed level at the typical corner, with and without its SLVT cells

@@ -3,8 +3,10 @@
 
 import argparse
 import csv
+import fnmatch
 import re
 import sys
+import tomllib
 
 
 def group_of(port):
@@ -16,6 +18,8 @@ def main():
     parser.add_argument("slow")
     parser.add_argument("fast")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--budgets", help="the tile's sign-off configuration: each group's side is checked "
+                        "against the port budget ([[timing.port]]) that names it most closely")
     args = parser.parse_args()
 
     groups = {}
@@ -45,10 +49,41 @@ def main():
         fast = "-" if entry["fast"] is None else f"{entry['fast']:.1f}"
         lines.append(f"{key:12s} {entry['direction']:6s} {slow:>10s} {entry['slow_at']:28s} {fast:>10s} "
                      f"{entry['unconstrained']:13d}")
+    faults = []
+    if args.budgets:
+        with open(args.budgets, "rb") as handle:
+            entries = tomllib.load(handle).get("timing", {}).get("port", [])
+        lines.append("")
+        lines.append(f"{'group':12s} {'budget (ps)':>16s} {'slow side':>10s} {'fast side':>10s}  verdict")
+        for key in sorted(groups):
+            entry = groups[key]
+            # The most closely matching budget: the pattern with the most literal characters
+            matches = [item for item in entries if "modes" not in item and fnmatch.fnmatchcase(key, item["name"])]
+            matches = [item for item in matches if ("output_ns" if entry["direction"] == "output" else "input_ns") in item]
+            if not matches:
+                faults.append(f"{key}: no budget in {args.budgets}")
+                continue
+            best = max(matches, key=lambda item: len(item["name"].replace("*", "")))
+            low, high = [1000.0 * value for value in best["output_ns" if entry["direction"] == "output" else "input_ns"]]
+            verdict = "ok"
+            if entry["slow"] is not None and entry["slow"] > high:
+                verdict = "over"
+                faults.append(f"{key}: slow side {entry['slow']:.1f} ps over the budget of {high:.0f} ps")
+            if entry["fast"] is not None and entry["fast"] < low:
+                verdict = "under"
+                faults.append(f"{key}: fast side {entry['fast']:.1f} ps under the hold budget of {low:.0f} ps")
+            slow = "-" if entry["slow"] is None else f"{entry['slow']:.1f}"
+            fast = "-" if entry["fast"] is None else f"{entry['fast']:.1f}"
+            lines.append(f"{key:12s} {low:7.0f} to {high:5.0f} {slow:>10s} {fast:>10s}  {verdict}  ({best['name']})")
     text = "\n".join(lines) + "\n"
     with open(args.out, "w") as handle:
         handle.write(text)
     sys.stdout.write(text)
+    for fault in faults:
+        print(f"FAIL {fault}")
+    if faults:
+        print(f"{len(faults)} port groups leave their budgets")
+        return 1
     return 0
 
 
