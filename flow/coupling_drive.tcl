@@ -9,6 +9,11 @@
 # net of at least COUPLING_DRIVE_NET_LENGTH um (half perimeter) is given
 # at least COUPLING_DRIVE_REPEATER (inverters, buffers) or
 # COUPLING_DRIVE_GATE (other gates) of drive, in its own threshold voltage.
+# Flip-flops keep their size: the tree is built by then, and larger clock
+# pins put 150 ps on the insertion delay in the fourth trial of 3.1. The rule runs before global
+# routing on placement estimates, and again after the repair at global
+# route on its estimates (COUPLING_DRIVE_PARASITICS = global_routing),
+# since that repair adds repeaters of its own.
 
 source [file join [file dirname [info script]] util.tcl]
 source [file join [file dirname [info script]] coupling_util.tcl]
@@ -20,6 +25,7 @@ set gate_drive [coupling_env COUPLING_DRIVE_GATE 2]
 # The hook is sourced inside a procedure, so what the procedures below
 # share is global.
 set ::coupling_dont_use [coupling_env DONT_USE_CELLS {}]
+set parasitics [coupling_env COUPLING_DRIVE_PARASITICS placement]
 
 proc coupling_net_length { net } {
   set xs {}
@@ -65,7 +71,7 @@ proc coupling_stronger { master minimum } {
   return NULL
 }
 
-estimate_parasitics -placement
+estimate_parasitics -$parasitics
 proc coupling_drive_worst {} {
   set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
   return [get_property $path slack]
@@ -112,7 +118,7 @@ dict for {name inst} $cells {
 }
 detailed_placement
 check_placement -verbose
-estimate_parasitics -placement
+estimate_parasitics -$parasitics
 utl::info FLW 1035 [format "drive of long runs: %d setup paths of %s um or more, %d repeaters and %d gates made\
  stronger, worst setup %.1f ps before, %.1f after" $long_paths $path_length $repeaters $gates $before \
   [coupling_drive_worst]]

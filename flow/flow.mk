@@ -153,7 +153,7 @@ $(BUILD)/$(1)/grt.stamp: FORCE $(BUILD)/$(1)/4_cts.def
 	$$(call write_stamp,$$@,$(BUILD)/$(1)/cts.stamp $(FLOW_SRC)/global_route_post.tcl \
 	  $(FLOW_SRC)/global_route_pre.tcl $(FLOW_SRC)/coupling_util.tcl $(FLOW_SRC)/coupling_ndr.tcl \
 	  $(FLOW_SRC)/coupling_hold.tcl $(FLOW_SRC)/coupling_drive.tcl $(FLOW_SRC)/select_repeater.tcl $(FLOW_SRC)/spare_cells.tcl \
-	  $(FLOW_SRC)/vt_recover.tcl $(FLOW_SRC)/hold_classes.tcl)
+	  $(FLOW_SRC)/vt_recover.tcl $(FLOW_SRC)/hold_classes.tcl $(FLOW_SRC)/port_hold.tcl)
 
 $(BUILD)/$(1)/5_1_grt_summary.txt: $(BUILD)/$(1)/grt.stamp
 	@echo "global route of $(1)"

@@ -1,5 +1,17 @@
 # After global routing
 
+# Drive of long runs again: the repair at global route adds repeaters of
+# its own after the rule's first pass (the third trial of 3.1 ran a
+# register file read-back over INVx2 repeaters it had added)
+if { [info exists ::env(COUPLING_DRIVE_PATH_LENGTH)] && $::env(COUPLING_DRIVE_PATH_LENGTH) ne "" } {
+  global_route -start_incremental
+  set ::env(COUPLING_DRIVE_PARASITICS) global_routing
+  source [file join [file dirname [info script]] coupling_drive.tcl]
+  unset ::env(COUPLING_DRIVE_PARASITICS)
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
 # Threshold voltage recovery, with hold repaired after it
 if { [info exists ::env(VT_RECOVER_MARGIN)] && $::env(VT_RECOVER_MARGIN) ne "" } {
   source [file join [file dirname [info script]] vt_recover.tcl]
@@ -25,6 +37,14 @@ if { [info exists ::env(HOLD_BASE_MARGIN)] && $::env(HOLD_BASE_MARGIN) ne "" } {
   global_route -start_incremental
   hold_class_base_repair
   detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
+# Hold from the coupling ports into the tiles (port_hold.tcl)
+if { [info exists ::env(PORT_HOLD_BUFFER)] && $::env(PORT_HOLD_BUFFER) ne "" } {
+  global_route -start_incremental
+  source [file join [file dirname [info script]] port_hold.tcl]
   global_route -end_incremental
   estimate_parasitics -global_routing
 }

@@ -30,11 +30,12 @@ set partitions [expr { [info exists ::env(PARTITION_MASTERS)] ? $::env(PARTITION
 
 # Hold buffers
 # The timing repair names each of its hold buffers hold<n>, a buffer or a
-# delay cell (HB). Any other cell under such a name would mean the naming
-# has changed, so it stops the count.
+# delay cell (HB), and port_hold.tcl its own port_hold_<n>. Any other cell
+# under such a name would mean the naming has changed, so it stops the
+# count.
 set hold_buffers {}
 foreach inst [$block getInsts] {
-  if { ![regexp {^hold[0-9]+$} [$inst getName]] } {
+  if { ![regexp {^(hold[0-9]+|port_hold_[0-9]+)$} [$inst getName]] } {
     continue
   }
   set master [[$inst getMaster] getName]

@@ -230,7 +230,11 @@ foreach bank [lsort -integer [dict keys $banks]] {
   foreach reach [list $::env(CLOCK_MERGE_TAP_REACH) [expr { 2 * $::env(CLOCK_MERGE_TAP_REACH) }] 1e9] {
     foreach net $taps {
       set driver [merge_driver $net]
-      if { $driver eq "NULL" } {
+      # The root padding buffers (clock_padding.tcl) are sized for the
+      # tree's first buffer alone: a bank hung on one of them put a 410 um
+      # wire on a BUFx2 ahead of the whole tree, and the fourth and fifth
+      # trials of 3.1 came out 150 ps late at every register.
+      if { $driver eq "NULL" || [string match clock_padding_root* [$driver getName]] } {
         continue
       }
       lassign [$driver getLocation] driver_x driver_y

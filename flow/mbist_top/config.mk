@@ -143,6 +143,10 @@ export COUPLING_NDR_SPACING = M4:M6 *2
 export COUPLING_NDR_MIN_LENGTH = 150
 export COUPLING_HOLD_PORTS = scan_in*
 export COUPLING_HOLD_MARGIN = 50
+# Paths from these ports straight into a tile's pins get their margin from
+# buffers at the pin after the last repair (flow/port_hold.tcl): two trials
+# of 3.1 missed split hold there by 5.5 and 7.0 ps.
+export PORT_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 
 # The input buffers' entries sit on gated leaves that part from the
 # crossbar's and the tiles' high in the tree. The split reading left their
