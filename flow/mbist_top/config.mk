@@ -49,10 +49,6 @@ export HOST_CORNER_SIZE = 100.0 40.0
 # (flow/mbist_top/regions.tcl).
 export REGISTER_FILE_PATTERN = ^u_registers\.
 export REGISTER_FILE_WIDTH = 40.0
-# The configuration master stands west of the westmost merge column, above
-# the host corner (flow/mbist_top/regions.tcl).
-export CONFIG_MASTER_PATTERN = ^u_config_master\.
-export CONFIG_MASTER_WIDTH = 40.0
 # Each tile's read data and read valid enter the top through registers that
 # stand just outside the tile at its ports (flow/source_place.tcl).
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/source_place.tcl

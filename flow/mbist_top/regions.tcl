@@ -170,45 +170,6 @@ if { [info exists ::env(REGISTER_FILE_PATTERN)] && $::env(REGISTER_FILE_PATTERN)
     [expr { $file_x_low + [to_dbu $::env(REGISTER_FILE_WIDTH)] }] $sram_top [lsort -unique $file_insts]
 }
 
-# Configuration master
-# The configuration master (CONFIG_MASTER_PATTERN), with the registers that
-# take the tiles' read data from the tile-read stages and the logic that only
-# they feed from, stands in a column of CONFIG_MASTER_WIDTH west of the
-# westmost merge column and above the host corner, by the command crossing.
-# The tile-read stages stand at the tiles (source_place.tcl), so the long
-# run from each tile is register to register and the OR and the response
-# come after it: in the second trial of 3.1 the placer set a tile-read
-# register halfway, and the split reading missed by 14.7 ps from it into
-# the response.
-if { [info exists ::env(CONFIG_MASTER_PATTERN)] && $::env(CONFIG_MASTER_PATTERN) ne "" } {
-  set master_seeds {}
-  foreach inst [$block getInsts] {
-    if { ![[$inst getMaster] isBlock]
-         && [regexp $::env(CONFIG_MASTER_PATTERN) [string map {\\ ""} [$inst getName]]] } {
-      lappend master_seeds $inst
-    }
-  }
-  if { ![llength $master_seeds] } {
-    utl::error FLW 1091 "no register matches $::env(CONFIG_MASTER_PATTERN)"
-  }
-  if { [info exists file_insts] } {
-    foreach inst $file_insts {
-      dict set taken $inst 1
-    }
-  }
-  set master_insts $master_seeds
-  foreach cell [logic_fan_in $master_seeds 32] {
-    if { ![dict exists $taken $cell] } {
-      lappend master_insts $cell
-    }
-  }
-  set west_column [tcl::mathfunc::min {*}[lmap column [dict keys $columns] { lindex $column 0 }]]
-  set master_x_high [expr { $west_column - $halo }]
-  lassign $::env(HOST_CORNER_SIZE) corner_width corner_height
-  make_region config_master [expr { $master_x_high - [to_dbu $::env(CONFIG_MASTER_WIDTH)] }] \
-    [expr { [$core yMin] + [to_dbu $corner_height] }] $master_x_high $sram_top [lsort -unique $master_insts]
-}
-
 # Host corner
 # The clk_host logic and the reset synchronizers stay by the clock and host
 # pins at the south-west corner.
