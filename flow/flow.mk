@@ -538,7 +538,7 @@ port-sides:
 	  grep "^mean\|^done" $(PORT_OUT)/sides_$$corner.log; \
 	done
 	python3 $(FLOW_SRC)/port_budget.py $(PORT_OUT)/sides_slow.tsv $(PORT_OUT)/sides_fast.tsv --out $(PORT_OUT)/budget.txt \
-	  --budgets signoff/mbist_tile.toml
+	  --budgets signoff/mbist_tile.toml --pending signoff/pending
 
 
 # Leakage of each routed level at the typical corner, with and without its SLVT cells

@@ -20,6 +20,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--budgets", help="the tile's sign-off configuration: each group's side is checked "
                         "against the port budget ([[timing.port]]) that names it most closely")
+    parser.add_argument("--pending", help="list of open items; a port-sides.GROUP row keeps that group's miss "
+                        "open instead of failed, and a row with nothing under it fails")
     args = parser.parse_args()
 
     groups = {}
@@ -50,6 +52,14 @@ def main():
         lines.append(f"{key:12s} {entry['direction']:6s} {slow:>10s} {entry['slow_at']:28s} {fast:>10s} "
                      f"{entry['unconstrained']:13d}")
     faults = []
+    opened = []
+    pending = {}
+    if args.pending:
+        with open(args.pending) as handle:
+            for line in handle:
+                fields = line.split(None, 1)
+                if fields and fields[0].startswith("port-sides."):
+                    pending[fields[0][len("port-sides."):]] = fields[1].strip() if len(fields) > 1 else ""
     if args.budgets:
         with open(args.budgets, "rb") as handle:
             entries = tomllib.load(handle).get("timing", {}).get("port", [])
@@ -66,12 +76,18 @@ def main():
             best = max(matches, key=lambda item: len(item["name"].replace("*", "")))
             low, high = [1000.0 * value for value in best["output_ns" if entry["direction"] == "output" else "input_ns"]]
             verdict = "ok"
+            misses = []
             if entry["slow"] is not None and entry["slow"] > high:
                 verdict = "over"
-                faults.append(f"{key}: slow side {entry['slow']:.1f} ps over the budget of {high:.0f} ps")
+                misses.append(f"{key}: slow side {entry['slow']:.1f} ps over the budget of {high:.0f} ps")
             if entry["fast"] is not None and entry["fast"] < low:
                 verdict = "under"
-                faults.append(f"{key}: fast side {entry['fast']:.1f} ps under the hold budget of {low:.0f} ps")
+                misses.append(f"{key}: fast side {entry['fast']:.1f} ps under the hold budget of {low:.0f} ps")
+            if misses and key in pending:
+                opened.extend(misses)
+                pending[key] = None
+            else:
+                faults.extend(misses)
             slow = "-" if entry["slow"] is None else f"{entry['slow']:.1f}"
             fast = "-" if entry["fast"] is None else f"{entry['fast']:.1f}"
             lines.append(f"{key:12s} {low:7.0f} to {high:5.0f} {slow:>10s} {fast:>10s}  {verdict}  ({best['name']})")
@@ -79,11 +95,18 @@ def main():
     with open(args.out, "w") as handle:
         handle.write(text)
     sys.stdout.write(text)
+    for key, reason in sorted(pending.items()):
+        if reason is not None:
+            faults.append(f"port-sides.{key} is listed open in {args.pending}, but nothing under it misses")
     for fault in faults:
         print(f"FAIL {fault}")
+    for item in opened:
+        print(f"OPEN {item}")
     if faults:
-        print(f"{len(faults)} port groups leave their budgets")
+        print(f"{len(faults)} port groups leave their budgets or are listed open without a miss")
         return 1
+    if opened:
+        print(f"every port group within its budget but for {len(opened)} listed open in {args.pending}")
     return 0
 
 
