@@ -8,8 +8,10 @@ Rows EC-1 to EC-5 come from the review of the plan for ECO 1, the
 R2-1 to R2-5 from the review of the plan for release 2.0, the next base
 layout with a smaller top, spare cells and the coupling bound closed. Rows
 E2-1 to E2-4 come from the review of the plan for ECO 2, ``TOP_STATUS``
-[8] made from the spare cells of the routed 2.0 top, and rows S3-1 to
-S3-5 from the review of the plan for release 3.0, ``clk_bist`` at 833 ps.
+[8] made from the spare cells of the routed 2.0 top, rows S3-1 to
+S3-5 from the review of the plan for release 3.0, ``clk_bist`` at 833 ps,
+and rows R31-1 to R31-4 from the review of the plan for release 3.1, the
+read-back, tile-read and unload stages and the hold margins by path class.
 Each row is a fault that was shown with a failing case. The fix is in
 doc/plan.rst and doc/interface.rst. A serious fault would lose data or miss
 a requirement, and a minor one costs margin or miscounts a figure.
@@ -426,3 +428,63 @@ a requirement, and a minor one costs margin or miscounts a figure.
        does not check the loop's length.
      - ``rtl_speed_1`` (the list of RTL changes, none in the tile) and
        rtl/tile/mbist_fail_fifo.sv unchanged since release 2.0
+   * - R31-1
+     - The locked bench's ``drop_by_cycle`` lands reads of ``TOP_STATUS``
+       and ``CAPTURE_DROPS`` 2 on chosen ``clk_bist`` cycles and requires
+       the two patterns to be equal. With the counters staged and
+       ``drop_seen`` not, a read returns the count of one edge and [8] of
+       the edge before, and ``capture_full`` fails.
+     - serious
+     - Every bit of every top register passes one register more on its
+       way to ``read_data``: read-back copies at the banks, the status bits
+       registered, and the counters, their snapshots and ``drop_seen``
+       one cycle behind through their delayed steps, clear and snapshot
+       strobe. doc/interface.rst states the one sample point of all top
+       registers.
+     - ``rtl_speed_2``: ``busy_by_cycle`` and ``drop_by_cycle`` first, on
+       the first change, reading the same patterns as 3.0's RTL; the whole
+       locked bench on every change; the failing case made on a copy with
+       ``drop_seen`` undelayed (``000111111`` against ``000001111``)
+   * - R31-2
+     - 3.0 repaired every top endpoint to 16 ps, so an endpoint that read
+       +8 ps in the split reading would read about -2 ps at a 6 ps base.
+       The crossbar registers were 5.7 ps short of split hold at 12 ps, and
+       the new tile-read stages capture a tile output as the entries do.
+     - serious
+     - Margins by path class (flow/hold_classes.tcl, COUPLING_HOLD_*): 16
+       ps at the top's registers and on scan hops between leaves, 26 ps at
+       every register that captures a tile output, 66 ps from the scan
+       inputs, and the base of 6 ps only at the scan inputs of hops within
+       one leaf.
+     - ``speed_2`` (split hold read on the first trial, at each level and
+       flat, and on every trial after), ``closure_2`` (split hold on the
+       closure layout, and the hold buffers by cause against 3.0's)
+   * - R31-3
+     - The failing unload endpoints start in the unload reader, whose
+       ``word`` and ``selected_bank`` fan out to the gates beside each SRAM
+       and whose words come back about 200 um, so a stage on each SRAM's
+       128-bit read data leaves that path in one cycle and costs 512
+       flip-flops.
+     - serious
+     - Each bank registers a copy of the reader's select and its selected
+       32-bit word beside its SRAM; the reader counts the added cycle and
+       keeps one word in flight.
+     - ``rtl_speed_2`` (commit ``f9a6d69`` names the unload endpoints of
+       ``closure_1``), the bench's unload runs, and the split reading of
+       ``closure_2``, where no endpoint of the unload word's path misses
+       (the unload reader's address into SRAM 3, a path this change leaves
+       alone, misses by 7.6 ps and is open). The review's failing case, a
+       stage on the read data, was not laid out here.
+   * - R31-4
+     - The pointer's next value is 0x00 after ``START`` with nothing
+       written as after the 256th write, so a ``full`` flag taken from it
+       sets in the cycle after ``START`` and a bank in stop mode drops
+       every record.
+     - minor
+     - ``full`` is set by the carry of the pointer's increment on an
+       accepted write in stop mode, registered, cleared by ``START`` and
+       reset as before.
+     - ``make full-flag-proof`` (the flag equals 3.0's at every cycle, by
+       induction; a copy with the flag from the next value fails), ``make
+       top-rtl-equiv RTL_BASE=8837ad3`` on ``b21d076``, ``make
+       top-full-equiv-case``, and the locked bench's stop-mode runs

@@ -17,6 +17,30 @@ byte, so figures carry that name. Budgets and targets taken from the
 specification or the constraints carry no run name. Release 2.1 stays
 available at tag ``v2.1`` for a chip that runs ``clk_bist`` at 909 ps.
 
+Release 3.1
+-----------
+
+Release 3.1 is a cleaner revision of 3.0 and drops into the chip in its
+place: the same outline, pins, pin layer and pin order, clocks, modes,
+SDC budgets and tile. For the chip team it changes the following:
+
+- A ``READ`` of a top register or of a tile register, and each word of an
+  ``UNLOAD``, is answered one ``clk_bist`` cycle later than in 3.0. A top
+  register read returns every bit as it stood in the ``clk_bist`` cycle in
+  which the command reached the configuration master, as in 3.0 (the
+  interface specification states the sample point). Nothing else at the
+  ports changes: the host link is a handshake, so software that waits for
+  each response is unaffected, and the unload rate stays bound by the host
+  link.
+- The top was laid out again from its floorplan, so its GDS, netlist,
+  SPEF, LEF abstract and the merged GDS are new files. The top's outline,
+  pins and pin order compare equal with 3.0's in DEF and LEF (``make
+  pin-compare`` against flow/reference/v3.0). The tile is 3.0's to the
+  byte (DEF ``4ae87f7d...``), and its views are rewritten from it.
+- The top's hold buffers are chosen by path class and its scan chains are
+  ordered by clock leaf, so there are far fewer of them; figures are in
+  the closure record (``closure_2``) and below.
+
 Release 3.0
 -----------
 

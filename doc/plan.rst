@@ -1240,3 +1240,47 @@ within the 100 ps skew target. The SRAM powers of the requirement, given
 at 1.1 GHz with an access every cycle, are scaled by 1.2/1.1 (256x32
 2.73 mW, 256x64 and 128x64 4.36 mW, 256x128 6.55 mW), and ``macro_mw``
 follows from them.
+
+Release 3.1: coupling closure and hold recovery
+-----------------------------------------------
+
+Release 3.1 changes the top alone and drops into the chip in place of 3.0:
+the same outline, pins, pin order, clocks, modes and tile. Its RTL changes
+take 3.0's split-reading miss at its cause, the long read-back and unload
+runs that crossed the south band in one cycle (runs/rtl_speed_2.rst):
+
+- Read-back: each capture bank registers read-back copies of its pointer,
+  ``full`` and ``wrapped`` beside it, the status bits are registered in the
+  register file, and the counters, their snapshots and ``drop_seen`` run
+  one cycle behind through their delayed steps, clear and snapshot strobe.
+  Every bit of every top register passes one register more on its way to
+  ``read_data``, so a read samples all bits on one edge (review row
+  R31-1), the same edge as in 3.0; the answer leaves one cycle later. The
+  read mux takes registered one-hot selects decoded from the read address,
+  which stays from the command's arrival until the next request.
+- Tile reads: each tile's ``cfg_rdata`` and ``cfg_rvalid`` enter the top
+  through a register placed by the tile's ports, and the configuration
+  master registers them again before its OR and response.
+- Unload: each bank registers its selected 32-bit word beside its SRAM
+  with a registered copy of the reader's select (R31-3); the reader counts
+  the added cycle and keeps one word in flight, so the unload FIFO can't
+  overflow and the order of words is unchanged.
+- ``full`` is set by the carry of the pointer's increment (R31-4), and is
+  proved equal to 3.0's flag at every cycle.
+
+Hold margins go by path class (R31-2): 16 ps at the top's registers and on
+scan hops between clock leaves, 26 ps at every register that captures a
+tile output, 66 ps from the scan inputs (with buffers at the tiles' scan
+inputs for the paths straight into a tile), and the base of 6 ps only at
+the scan inputs of hops within one leaf, whose wire is a few microns and
+whose launch and capture share the leaf. Once the tree is built the scan
+chains are ordered by clock leaf, so that most hops lie within one leaf.
+The top's hold buffers fell from 6,167 to 2,370 (runs/closure_2.rst).
+
+The split reading's miss moved: 3.0's eight endpoints are met, and the top
+misses by 31.5 ps on a tile-read register that the placer sets halfway
+between tile 3 and the configuration master, and on the unload address
+into SRAM 3. The RTL change and two more attempts missed it, and four
+trials after them missed on other long runs (runs/speed_2.rst), so it
+stays open.
+

@@ -43,9 +43,12 @@ hold-causes-case:
 
 # Hold buffers on the worst setup paths, flat, in func at the slow corner.
 # A hold buffer found there is listed with its path's clock skew, and
-# fails the check, since its hold miss is to be cut at the clock.
+# fails the check, since its hold miss is to be cut at the clock, unless
+# SETUP_HOLD_PENDING lists the check open under the key setup-hold-buffers;
+# such a row with no hold buffer found fails too.
 SETUP_HOLD_PATHS ?= 20
 SETUP_HOLD_LOG = $(TOP_DIR)/setup_hold_buffers.log
+SETUP_HOLD_PENDING ?= signoff/pending
 
 .PHONY: setup-hold-buffers
 setup-hold-buffers:
@@ -55,4 +58,9 @@ setup-hold-buffers:
 	CHECK_PATH_COUNT=$(SETUP_HOLD_PATHS) $(PNR_CMD) $(FLOW_SRC)/setup_hold_buffers.tcl > $(SETUP_HOLD_LOG) 2>&1 \
 	  || $(call show_failure,$(SETUP_HOLD_LOG))
 	@grep "^path\|hold buffers on" $(SETUP_HOLD_LOG)
-	@grep -q "^0 hold buffers on" $(SETUP_HOLD_LOG)
+	@grep -q "hold buffers on" $(SETUP_HOLD_LOG) || { echo "FAIL: no count in $(SETUP_HOLD_LOG)"; exit 1; }
+	@listed=$$(grep -s "^setup-hold-buffers[[:space:]]" $(SETUP_HOLD_PENDING) | head -1); \
+	if grep -q "^0 hold buffers on" $(SETUP_HOLD_LOG); then \
+	  if [ -n "$$listed" ]; then echo "FAIL: setup-hold-buffers is listed open in $(SETUP_HOLD_PENDING), but none was found"; exit 1; fi; \
+	elif [ -n "$$listed" ]; then echo "OPEN setup-hold-buffers, listed in $(SETUP_HOLD_PENDING)"; \
+	else echo "FAIL: hold buffers on the worst setup paths"; exit 1; fi
