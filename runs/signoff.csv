@@ -10,8 +10,8 @@ mbist_tile,bench_held_fraction_tile2,0
 mbist_tile,bench_held_fraction_tile3,0
 mbist_tile,bench_issue_fraction_lowest,1
 mbist_tile,bench_records_per_kcycle,4000
-mbist_tile,bench_virus_from_ns,3052
-mbist_tile,bench_virus_to_ns,3667
+mbist_tile,bench_virus_from_ns,3080
+mbist_tile,bench_virus_to_ns,3695
 mbist_tile,bench_write_fraction_capture0,0.9987
 mbist_tile,bench_write_fraction_capture1,0.9987
 mbist_tile,bench_write_fraction_capture2,0.9987
@@ -23,7 +23,7 @@ mbist_tile,excepted_endpoints,0
 mbist_tile,exceptions,2
 mbist_tile,hold_slack_ns,0.007117
 mbist_tile,period_ns,0.833
-mbist_tile,power_mw,28.9915
+mbist_tile,power_mw,28.9996
 mbist_tile,setup_slack_ns,0.037914
 mbist_tile,synth_cells,17015
 mbist_tile,timed_endpoints,46911
@@ -39,25 +39,25 @@ mbist_top,bench_held_fraction_tile2,0
 mbist_top,bench_held_fraction_tile3,0
 mbist_top,bench_issue_fraction_lowest,1
 mbist_top,bench_records_per_kcycle,4000
-mbist_top,bench_virus_from_ns,3052
-mbist_top,bench_virus_to_ns,3667
+mbist_top,bench_virus_from_ns,3080
+mbist_top,bench_virus_to_ns,3695
 mbist_top,bench_write_fraction_capture0,0.9987
 mbist_top,bench_write_fraction_capture1,0.9987
 mbist_top,bench_write_fraction_capture2,0.9987
 mbist_top,bench_write_fraction_capture3,0.9987
-mbist_top,cell_area_um2,5277.38
+mbist_top,cell_area_um2,5175.84
 mbist_top,core_area_um2,49070.3
 mbist_top,die_area_um2,99964.4
-mbist_top,excepted_endpoints,852
+mbist_top,excepted_endpoints,850
 mbist_top,exceptions,9
-mbist_top,hold_slack_ns,0.015043
+mbist_top,hold_slack_ns,0.01045
 mbist_top,max_delays_ns,0.833
 mbist_top,period_ns,0.833
-mbist_top,power_mw,167.368
-mbist_top,setup_slack_ns,0.084453
-mbist_top,synth_cells,21489
-mbist_top,timed_endpoints,49886
-mbist_top,wire_length_um,599881
+mbist_top,power_mw,167.118
+mbist_top,setup_slack_ns,0.088461
+mbist_top,synth_cells,21820
+mbist_top,timed_endpoints,52171
+mbist_top,wire_length_um,584068
 mbist_top_eco1,bench_bank_ops_per_kcycle,1000
 mbist_top_eco1,bench_busy_fraction_link0,1
 mbist_top_eco1,bench_busy_fraction_link1,1

@@ -99,9 +99,10 @@ from_ns = "virus_from_ns"
 to_ns = "virus_to_ns"
 # The requirement's power per capture SRAM at 1.2 GHz (6 mW at 1.1 GHz
 # times 1.2/1.1, 6.55 mW) less its own Liberty power on the virus run at
-# 833 ps (3.20 mW at 909 ps, the lowest taken, times 1.2/1.1, about
-# 3.49 mW), rounded up to 0.1 mW (tests/targets)
-macro_mw.fakeram_256x128 = 3.1
+# 833 ps, rounded up to 0.1 mW (make targets). On the top of 3.1 the SRAMs'
+# own Liberty power is 3.382 to 3.385 mW (3.0's was at least 3.45), which
+# leaves 3.165 mW to add, 3.2 rounded up.
+macro_mw.fakeram_256x128 = 3.2
 
 # Crossings
 [[crossing]]
