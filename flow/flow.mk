@@ -103,7 +103,36 @@ define write_defs
 	done
 endef
 
-# $(1) level, $(2) constraints, $(3) further ORFS settings, $(4) further floorplan inputs
+# Threshold trim of a routed level (flow/vt_trim.tcl), between detailed
+# routing and the final report: LVT cells that keep TRIM_MARGIN ps of setup
+# slack go to RVT, for leakage and virus power. A session a mode, each from
+# the routed database: func chooses, capture and shift take back what they
+# find short, and func reads the list again and writes the database.
+TRIM_MARGIN := 200
+TRIM_GUARD := 60
+TRIM_HOLD_FLOOR := 25
+TRIM_MODES := func capture shift func
+TRIM_INPUTS := $(FLOW_SRC)/vt_trim.tcl $(FLOW_SRC)/util.tcl
+# $(1) level
+define vt_trim
+	@rm -f $(BUILD)/$(1)/vt_trim*
+	@list=; step=0; for mode in $(TRIM_MODES); do \
+	  step=$$((step + 1)); out=$(BUILD)/$(1)/vt_trim_$${step}_$$mode.txt; \
+	  last=; test $$step = $(words $(TRIM_MODES)) && last=TRIM_OUT=$($(1)_RESULTS)/5_route.odb; \
+	  env SIGNOFF_MODE=$$mode $${list:+TRIM_LIST_IN=$$list} TRIM_LIST_OUT=$$out $$last \
+	  TRIM_IN=$(BUILD)/$(1)/5_route.odb TRIM_OUT_DIR=$(BUILD)/$(1) TRIM_SDC=$(TOP_SDC) \
+	  TRIM_SLOW_LIBS='$(SLOW_CELL_LIBS) $(TOP_SRAM_LIBS) $(TILE_VIEWS_DIR)/mbist_tile_slow.lib' \
+	  TRIM_FAST_LIBS='$(FAST_CELL_LIBS) $(TOP_SRAM_LIBS) $(TILE_VIEWS_DIR)/mbist_tile_fast.lib' \
+	  TRIM_PARTITION=mbist_tile SPARE_PREFIX=spare_ TRIM_MARGIN=$(TRIM_MARGIN) TRIM_GUARD=$(TRIM_GUARD) \
+	  TRIM_HOLD_FLOOR=$(TRIM_HOLD_FLOOR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PNR_CMD) $(FLOW_SRC)/vt_trim.tcl > $(BUILD)/$(1)/vt_trim_$$step.log 2>&1 \
+	    || { echo "failed, see $(BUILD)/$(1)/vt_trim_$$step.log"; tail -30 $(BUILD)/$(1)/vt_trim_$$step.log; exit 1; }; \
+	  grep -h "FLW-106[0238]" $(BUILD)/$(1)/vt_trim_$$step.log; list=$$out; \
+	done; cp $$list $(BUILD)/$(1)/vt_trim.txt
+endef
+
+# $(1) level, $(2) constraints, $(3) further ORFS settings, $(4) further floorplan inputs,
+# $(5) inputs of the threshold trim after detailed routing (none: no trim)
 define layout_rules
 $(1)_ORFS = $(ORFS_MAKE) DESIGN_CONFIG=$(FLOW_ROOT)/$(FLOW_SRC)/$(1)/config.mk \
   WORK_HOME=$(FLOW_ROOT)/$(BUILD)/$(1)/orfs SYNTH_NETLIST_FILES=$(FLOW_ROOT)/$(BUILD)/$(1)/synth.v \
@@ -165,17 +194,28 @@ $(BUILD)/$(1)/5_1_grt_summary.txt: $(BUILD)/$(1)/grt.stamp
 $(BUILD)/$(1)/route.stamp: FORCE $(BUILD)/$(1)/5_1_grt_summary.txt
 	$$(call write_stamp,$$@,$(BUILD)/$(1)/grt.stamp $(FLOW_SRC)/final_report_post.tcl)
 
-$(BUILD)/$(1)/final.def: $(BUILD)/$(1)/route.stamp
-	@echo "detailed route, fill and GDS of $(1)"
+$(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/route.stamp
+	@echo "detailed route of $(1)"
 	@rm -f $$($(1)_RESULTS)/5_2* $$($(1)_RESULTS)/5_3* $$($(1)_RESULTS)/5_route* $$($(1)_RESULTS)/6_*
 	@$$($(1)_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	  > $(BUILD)/$(1)/route.log 2>&1 || $$(call show_failure,$(BUILD)/$(1)/route.log)
+	@grep -h "DRT-0199" $$($(1)_LOGS)/5_2_route.log | tail -1
+	@cp $$($(1)_RESULTS)/5_route.odb $$@
+
+$(BUILD)/$(1)/finish.stamp: FORCE $(BUILD)/$(1)/5_route.odb
+	$$(call write_stamp,$$@,$(BUILD)/$(1)/route.stamp $(BUILD)/$(1)/5_route.odb $(5),\
+	  $(if $(5),'trim $$(TRIM_MARGIN) $$(TRIM_GUARD) $$(TRIM_HOLD_FLOOR)'))
+
+$(BUILD)/$(1)/final.def: $(BUILD)/$(1)/finish.stamp
+	@echo "$(if $(5),threshold trim; )fill and GDS of $(1)"
+	@rm -f $$($(1)_RESULTS)/6_*
+	@cp $(BUILD)/$(1)/5_route.odb $$($(1)_RESULTS)/5_route.odb
+	$(if $(5),$$(call vt_trim,$(1)))
 	@$$($(1)_ORFS) do-finish do-gds > $(BUILD)/$(1)/finish.log 2>&1 || $$(call show_failure,$(BUILD)/$(1)/finish.log)
 	@cp $$($(1)_RESULTS)/6_final.gds $(BUILD)/$(1)/final.gds
 	@cp $$($(1)_RESULTS)/6_final.v $(BUILD)/$(1)/final.v
 	@cp $$($(1)_RESULTS)/6_final.spef $(BUILD)/$(1)/final.spef
 	@cp $$($(1)_RESULTS)/6_final.def $$@
-	@grep -h "DRT-0199" $$($(1)_LOGS)/5_2_route.log | tail -1
 	@cat $(BUILD)/$(1)/6_final_summary.txt
 endef
 
@@ -185,7 +225,8 @@ BUMP_PITCH := 50.0
 BUMP_PAD := 20.0
 
 $(eval $(call layout_rules,mbist_top,$(TOP_SDC),TILE_VIEWS_DIR=$(FLOW_ROOT)/$(TILE_VIEWS_DIR) \
-  ROUTER_SETTINGS_TCL=$(FLOW_ROOT)/$(TOP_ROUTER_SETTINGS) BUMP_PITCH=$(BUMP_PITCH),$(TILE_VIEWS) $(TOP_ROUTER_SETTINGS)))
+  ROUTER_SETTINGS_TCL=$(FLOW_ROOT)/$(TOP_ROUTER_SETTINGS) BUMP_PITCH=$(BUMP_PITCH),$(TILE_VIEWS) $(TOP_ROUTER_SETTINGS),\
+  $(TRIM_INPUTS) $(TILE_VIEWS)))
 
 
 # Views of the routed tile
