@@ -53,8 +53,8 @@ mbist_top,exceptions,9
 mbist_top,hold_slack_ns,0.01045
 mbist_top,max_delays_ns,0.833
 mbist_top,period_ns,0.833
-mbist_top,power_mw,167.118
-mbist_top,setup_slack_ns,0.088461
+mbist_top,power_mw,167.205
+mbist_top,setup_slack_ns,0.088556
 mbist_top,synth_cells,21820
 mbist_top,timed_endpoints,52171
 mbist_top,wire_length_um,584068

@@ -77,6 +77,14 @@ Top and flat readings in ``func`` (``capture`` reads the same or better,
      - +10.5 / +5.8; +3.8
      - 2,370
      - 29,774
+   * - ``t7`` trimmed
+     - ``t7``'s routed database with the threshold trim (commit
+       ``faffee2``, flow/vt_trim.tcl) between detailed routing and the final
+       report
+     - +76.5 / +3.5 / -31.4
+     - +10.5 / +5.8; +3.8
+     - 2,370
+     - 29,774
 
 What each reading showed, and what the next trial took from it:
 
@@ -134,4 +142,17 @@ What each reading showed, and what the next trial took from it:
   365.0 ps against its budget of 360: its driver, input buffer 0's
   register, stands at the east half of the crossbar's region, 200 um from
   tile 0's pin.
-
+- ``t7`` trimmed: ``t7`` met every target but the split reading, and its
+  virus power with the capture SRAMs' top-up of 3.2 mW read 167.52 mW,
+  over 3.0's 167.37, with leakage at TT 0.5458 against 3.0's 0.5456 mW
+  (the release run of ``56443e9``, runs/release_7.rst). The top's own
+  flip-flops were all LVT, and the clock pins' internal power was the
+  largest share of its own power. The threshold trim put 4,998 LVT cells
+  with 200 ps of setup slack or more at the slow corner on their RVT
+  twins, 4,863 of them scan flip-flops, with no cell moved and no wire
+  changed (DEF ``75bf86e3...``). In sign-off's power check the top's own
+  internal power fell by 0.26 mW and its leakage to 0.5337 mW. Every
+  reading at 1x, 2x and split in ``func`` and ``capture`` stayed within
+  0.2 ps, clock and hold buffers are unchanged, and ``shift``'s worst
+  setup fell from 255.8 to 212.2 ps (110.6 ps at 2x), on the unload
+  FIFO's word into the packet engine's output register.
