@@ -10,12 +10,13 @@ time and test the block, and the rules for placing the tile in another top.
 The ports and their behaviour are specified in the Ringsted-MBIST interface.
 
 Figures measured on the layout carry the name of the run that made them, as
-the runs are named in the Runs table. The block handed off is release 3.0,
-the 1.2 GHz grade, released whole with the project's checks from a clean
-checkout in ``release_6``. Its layouts are those of ``closure_1`` to the
-byte, so figures carry that name. Budgets and targets taken from the
-specification or the constraints carry no run name. Release 2.1 stays
-available at tag ``v2.1`` for a chip that runs ``clk_bist`` at 909 ps.
+the runs are named in the Runs table. The block handed off is release 3.1,
+a cleaner revision of the 1.2 GHz grade, released whole with the project's
+checks from a clean checkout in ``release_7``. Its layouts are those of
+``closure_2`` to the byte, so figures carry that name; figures of 3.0 carry
+``closure_1``. Budgets and targets taken from the specification or the
+constraints carry no run name. Release 3.0 stays available at tag ``v3.0``
+and release 2.1 at ``v2.1`` for a chip that runs ``clk_bist`` at 909 ps.
 
 Release 3.1
 -----------
@@ -72,10 +73,10 @@ into the chip in place of 2.1:
   18.3 ps of setup on eight long read-back and capture runs at the top
   (see the README).
 
-The clock, power and drop figures below are those of 3.0 (``closure_1``).
-Figures elsewhere on this page that name a 2.0 run (``make_signoff_5``,
-``signoff_top_6``) describe floorplan, pins and grid, which 3.0 keeps, or
-were not measured again for 3.0.
+The clock, power and drop figures below are those of 3.1 (``closure_2``).
+Figures elsewhere on this page that name an earlier run (``closure_1``,
+``make_signoff_5``, ``signoff_top_6``) describe the tile, floorplan, pins
+and grid, which 3.1 keeps, or were not measured again.
 
 Release 2.1
 -----------
@@ -236,7 +237,7 @@ within the band, and the chip must balance the PLL's distribution to the
 block's figure. ``make clock-check`` times both levels flat and gives these
 figures.
 
-.. list-table:: ``clk_bist`` arrival at the registers of both levels (``closure_1``)
+.. list-table:: ``clk_bist`` arrival at the registers of both levels (``closure_2``)
    :header-rows: 1
 
    * - Corner
@@ -245,19 +246,19 @@ figures.
      - Skew
      - Required
    * - slow
-     - 533.3 ps
-     - 586.3 ps (farthest tile flip-flop)
-     - 53.0 ps
+     - 561.2 ps
+     - 608.7 ps (farthest tile flip-flop)
+     - 47.5 ps
      - 575 to 615 ps, skew at most 100 ps
    * - fast
-     - 318.7 ps
-     - 348.9 ps
-     - 30.2 ps
+     - 334.5 ps
+     - 374.9 ps
+     - 40.3 ps
      - skew at most 100 ps
 
-At the slow corner the tiles' registers lie between 559.9 and 586.3 ps and
-the top's own between 533.3 and 573.5 ps. At the fast corner they lie
-between 330.3 and 348.9 ps and between 318.7 and 344.7 ps. The typical
+At the slow corner the tiles' registers lie between 569.3 and 608.7 ps and
+the top's own between 561.2 and 603.8 ps. At the fast corner they lie
+between 334.5 and 374.9 ps and between 337.9 and 373.1 ps. The typical
 corner is not timed flat.
 
 ``clk_host`` has a small tree of its own in the host corner and no
@@ -436,18 +437,18 @@ net, and the current of a single bump was not analysed.
      - Mean per bump
      - Run
    * - virus
-     - 167.4 mW
-     - 239.1 mA
+     - 167.2 mW
+     - 238.9 mA
      - 13.3 mA
-     - ``closure_1``
+     - ``closure_2``
    * - 1.25 times the virus
-     - 209.3 mW
-     - 298.9 mA
+     - 209.0 mW
+     - 298.6 mA
      - 16.6 mA
-     - ``closure_1``
+     - ``closure_2``
 
-Of the 167.4 mW, the four tiles draw 116.0 mW (28.99 mW each,
-``closure_1``), and the top's capture SRAMs, logic and clock the rest. The
+Of the 167.2 mW, the four tiles draw 116.0 mW (28.99 mW each,
+``closure_2``), and the top's capture SRAMs, logic and clock the rest. The
 SRAMs' power is the requirement's at 1.1 GHz scaled by 1.2/1.1 for
 833 ps, which is an estimate (see `Estimates and gaps`_).
 
@@ -471,17 +472,17 @@ load, so the figures at 1.25 times are sign-off's scaled by 1.25
      - 0.295%, 0.286%
      - 0.369%, 0.358%
      - 0.75%
-     - ``closure_1``
+     - ``closure_2``
    * - ``mbist_top``, from the bumps
-     - 1.674%, 1.751%
-     - 2.093%, 2.189%
+     - 1.675%, 1.752%
+     - 2.094%, 2.190%
      - 2.25%
-     - ``closure_1``
+     - ``closure_2``
    * - both levels summed
-     - 1.969%, 2.037%
-     - 2.461%, 2.547%
+     - 1.970%, 2.038%
+     - 2.463%, 2.548%
      - 3%
-     - ``closure_1``
+     - ``closure_2``
 
 The block's drop is counted from ideal supplies at the bump feed points.
 What the block presents to the chip is the static drop of both levels
