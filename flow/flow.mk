@@ -131,6 +131,39 @@ define vt_trim
 	done; cp $$list $(BUILD)/$(1)/vt_trim.txt
 endef
 
+# Closure ECO of the routed top (flow/eco_close.tcl), after the threshold
+# trim: drive strength on the worst paths of the coupling bound's split
+# reading and of listed tile ports, and the spare clusters that the reach
+# needs. ECO_PORTS names a tile pin and the ps by which its late arrival
+# must fall: tile 0's rec_ready read 365.0 ps against its budget of
+# 360 ps in the released 3.1 layout (make port-sides), so it takes those
+# 5 ps and 5 more in hand.
+ECO_SETUP_TARGET := 5
+ECO_HOLD_FLOOR := 3
+ECO_PORTS := u_tile_0/rec_ready 10
+ECO_SPARE_REACH := 30
+ECO_VTS := R L
+ECO_MAX_STEPS := 60
+ECO_INPUTS := $(FLOW_SRC)/eco_close.tcl $(FLOW_SRC)/util.tcl $(FLOW_SRC)/parasitics.tcl
+ECO_FILL_CELLS := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
+  DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+# $(1) level
+define eco_close
+	@rm -f $(BUILD)/$(1)/eco_close*
+	@env SIGNOFF_MODE=func ECO_IN=$($(1)_RESULTS)/5_route.odb ECO_OUT=$(BUILD)/$(1)/5_eco.odb \
+	  ECO_OUT_DIR=$(BUILD)/$(1) ECO_SDC=$(TOP_SDC) \
+	  ECO_SLOW_LIBS='$(SLOW_CELL_LIBS) $(TOP_SRAM_LIBS) $(TILE_VIEWS_DIR)/mbist_tile_slow.lib' \
+	  ECO_FAST_LIBS='$(FAST_CELL_LIBS) $(TOP_SRAM_LIBS) $(TILE_VIEWS_DIR)/mbist_tile_fast.lib' \
+	  ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) ECO_PORTS='$(ECO_PORTS)' \
+	  ECO_SPARE_REACH=$(ECO_SPARE_REACH) ECO_VTS='$(ECO_VTS)' ECO_MAX_STEPS=$(ECO_MAX_STEPS) \
+	  ECO_FILL_CELLS='$(ECO_FILL_CELLS)' SPARE_PREFIX=spare_ \
+	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M5 PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PNR_CMD) $(FLOW_SRC)/eco_close.tcl > $(BUILD)/$(1)/eco_close.log 2>&1 \
+	    || { echo "failed, see $(BUILD)/$(1)/eco_close.log"; tail -30 $(BUILD)/$(1)/eco_close.log; exit 1; }
+	@grep -h "FLW-1080" $(BUILD)/$(1)/eco_close.log | grep -v "target:"
+	@cp $(BUILD)/$(1)/5_eco.odb $($(1)_RESULTS)/5_route.odb
+endef
+
 # $(1) level, $(2) constraints, $(3) further ORFS settings, $(4) further floorplan inputs,
 # $(5) inputs of the threshold trim after detailed routing (none: no trim)
 define layout_rules
@@ -204,13 +237,15 @@ $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/route.stamp
 
 $(BUILD)/$(1)/finish.stamp: FORCE $(BUILD)/$(1)/5_route.odb
 	$$(call write_stamp,$$@,$(BUILD)/$(1)/route.stamp $(BUILD)/$(1)/5_route.odb $(5),\
-	  $(if $(5),'trim $$(TRIM_MARGIN) $$(TRIM_GUARD) $$(TRIM_HOLD_FLOOR)'))
+	  $(if $(5),'trim $$(TRIM_MARGIN) $$(TRIM_GUARD) $$(TRIM_HOLD_FLOOR)' \
+	  'eco $$(ECO_SETUP_TARGET) $$(ECO_HOLD_FLOOR) $$(ECO_PORTS) $$(ECO_SPARE_REACH) $$(ECO_VTS) $$(ECO_MAX_STEPS) $$(ECO_FILL_CELLS)'))
 
 $(BUILD)/$(1)/final.def: $(BUILD)/$(1)/finish.stamp
-	@echo "$(if $(5),threshold trim; )fill and GDS of $(1)"
+	@echo "$(if $(5),threshold trim and closure ECO; )fill and GDS of $(1)"
 	@rm -f $$($(1)_RESULTS)/6_*
 	@cp $(BUILD)/$(1)/5_route.odb $$($(1)_RESULTS)/5_route.odb
 	$(if $(5),$$(call vt_trim,$(1)))
+	$(if $(5),$$(call eco_close,$(1)))
 	@$$($(1)_ORFS) do-finish do-gds > $(BUILD)/$(1)/finish.log 2>&1 || $$(call show_failure,$(BUILD)/$(1)/finish.log)
 	@cp $$($(1)_RESULTS)/6_final.gds $(BUILD)/$(1)/final.gds
 	@cp $$($(1)_RESULTS)/6_final.v $(BUILD)/$(1)/final.v
@@ -226,7 +261,7 @@ BUMP_PAD := 20.0
 
 $(eval $(call layout_rules,mbist_top,$(TOP_SDC),TILE_VIEWS_DIR=$(FLOW_ROOT)/$(TILE_VIEWS_DIR) \
   ROUTER_SETTINGS_TCL=$(FLOW_ROOT)/$(TOP_ROUTER_SETTINGS) BUMP_PITCH=$(BUMP_PITCH),$(TILE_VIEWS) $(TOP_ROUTER_SETTINGS),\
-  $(TRIM_INPUTS) $(TILE_VIEWS)))
+  $(TRIM_INPUTS) $(ECO_INPUTS) $(TILE_VIEWS)))
 
 
 # Views of the routed tile

@@ -157,6 +157,9 @@ def main():
                         help="largest distance in um from a logic cell to the nearest cluster")
     parser.add_argument("--reach-skip", default="",
                         help="instances left out of the distance, such as the routing repair's repeaters")
+    parser.add_argument("--share", nargs=2, type=float, metavar=("LOW", "HIGH"),
+                        help="spares as a percentage of the design's cells must lie in [LOW, HIGH]: "
+                             "the specification's 'about 1%%' of each level's placed cells")
     parser.add_argument("--taken", help="spares that an ECO has made design cells, one a line: "
                                         "instance master cluster x_um y_um role")
     options = parser.parse_args()
@@ -314,8 +317,14 @@ def main():
             logic.append((name, centre(component, macros)))
 
     spares = sum(len(members) for members in clusters.values())
-    print(f"cells {counted}: design {counted - spares}, spares {spares} "
-          f"({100.0 * spares / max(1, counted - spares):.2f}% of the design's)")
+    share = 100.0 * spares / max(1, counted - spares)
+    print(f"cells {counted}: design {counted - spares}, spares {spares} ({share:.2f}% of the design's)")
+    if options.share:
+        low, high = options.share
+        verdict = "within" if low <= round(share, 2) <= high else "outside"
+        print(f"spare share {share:.2f}%, {verdict} {low:g} to {high:g}%")
+        if verdict == "outside":
+            faults.insert(0, f"spares are {share:.2f}% of the design's cells, outside {low:g} to {high:g}%")
 
     centres = {}
     print(f"{'cluster':8s} {'x_um':>8s} {'y_um':>8s} {'spread_um':>9s}  cells")
