@@ -73,10 +73,11 @@ Run                      Level       Stage reached       WNS (ps)  TNS (ps)  Hol
 `release_6`_             both        release 3.0, PASS   +84.5     0         +15.0      0 tracks  0    5,277, 58.5%
 `release_rebuild_3`_     both        3.0 from its tag    +84.5     0         +15.0      0 tracks  0    5,277, 58.5%
 `rtl_speed_2`_           mbist_top   RTL, synthesis      n/a       n/a       n/a        n/a       n/a  n/a
-`speed_2`_               both        GDS, 8 trials       +76.5     0         +10.5      0 tracks  0    n/a
+`speed_2`_               both        GDS, 9 trials       +76.5     0         +10.5      0 tracks  0    n/a
 `closure_2`_             both        sign-off, record    +88.6     0         +10.4      0 tracks  0    5,176, 58.4%
 `release_7`_             both        release run, power  +88.5     0         +10.4      0 tracks  0    5,176, 58.4%
 `release_8`_             both        release 3.1, PASS   +88.6     0         +10.4      0 tracks  0    5,176, 58.4%
+`closure_3`_             both        closure ECO         +88.6     0         +10.4      0 tracks  0    5,168, 58.3%
 =======================  ==========  ==================  ========  ========  =========  ========  ===  =======================
 
 .. _tile_place_1: tile_place_1.rst
@@ -138,4 +139,5 @@ Run                      Level       Stage reached       WNS (ps)  TNS (ps)  Hol
 .. _closure_2: closure_2.rst
 .. _release_7: release_7.rst
 .. _release_8: release_8.rst
+.. _closure_3: closure_3.rst
 .. _release_rebuild_3: release_rebuild_3.rst

@@ -85,6 +85,14 @@ Top and flat readings in ``func`` (``capture`` reads the same or better,
      - +10.5 / +5.8; +3.8
      - 2,370
      - 29,774
+   * - ``t7`` closure ECO
+     - the trimmed database with the closure ECO (commit ``06448d2``,
+       flow/eco_close.tcl): four cells on the split reading's and
+       ``rec_ready``'s worst paths resized, ten spare clusters removed
+     - +76.5 / +29.5 / +6.3
+     - +10.5 / +5.8; +3.8
+     - 2,370
+     - 29,689
 
 What each reading showed, and what the next trial took from it:
 
@@ -156,3 +164,12 @@ What each reading showed, and what the next trial took from it:
   0.2 ps, clock and hold buffers are unchanged, and ``shift``'s worst
   setup fell from 255.8 to 212.2 ps (110.6 ps at 2x), on the unload
   FIFO's word into the packet engine's output register.
+- ``t7`` closure ECO: the split reading's three endpoints and ``rec_ready``
+  each passed one weak or slow driver on a long wire, so the routed
+  database was changed in place instead of laid out again: an INVx1 to
+  INVx2 behind the tile-read register, and three RVT inverters to their LVT
+  twins, with no cell moved. Split setup came to +6.3 ps at the top and
+  flat, the bound at 2x to +29.5 ps, and ``rec_ready``'s side to 345.4 ps
+  of its 360; split hold and every clock figure stayed as they were. The
+  fourth attempt after the RTL change met the split reading
+  (runs/closure_3.rst).
