@@ -473,8 +473,9 @@ a requirement, and a minor one costs margin or miscounts a figure.
        ``closure_1``), the bench's unload runs, and the split reading of
        ``closure_2``, where no endpoint of the unload word's path misses
        (the unload reader's address into SRAM 3, a path this change leaves
-       alone, misses by 7.6 ps and is open). The review's failing case, a
-       stage on the read data, was not laid out here.
+       alone, missed by 7.6 ps; the closure ECO met it, ``closure_3``).
+       The review's failing case, a stage on the read data, was not laid
+       out here.
    * - R31-4
      - The pointer's next value is 0x00 after ``START`` with nothing
        written as after the 256th write, so a ``full`` flag taken from it

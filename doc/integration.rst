@@ -12,8 +12,9 @@ The ports and their behaviour are specified in the Ringsted-MBIST interface.
 Figures measured on the layout carry the name of the run that made them, as
 the runs are named in the Runs table. The block handed off is release 3.1,
 a cleaner revision of the 1.2 GHz grade, released whole with the project's
-checks from a clean checkout in ``release_7``. Its layouts are those of
-``closure_2`` to the byte, so figures carry that name; figures of 3.0 carry
+checks from a clean checkout in ``release_9``. Its layouts are those of
+``closure_3`` to the byte, so figures carry that name; figures of 3.1's
+layout before its closure ECO carry ``closure_2``, and figures of 3.0 carry
 ``closure_1``. Budgets and targets taken from the specification or the
 constraints carry no run name. Release 3.0 stays available at tag ``v3.0``
 and release 2.1 at ``v2.1`` for a chip that runs ``clk_bist`` at 909 ps.
@@ -41,6 +42,12 @@ SDC budgets and tile. For the chip team it changes the following:
 - The top's hold buffers are chosen by path class and its scan chains are
   ordered by clock leaf, so there are far fewer of them; figures are in
   the closure record (``closure_2``) and below.
+- A closure ECO on the routed top resized four cells on its longest
+  read-back, unload and link runs and removed ten of its spare clusters
+  (41 remain, 357 cells, each logic cell within 30 um of one); it changes
+  no pin, port timing budget or clock figure (``closure_3``). Every
+  target of the release is met, the coupling bound's split reading
+  included; one item is open (see the README).
 
 Release 3.0
 -----------
@@ -73,7 +80,7 @@ into the chip in place of 2.1:
   18.3 ps of setup on eight long read-back and capture runs at the top
   (see the README).
 
-The clock, power and drop figures below are those of 3.1 (``closure_2``).
+The clock, power and drop figures below are those of 3.1 (``closure_3``).
 Figures elsewhere on this page that name an earlier run (``closure_1``,
 ``make_signoff_5``, ``signoff_top_6``) describe the tile, floorplan, pins
 and grid, which 3.1 keeps, or were not measured again.
@@ -237,7 +244,7 @@ within the band, and the chip must balance the PLL's distribution to the
 block's figure. ``make clock-check`` times both levels flat and gives these
 figures.
 
-.. list-table:: ``clk_bist`` arrival at the registers of both levels (``closure_2``)
+.. list-table:: ``clk_bist`` arrival at the registers of both levels (``closure_3``)
    :header-rows: 1
 
    * - Corner
@@ -246,9 +253,9 @@ figures.
      - Skew
      - Required
    * - slow
-     - 561.2 ps
+     - 561.1 ps
      - 608.7 ps (farthest tile flip-flop)
-     - 47.5 ps
+     - 47.6 ps
      - 575 to 615 ps, skew at most 100 ps
    * - fast
      - 334.5 ps
@@ -257,8 +264,8 @@ figures.
      - skew at most 100 ps
 
 At the slow corner the tiles' registers lie between 569.3 and 608.7 ps and
-the top's own between 561.2 and 603.8 ps. At the fast corner they lie
-between 334.5 and 374.9 ps and between 337.9 and 373.1 ps. The typical
+the top's own between 561.1 and 603.5 ps. At the fast corner they lie
+between 334.5 and 374.9 ps and between 337.9 and 372.9 ps. The typical
 corner is not timed flat.
 
 ``clk_host`` has a small tree of its own in the host corner and no
@@ -440,15 +447,15 @@ net, and the current of a single bump was not analysed.
      - 167.2 mW
      - 238.9 mA
      - 13.3 mA
-     - ``closure_2``
+     - ``closure_3``
    * - 1.25 times the virus
      - 209.0 mW
      - 298.6 mA
      - 16.6 mA
-     - ``closure_2``
+     - ``closure_3``
 
 Of the 167.2 mW, the four tiles draw 116.0 mW (28.99 mW each,
-``closure_2``), and the top's capture SRAMs, logic and clock the rest. The
+``closure_3``), and the top's capture SRAMs, logic and clock the rest. The
 SRAMs' power is the requirement's at 1.1 GHz scaled by 1.2/1.1 for
 833 ps, which is an estimate (see `Estimates and gaps`_).
 
@@ -472,17 +479,17 @@ load, so the figures at 1.25 times are sign-off's scaled by 1.25
      - 0.295%, 0.286%
      - 0.369%, 0.358%
      - 0.75%
-     - ``closure_2``
+     - ``closure_3``
    * - ``mbist_top``, from the bumps
      - 1.675%, 1.752%
      - 2.094%, 2.190%
      - 2.25%
-     - ``closure_2``
+     - ``closure_3``
    * - both levels summed
      - 1.970%, 2.038%
      - 2.463%, 2.548%
      - 3%
-     - ``closure_2``
+     - ``closure_3``
 
 The block's drop is counted from ideal supplies at the bump feed points.
 What the block presents to the chip is the static drop of both levels

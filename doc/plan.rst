@@ -1281,6 +1281,15 @@ The split reading's miss moved: 3.0's eight endpoints are met, and the top
 misses by 31.5 ps on a tile-read register that the placer sets halfway
 between tile 3 and the configuration master, and on the unload address
 into SRAM 3. The RTL change and two more attempts missed it, and four
-trials after them missed on other long runs (runs/speed_2.rst), so it
-stays open.
+trials after them missed on other long runs (runs/speed_2.rst). Each of
+those runs passed one weak or slow driver on a long wire, so the routed
+top takes a closure ECO after the threshold trim instead of a further
+layout (flow/eco_close.tcl): in the split reading, and at one coupling for
+the tiles' port budgets, it tries each cell on the worst paths at stronger
+drives in RVT and LVT and keeps the smallest change that brings a path to
+its mark, with split hold and the slew limits guarded, and it keeps only
+the spare clusters that the 30 um reach needs. On the released layout four
+cells changed: split setup came to +6.3 ps at the top and flat, tile 0's
+``rec_ready`` to 345.4 ps of its 360, and the spares to 1.22% of the top's
+cells (runs/closure_3.rst).
 

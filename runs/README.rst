@@ -78,6 +78,7 @@ Run                      Level       Stage reached       WNS (ps)  TNS (ps)  Hol
 `release_7`_             both        release run, power  +88.5     0         +10.4      0 tracks  0    5,176, 58.4%
 `release_8`_             both        release 3.1, PASS   +88.6     0         +10.4      0 tracks  0    5,176, 58.4%
 `closure_3`_             both        closure ECO         +88.6     0         +10.4      0 tracks  0    5,168, 58.3%
+`release_9`_             both        release 3.1, PASS   +88.6     0         +10.4      0 tracks  0    5,168, 58.3%
 =======================  ==========  ==================  ========  ========  =========  ========  ===  =======================
 
 .. _tile_place_1: tile_place_1.rst
@@ -140,4 +141,5 @@ Run                      Level       Stage reached       WNS (ps)  TNS (ps)  Hol
 .. _release_7: release_7.rst
 .. _release_8: release_8.rst
 .. _closure_3: closure_3.rst
+.. _release_9: release_9.rst
 .. _release_rebuild_3: release_rebuild_3.rst
