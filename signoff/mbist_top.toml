@@ -120,4 +120,4 @@ reason = "request and response toggles, the clk_bist side's out-of-reset flag, t
 [[crossing]]
 scheme = "qualified"
 from = ["u_command_crossing.held_header", "u_command_crossing.held_data", "u_command_crossing.held_status", "u_command_crossing.held_read_data", "u_unload_fifo.g_slot[*].word"]
-reason = "held words are taken only in the cycle after the synchronized toggle changes, and FIFO words only behind the synchronized Gray write pointer"
+reason = "held words are taken only in the cycle after the synchronized toggle changes, and FIFO words only behind the synchronized Gray write pointer; under a reset the clk_bist side resets first and sets the held answer to status RESET with no data, the held request is cleared only when the clk_bist side is already in reset, and FIFO words are never cleared"

@@ -2051,6 +2051,34 @@ module mbist_tb;
       check_reset_values("after a 1 ns rst_bist_n pulse in mid-traffic");
       clear_faults();
 
+      // READs of a tile register met by rst_bist_n while the request or its
+      // answer crosses between the clocks. STATUS of tiles 1 to 3 holds the
+      // tile number in [9:8] before the reset and after it, so every answer
+      // is RESET, or OK with that value.
+      for (int k = 0; k < 80; k++) begin
+        int unsigned accepted;
+        int          tile;
+        logic [31:0] wanted;
+        tile = 1 + k % 3;
+        wanted = 32'(tile) << 8;
+        accepted = words_accepted;
+        transmit_queue.push_back({OPCODE_READ, 16'h0000, tile_address(tile, TILE_STATUS)});
+        while (words_accepted == accepted) @(negedge clk_host);
+        #(8ns + (k % 40) * 0.5ns);
+        drive_bist_reset(1'b0);
+        #((k < 40) ? 0.4ns : 12ns);
+        drive_bist_reset(1'b1);
+        reset_model_setting();
+        capture_wrap = 1'b0;
+        receive_response(OPCODE_READ, status, payload);
+        if (status == STATUS_OK && (payload.size() != 1 || payload[0] != wanted)) begin
+          fail($sformatf("READ of tile %0d STATUS met by rst_bist_n %0.1f ns after its header answered OK with %08h, expected %08h",
+                         tile, 8.0 + (k % 40) * 0.5, payload[0], wanted));
+        end
+        if (status != STATUS_OK && status != STATUS_RESET) fail($sformatf("READ met by rst_bist_n answered status %0d", status));
+        wait_ready_after_bist_reset($sformatf("rst_bist_n %0.1f ns after a READ's header", 8.0 + (k % 40) * 0.5));
+      end
+
       // 1 ns pulses at eight phases of clk_host after a START. The clk_bist
       // side can leave reset before the clk_host side of the crossing has
       // seen it, and must not take the START held there as a new one.

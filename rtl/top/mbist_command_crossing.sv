@@ -3,6 +3,14 @@
 // the same way with its status and read data. The held words change only while no toggle is
 // in flight, so each side takes them in the cycle after its synchronized toggle changes. A
 // third synchronizer tells the engine whether the clk_bist side is out of reset.
+//
+// A reset pin reaches both sides. The clk_bist side enters reset on its second clk_bist edge
+// after the pin falls, the clk_host side on its second clk_host edge, which is later while
+// two clk_bist periods are shorter than one clk_host period. In between, the clk_host side can
+// still see the answer toggle change, with an answer in flight or because the reset clears the
+// toggle, and take the held answer words, so they reset to status RESET with no read data.
+// The held request words are cleared when the clk_bist side is already in reset, and it stays
+// there until the clk_host side has left reset.
 module mbist_command_crossing (
   input  logic        host_clk,
   input  logic        host_reset,
@@ -22,6 +30,8 @@ module mbist_command_crossing (
   input  logic [3:0]  response_status,
   input  logic [31:0] response_data
 );
+
+  import mbist_pkg::*;
 
   // clk_host side
   logic        request_toggle;
@@ -76,7 +86,7 @@ module mbist_command_crossing (
   always_ff @(posedge bist_clk) begin
     if (bist_reset) begin
       response_toggle <= 1'b0;
-      held_status     <= 4'd0;
+      held_status     <= STATUS_RESET;
       held_read_data  <= 32'd0;
       alive           <= 1'b0;
     end else begin
