@@ -63,7 +63,7 @@ into the chip in place of 2.1:
 - Both levels were laid out again, so the GDS, netlist and SPEF of both,
   the tile's LEF abstract and its Liberty at three corners are new files.
   The tile's Liberty arcs follow its new link budgets, which now come
-  from the top's measured side of each port group (310 to 590 ps outside
+  from the top's measured side of each port group (360 to 590 ps outside
   the tile instead of 500 ps).
 - The SDCs of each mode give ``clk_bist`` 833 ps and bound the clock
   crossings and the reset inputs at 833 ps. Nothing else in them changes.
@@ -327,8 +327,8 @@ synchronizers has +449.7 ps of slack at the slow corner (``signoff_top_6``).
      - every test, the tiles, the record path, the capture pointers,
        counters and configuration, and both crossings
      - expect status ``RESET`` to every command until the ``clk_bist``
-       side is out of reset, at most 8 ``clk_bist`` and 4 ``clk_host``
-       cycles after release
+       side is out of reset, at most 8 ``clk_bist`` cycles plus 4
+       ``clk_host`` cycles after release
    * - both, at power-up
      - everything
      - run both clocks while it releases the resets
@@ -574,7 +574,7 @@ sign-off of the tile, and another top needs the same.
    * - port timing
      - Every tile port is registered inside the tile. Each port group
        gets the top's measured side of it plus 20 ps outside the tile
-       (310 to 590 ps of the 833 ps cycle, in signoff/mbist_tile.toml),
+       (360 to 590 ps of the 833 ps cycle, in signoff/mbist_tile.toml),
        counted from the mean clock arrival at the tile's registers. A top
        of its own must keep within those budgets, which the tile's
        Liberty view carries. In ``shift`` the scan ports get 5 ns

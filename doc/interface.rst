@@ -224,7 +224,8 @@ Any status other than ``OK`` comes with length 0. The closing word of an
 ``UNLOAD`` is ``0xE`` in [31:28], the final status in [27:24] and the
 number of records sent complete in [15:0]. If ``rst_bist_n`` is asserted
 while an ``UNLOAD`` response is under way, the engine still sends the
-announced number of words: the remaining record words are zero and the
+announced number of words: the record words first offered from the third
+rising ``clk_host`` edge after ``rst_bist_n`` falls are zero, and the
 closing word carries status ``RESET`` with the number of records sent
 before the reset.
 
@@ -246,7 +247,8 @@ Register addresses
      - top register: [7:0] register number, [10:8] ignored
 
 A broadcast write reaches all four tiles on the same ``clk_bist`` cycle. A
-read ignores bit 10. A read of an unused register number returns zero. A
+read ignores bit 10. A read of an unused register number returns zero.
+Bits outside a register's fields read 0, and so does ``CONTROL``. A
 write to a read-only or unused register has no effect and answers ``OK``.
 A tile's read data and read valid pass a register where they enter the
 top and another in the configuration master, so a ``READ`` of a tile
@@ -302,7 +304,8 @@ from the same sample point.
      - ``CAPTURE_DROPS`` c
      - R
      - 0
-     - records dropped by capture bank c in stop mode
+     - merge-buffer entries that capture bank c, full in stop mode, did
+       not write (a merged entry counts once)
    * - 0x0C + c
      - ``CAPTURE_WRITES`` c
      - R
@@ -359,12 +362,15 @@ during a test, because the top refuses such writes while capturing.
      - ``CONTROL``
      - W
      - 0
-     - [0] start, [1] stop, [2] snapshot (pulses, driven by the top)
+     - [0] start, [1] stop, [2] snapshot (pulses, driven by the top). A
+       snapshot sent in the same ``CONTROL`` write as a stop leaves out up
+       to the last two operations of each bank.
    * - 0x01
      - ``STATUS``
      - R
      - 0
-     - [3:0] bank running, [4] hold, [5] busy, [9:8] ``tile_id``
+     - [3:0] bank running, [4] hold, [5] busy (``tile_busy``, one cycle
+       behind its conditions), [9:8] ``tile_id``
    * - 0x02
      - ``ALGORITHM``
      - RW
@@ -426,7 +432,8 @@ during a test, because the top refuses such writes while capturing.
      - 0
      - copies of 0x20 to 0x28 taken by ``SNAPSHOT``
 
-Tile counters are cleared by the start pulse. A sound tile issues one
+Tile counters are cleared by the start pulse, and the snapshot registers
+keep their values. A sound tile issues one
 operation in every cycle counted by ``BANK_ACTIVE_CYCLES``, so the two
 counts of a bank are equal.
 
@@ -434,7 +441,8 @@ Commands
 --------
 
 ``START`` is refused with ``BUSY`` while capturing. Otherwise it clears the
-capture pointers, their flags, the drop counts and the top counters, sends
+capture pointers, their flags, the drop counts and the top counters, but
+not their snapshots, sends
 the start pulse to all four tiles on one ``clk_bist`` cycle and answers
 ``OK``. Each tile then clears its counters, and every enabled bank runs the
 configured algorithm over every selected background.
@@ -510,6 +518,8 @@ Elements are numbered from 0 and operations within an element from 0. A
 bank of N words runs N x (operations of the algorithm) operations per
 background. With ``loop`` set, a bank that finishes starts again at element
 0 of its first background on the next cycle, and runs until ``STOP``.
+A bank with nothing to run (a reserved algorithm, an empty list or an
+empty background set) finishes at once, also with ``loop`` set.
 Element, background and algorithm changes cost no cycle.
 
 Programmable list
@@ -579,7 +589,8 @@ Tile ports (``mbist_tile``)
      - in
      - 1
      - reset, synchronous to ``clk_bist`` at this port, registered twice
-       inside
+       inside; an access sent in the cycle in which it rises, or in the
+       next one, is ignored
    * - ``test_mode``, ``scan_en``
      - in
      - 1 each
@@ -632,10 +643,13 @@ Tile ports (``mbist_tile``)
      - out
      - 1
      - a bank runs, a read is in flight, a FIFO holds a record or
-       ``rec_valid`` is high
+       ``rec_valid`` is high; registered, so one cycle behind these
+       conditions; after a start written in cycle n that runs a bank, high
+       from cycle n+4
 
 Every input is registered on entry and every output comes from a flip-flop.
-A register write sent in cycle n is in effect from cycle n+2. The top sends
+A register write sent in cycle n is in effect from cycle n+2. A read sent
+in cycle n returns the register as it stands in cycle n+1. The top sends
 at most one access per cycle to a tile.
 
 Record link
@@ -761,7 +775,8 @@ bank in wrap mode goes on at entry 0 and sets its wrapped flag.
 (``CAPTURE_POINTER`` [8]), and [3] while the wrapped flag of any bank is
 set (``CAPTURE_POINTER`` [9]), so a single read tells the host whether a
 bank has filled. Both are 0 after reset and are cleared with the flags by
-``START``.
+``START``. The flags keep their value until ``START`` or ``rst_bist_n``; a
+write of ``CAPTURE_MODE`` leaves them.
 
 ``TOP_STATUS`` [8] is set when a bank in stop mode drops a record, on the
 same clock edge as the ``CAPTURE_DROPS`` counter that counts the drop, and
@@ -789,9 +804,10 @@ Resets
    * - ``rst_bist_n`` alone
      - Every test stops. Tiles, FIFOs, links, input buffers, merge buffers,
        capture pointers, counters and configuration return to their reset
-       values. Both sides of both crossings are cleared. The engine stays
-       up and answers every command with status ``RESET`` and length 0. An
-       ``UNLOAD`` response under way is completed as under `Packets`_.
+       values. Entries already written to the capture SRAMs are kept. Both
+       sides of both crossings are cleared. The engine stays up and answers
+       every command with status ``RESET`` and length 0. An ``UNLOAD``
+       response under way is completed as under `Packets`_.
    * - both
      - everything is cleared
 
@@ -806,8 +822,8 @@ After ``rst_host_n`` rises, the engine takes the first header at the latest
 on the fifth rising edge of ``clk_host``. It waits for the ``clk_bist``
 side instead of answering ``RESET`` in that time. After ``rst_bist_n``
 rises, commands are answered with ``RESET`` until the ``clk_bist`` side is
-out of reset, which takes at most 8 ``clk_bist`` and 4 ``clk_host``
-cycles.
+out of reset, which takes at most 8 ``clk_bist`` cycles plus 4
+``clk_host`` cycles.
 
 Throughput figures
 ------------------

@@ -499,7 +499,9 @@ No port accepts a transfer while the logic behind it is in reset.
 ``rec_ready`` register and the tile's copy are reset low, and
 ``cfg_valid`` stays low while the configuration master is in reset. In
 ``test_mode`` the synchronizers are bypassed, so the reset ports control
-their domains directly during scan. The bypass select is an AND-OR cell
+their domains directly during scan. The tester holds both resets high
+through shift and capture, so their paths are not timed in those modes.
+The bypass select is an AND-OR cell
 and an inverter instantiated in the synchronizer, because synthesis
 otherwise folded it into a gate with a consensus term through which the
 raw reset still reached the domain with ``test_mode`` low.
@@ -783,7 +785,7 @@ where placed timing asks for it.
        35 ps of setup
    * - tile ports (``rec_*``, ``cfg_*``, ``tile_busy``, ``rst_bist_n``)
      - the top's measured side of each group plus 20 ps outside the tile
-       (310 to 520 ps), the rest of the 833 ps inside less the
+       (360 to 590 ps), the rest of the 833 ps inside less the
        uncertainty, both counted from the mean clock arrival at the tile's
        registers
    * - host link inputs
