@@ -487,6 +487,13 @@ The crossings follow these rules.
   synchronizer of the ``clk_host`` side's reset. Without that wait a short
   ``rst_bist_n`` pulse let the fast side leave reset while the slow side
   still held an old request toggle, and the last ``START`` ran again.
+- The ``clk_bist`` side enters reset on its second ``clk_bist`` edge after
+  a pin falls and the ``clk_host`` side on its second ``clk_host`` edge,
+  later while two ``clk_bist`` periods are shorter than one ``clk_host``
+  period. In between, the ``clk_host`` side can still see the answer
+  toggle change and take the held answer, so the held status resets to
+  ``RESET`` with no read data, and such an answer says ``RESET``. The held
+  request is cleared when the ``clk_bist`` side is already in reset.
 - Because a side enters reset on one edge, a configuration write that is
   being sent to the tiles when ``rst_host_n`` falls goes out whole or not at
   all. ``cfg_valid`` is cleared on the same edge as ``cfg_addr`` and
