@@ -935,6 +935,15 @@ point. The spare cells and their tie nets are ``dont_touch``, which keeps
 the later repair steps from removing the undriven logic or buffering the
 tie nets.
 
+At the top the closure ECO then keeps the fewest of the placed clusters
+that hold every logic cell within 30 um, and merges two kept clusters into
+one wherever a logic cell lies within 27 um of every cell that only they
+cover: one is removed, and the other moves to that cell, with the rest of
+the layout locked, its tie net routed again and its flip-flop on the leaf
+of the nearest register within ``SPARE_FLOP_REACH``. A level may instead
+site its clusters as a greedy cover of its logic from the start
+(``SPARE_SITES = cover``); neither level does.
+
 Each spare flip-flop's clock pin goes on the ``clk_bist`` leaf of the
 nearest register of the ungated tree, so it adds a short wire to that leaf
 and runs whenever ``clk_bist`` does. A cluster with no such register within

@@ -30,7 +30,13 @@
 # Spares. The fewest of the placed clusters that keep every logic cell
 # within ECO_SPARE_REACH um of a cluster centre are kept, chosen greedily
 # by the cells that each covers and pruned of any that the rest make
-# redundant; the others are removed with their tie nets.
+# redundant; the others are removed with their tie nets. Then, where
+# ECO_SPARE_MOVE_REACH is set, two kept clusters are merged into one
+# wherever a logic cell lies within that reach of every cell that only
+# they cover: one is removed and the other moved to that cell, the pair
+# that needs the shortest reach first, until no pair can merge. A moved
+# cluster's flip-flop hangs on the clock net of the nearest register
+# within SPARE_FLOP_REACH um, or is removed where none is that near.
 #
 # Placement and wiring. Fill is removed, every cell but the resized ones
 # is locked through detailed placement, the nets of the removed cells and
@@ -446,6 +452,157 @@ while { $pruned } {
     }
   }
 }
+# Merges of two kept clusters into one, moved
+set moves [dict create]
+if { [info exists ::env(ECO_SPARE_MOVE_REACH)] && $::env(ECO_SPARE_MOVE_REACH) ne "" } {
+  set move_reach [to_dbu $::env(ECO_SPARE_MOVE_REACH)]
+  set bin [to_dbu 2]
+  set lookup [to_dbu 10]
+  # Logic cells by 10 um square, and one candidate site a 2 um square
+  set near [dict create]
+  set site_bins [dict create]
+  set index 0
+  foreach point $logic {
+    lassign $point x y
+    dict lappend near [list [expr { $x / $lookup }] [expr { $y / $lookup }]] $index
+    set key [list [expr { $x / $bin }] [expr { $y / $bin }]]
+    if { ![dict exists $site_bins $key] } {
+      dict set site_bins $key $index
+    }
+    incr index
+  }
+  set site_near [dict create]
+  dict for { key index } $site_bins {
+    lassign [lindex $logic $index] x y
+    dict lappend site_near [list [expr { $x / $lookup }] [expr { $y / $lookup }]] $index
+  }
+  proc within_reach { near lookup x y radius } {
+    set found {}
+    for { set bx [expr { ($x - $radius) / $lookup }] } { $bx <= ($x + $radius) / $lookup } { incr bx } {
+      for { set by [expr { ($y - $radius) / $lookup }] } { $by <= ($y + $radius) / $lookup } { incr by } {
+        if { [dict exists $near [list $bx $by]] } {
+          lappend found {*}[dict get $near [list $bx $by]]
+        }
+      }
+    }
+    return $found
+  }
+  # Convex hull of points (monotone chain): the farthest of them from any
+  # site is a vertex
+  proc hull { points } {
+    set sorted [lsort -integer -index 0 [lsort -integer -index 1 $points]]
+    set points {}
+    foreach point $sorted {
+      if { ![llength $points] || $point ne [lindex $points end] } {
+        lappend points $point
+      }
+    }
+    if { [llength $points] < 3 } {
+      return $points
+    }
+    set chain {}
+    foreach order [list $points [lreverse $points]] {
+      set half {}
+      foreach point $order {
+        while { [llength $half] >= 2 } {
+          lassign [lindex $half end-1] ax ay
+          lassign [lindex $half end] bx by
+          lassign $point cx cy
+          if { ($bx - $ax) * ($cy - $ay) - ($by - $ay) * ($cx - $ax) > 0 } {
+            break
+          }
+          set half [lrange $half 0 end-1]
+        }
+        lappend half $point
+      }
+      lappend chain {*}[lrange $half 0 end-1]
+    }
+    return $chain
+  }
+  set count [lrepeat [llength $logic] 0]
+  foreach number $kept {
+    foreach index [dict get $covers $number] {
+      lset count $index [expr { [lindex $count $index] + 1 }]
+    }
+  }
+  set site [dict create]
+  dict for { number centre } $centres {
+    dict set site $number $centre
+  }
+  while { 1 } {
+    set best {}
+    set best_reach $move_reach
+    set order [lsort -dictionary $kept]
+    for { set i 0 } { $i < [llength $order] } { incr i } {
+      for { set j [expr { $i + 1 }] } { $j < [llength $order] } { incr j } {
+        set a [lindex $order $i]
+        set b [lindex $order $j]
+        lassign [dict get $site $a] ax ay
+        lassign [dict get $site $b] bx by
+        if { hypot($ax - $bx, $ay - $by) > 2 * $reach + $move_reach } {
+          continue
+        }
+        set in_a [dict create]
+        foreach index [dict get $covers $a] {
+          dict set in_a $index 1
+        }
+        set need {}
+        foreach index [lsort -unique [concat [dict get $covers $a] [dict get $covers $b]]] {
+          set others [expr { [lindex $count $index] - [dict exists $in_a $index] \
+            - ([lsearch -sorted -integer [dict get $covers $b] $index] >= 0) }]
+          if { $others == 0 } {
+            lappend need [lindex $logic $index]
+          }
+        }
+        if { ![llength $need] } {
+          continue
+        }
+        set mean_x [expr { [tcl::mathop::+ {*}[lmap point $need { lindex $point 0 }]] / [llength $need] }]
+        set mean_y [expr { [tcl::mathop::+ {*}[lmap point $need { lindex $point 1 }]] / [llength $need] }]
+        set vertices [hull $need]
+        foreach index [within_reach $site_near $lookup $mean_x $mean_y $move_reach] {
+          lassign [lindex $logic $index] sx sy
+          set farthest 0.0
+          foreach vertex $vertices {
+            set farthest [expr { max($farthest, hypot([lindex $vertex 0] - $sx, [lindex $vertex 1] - $sy)) }]
+            if { $farthest > $best_reach } {
+              break
+            }
+          }
+          if { $farthest <= $best_reach } {
+            set best [list $a $b $sx $sy]
+            set best_reach $farthest
+          }
+        }
+      }
+    }
+    if { ![llength $best] } {
+      break
+    }
+    lassign $best a b sx sy
+    foreach number [list $a $b] {
+      foreach index [dict get $covers $number] {
+        lset count $index [expr { [lindex $count $index] - 1 }]
+      }
+    }
+    set kept [lsearch -all -inline -not -exact $kept $b]
+    set covered {}
+    foreach index [within_reach $near $lookup $sx $sy $reach] {
+      if { hypot([lindex $logic $index 0] - $sx, [lindex $logic $index 1] - $sy) <= $reach } {
+        lappend covered $index
+      }
+    }
+    set covered [lsort -integer $covered]
+    dict set covers $a $covered
+    foreach index $covered {
+      lset count $index [expr { [lindex $count $index] + 1 }]
+    }
+    dict set site $a [list $sx $sy]
+    dict set moves $a [list $sx $sy $b [to_um $best_reach]]
+    dict unset moves $b
+  }
+}
+
 # Placement of the resized cells
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -502,9 +659,128 @@ note [format "spares: %d of %d clusters kept for a reach of %s um, %d cells in %
   [llength $kept] [dict size $clusters] $::env(ECO_SPARE_REACH) $removed_cells [llength $removed_clusters] \
   [join [lsort $removed_clusters] " "]]
 
+# Moved clusters, in two rows around their new site
+set moved_insts [dict create]
+if { [dict size $moves] } {
+  set sinks {}
+  set pending [list [$block findNet $::env(SPARE_CLOCK_NET)]]
+  while { [llength $pending] } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if { [$iterm isOutputSignal] } {
+        continue
+      } elseif { [regexp {^(BUF|CKBUF)} [$master getName]] } {
+        lappend pending [[$inst getFirstOutput] getNet]
+      } elseif { [$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]
+                 && ![string match "${prefix}*" [$inst getName]] } {
+        set box [$inst getBBox]
+        lappend sinks [list $net [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+      }
+    }
+  }
+  set flop_reach [to_dbu $::env(SPARE_FLOP_REACH)]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  dict for { number move } $moves {
+    lassign $move sx sy merged merge_reach
+    set cells {}
+    foreach inst [dict get $clusters $number] {
+      set clock_iterm [$inst findITerm $::env(SPARE_CLOCK_PIN)]
+      if { $clock_iterm eq "NULL" } {
+        lappend cells $inst
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+            dict set touched_nets [$net getName] 1
+          }
+        }
+        continue
+      }
+      set leaf NULL
+      set leaf_distance 1e18
+      foreach sink $sinks {
+        set distance [expr { abs([lindex $sink 1] - $sx) + abs([lindex $sink 2] - $sy) }]
+        if { $distance < $leaf_distance } {
+          set leaf [lindex $sink 0]
+          set leaf_distance $distance
+        }
+      }
+      set old_net [$clock_iterm getNet]
+      if { $old_net ne "NULL" } {
+        dict set touched_nets [$old_net getName] 1
+      }
+      if { $leaf ne "NULL" && $leaf_distance <= $flop_reach } {
+        set held {}
+        foreach object [list $inst $old_net $leaf] {
+          if { $object ne "NULL" && [$object isDoNotTouch] } {
+            lappend held $object
+            $object setDoNotTouch 0
+          }
+        }
+        $clock_iterm disconnect
+        $clock_iterm connect $leaf
+        foreach object $held {
+          $object setDoNotTouch 1
+        }
+        dict set touched_nets [$leaf getName] 1
+        lappend cells $inst
+      } else {
+        set tie_nets {}
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && [$net isDoNotTouch] } {
+            lappend tie_nets $net
+            $net setDoNotTouch 0
+          }
+        }
+        $inst setDoNotTouch 0
+        odb::dbInst_destroy $inst
+        incr removed_cells
+        foreach net [lsort -unique $tie_nets] {
+          $net setDoNotTouch 1
+        }
+      }
+    }
+    dict set clusters $number $cells
+    set width 0
+    foreach inst $cells {
+      incr width [[$inst getMaster] getWidth]
+    }
+    set x [expr { $sx - $width / 4 }]
+    set y $sy
+    set half [expr { $width / 2 }]
+    set placed_width 0
+    set row_y $sy
+    foreach inst $cells {
+      if { $placed_width >= $half && $row_y == $sy } {
+        set x [expr { $sx - $width / 4 }]
+        set row_y [expr { $sy - $row_height }]
+      }
+      foreach row [$block getRows] {
+        set box [$row getBBox]
+        if { $row_y >= [$box yMin] && $row_y < [$box yMax] } {
+          set y [$box yMin]
+          $inst setOrient [$row getOrient]
+          break
+        }
+      }
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      dict set moved_insts [$inst getName] 1
+      incr x [[$inst getMaster] getWidth]
+      incr placed_width [[$inst getMaster] getWidth]
+    }
+    note [format "spares: cluster %s merged into cluster %s, moved to (%.2f, %.2f) um, %.1f um from the farthest cell\
+      that only they covered, %d cells" $merged $number [to_um $sx] [to_um $sy] $merge_reach [llength $cells]]
+  }
+}
+
 set statuses [dict create]
 foreach inst [$block getInsts] {
-  if { ![dict exists $resized [$inst getName]] && [$inst getPlacementStatus] in {PLACED} } {
+  if { ![dict exists $resized [$inst getName]] && ![dict exists $moved_insts [$inst getName]]
+       && [$inst getPlacementStatus] in {PLACED} } {
     dict set statuses [$inst getName] [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
   }
@@ -517,6 +793,39 @@ dict for { name was } $resized {
 detailed_placement
 dict for { name status } $statuses {
   [$block findInst $name] setPlacementStatus $status
+}
+# Every logic cell within the reach of a kept cluster, where they now stand
+if { [dict size $moves] } {
+  set centres {}
+  foreach number $kept {
+    set xs 0
+    set ys 0
+    set insts [dict get $clusters $number]
+    foreach inst $insts {
+      set box [$inst getBBox]
+      incr xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      incr ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    }
+    lappend centres [list [expr { $xs / [llength $insts] }] [expr { $ys / [llength $insts] }]]
+  }
+  set beyond 0
+  set farthest 0.0
+  foreach point $logic {
+    lassign $point x y
+    set nearest 1e18
+    foreach centre $centres {
+      set nearest [expr { min($nearest, hypot($x - [lindex $centre 0], $y - [lindex $centre 1])) }]
+    }
+    set farthest [expr { max($farthest, $nearest) }]
+    if { $nearest > $reach } {
+      incr beyond
+    }
+  }
+  if { $beyond } {
+    utl::error FLW 1083 "$beyond logic cells lie beyond $::env(ECO_SPARE_REACH) um of every cluster once the moved clusters are placed"
+  }
+  note [format "spares: %d clusters, every logic cell within %.1f um of one once the moved clusters are placed" \
+    [llength $kept] [to_um $farthest]]
 }
 set moved 0
 set twins 0
@@ -570,5 +879,10 @@ dict for { name was } $resized {
   puts $handle "$name $was -> [[[$block findInst $name] getMaster] getName]"
 }
 puts $handle "# spare clusters removed: [join [lsort $removed_clusters] " "]"
+dict for { number move } $moves {
+  lassign $move sx sy merged distance
+  puts $handle [format "# spare cluster %s moved to (%.2f, %.2f) um in place of clusters %s and %s" \
+    $number [to_um $sx] [to_um $sy] $number $merged]
+}
 close $handle
 close $report

@@ -142,6 +142,12 @@ ECO_SETUP_TARGET := 5
 ECO_HOLD_FLOOR := 3
 ECO_PORTS := u_tile_0/rec_ready 10
 ECO_SPARE_REACH := 30
+# Two kept clusters merge into one moved to a logic cell within this many
+# um of every cell that only they cover, 3 um inside the reach as at the
+# insertion (flow/common.mk), and a moved flip-flop takes the clock net of
+# a register within ECO_FLOP_REACH um, as there
+ECO_SPARE_MOVE_REACH := 27
+ECO_FLOP_REACH := 20
 ECO_VTS := R L
 ECO_MAX_STEPS := 60
 ECO_INPUTS := $(FLOW_SRC)/eco_close.tcl $(FLOW_SRC)/util.tcl $(FLOW_SRC)/parasitics.tcl
@@ -156,6 +162,8 @@ define eco_close
 	  ECO_FAST_LIBS='$(FAST_CELL_LIBS) $(TOP_SRAM_LIBS) $(TILE_VIEWS_DIR)/mbist_tile_fast.lib' \
 	  ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) ECO_PORTS='$(ECO_PORTS)' \
 	  ECO_SPARE_REACH=$(ECO_SPARE_REACH) ECO_VTS='$(ECO_VTS)' ECO_MAX_STEPS=$(ECO_MAX_STEPS) \
+	  ECO_SPARE_MOVE_REACH=$(ECO_SPARE_MOVE_REACH) SPARE_FLOP_REACH=$(ECO_FLOP_REACH) \
+	  SPARE_CLOCK_NET=clk_bist SPARE_CLOCK_PIN=CLK \
 	  ECO_FILL_CELLS='$(ECO_FILL_CELLS)' SPARE_PREFIX=spare_ \
 	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M5 PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(PNR_CMD) $(FLOW_SRC)/eco_close.tcl > $(BUILD)/$(1)/eco_close.log 2>&1 \
@@ -238,7 +246,7 @@ $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/route.stamp
 $(BUILD)/$(1)/finish.stamp: FORCE $(BUILD)/$(1)/5_route.odb
 	$$(call write_stamp,$$@,$(BUILD)/$(1)/route.stamp $(BUILD)/$(1)/5_route.odb $(5),\
 	  $(if $(5),'trim $$(TRIM_MARGIN) $$(TRIM_GUARD) $$(TRIM_HOLD_FLOOR)' \
-	  'eco $$(ECO_SETUP_TARGET) $$(ECO_HOLD_FLOOR) $$(ECO_PORTS) $$(ECO_SPARE_REACH) $$(ECO_VTS) $$(ECO_MAX_STEPS) $$(ECO_FILL_CELLS)'))
+	  'eco $$(ECO_SETUP_TARGET) $$(ECO_HOLD_FLOOR) $$(ECO_PORTS) $$(ECO_SPARE_REACH) $$(ECO_SPARE_MOVE_REACH) $$(ECO_FLOP_REACH) $$(ECO_VTS) $$(ECO_MAX_STEPS) $$(ECO_FILL_CELLS)'))
 
 $(BUILD)/$(1)/final.def: $(BUILD)/$(1)/finish.stamp
 	@echo "$(if $(5),threshold trim and closure ECO; )fill and GDS of $(1)"

@@ -109,6 +109,10 @@ if { $topup } {
   }
   set squares [dict create]
 }
+set cover [expr { [info exists ::env(SPARE_SITES)] && $::env(SPARE_SITES) eq "cover" }]
+if { $cover } {
+  set squares [dict create]
+}
 foreach key [lsort -dictionary [dict keys $squares]] {
   set points [dict get $squares $key]
   set mean_x [expr { [tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points] }]
@@ -126,6 +130,127 @@ foreach key [lsort -dictionary [dict keys $squares]] {
   lappend sites $best
 }
 set grid_sites [llength $sites]
+
+# Sites by cover (SPARE_SITES = cover)
+# The grid above places a site in every square that holds logic, wherever
+# the logic lies in it, and the farthest cells then get sites of their own
+# one at a time, so the sites overlap more than the reach needs. Here the
+# sites are chosen instead as a greedy cover of the logic: each new site is
+# the candidate that brings the most cells not yet within
+# SPARE_MAX_DISTANCE um of a site within it. The candidates are logic
+# cells, the one nearest the mean of each SPARE_COVER_BIN um square, so no
+# site starts on a macro. The top-up covers the same way the cells that
+# the existing clusters leave beyond the reach.
+if { $cover } {
+  set limit $::env(SPARE_MAX_DISTANCE)
+  set bin $::env(SPARE_COVER_BIN)
+  set lookup 10.0
+  set near [dict create]
+  set index 0
+  foreach point $logic {
+    dict lappend near [list [expr { int(floor([lindex $point 0] / $lookup)) }] \
+      [expr { int(floor([lindex $point 1] / $lookup)) }]] $index
+    incr index
+  }
+  # Cells still beyond the reach of every site
+  set open [dict create]
+  set index 0
+  foreach point $logic {
+    lassign $point x y
+    set covered 0
+    foreach site $sites {
+      if { hypot($x - [lindex $site 0], $y - [lindex $site 1]) <= $limit } {
+        set covered 1
+        break
+      }
+    }
+    if { !$covered } {
+      dict set open $index 1
+    }
+    incr index
+  }
+  # Candidates: the open cell nearest its bin's mean, from each bin
+  set bins [dict create]
+  foreach index [dict keys $open] {
+    set point [lindex $logic $index]
+    dict lappend bins [list [expr { int(floor([lindex $point 0] / $bin)) }] \
+      [expr { int(floor([lindex $point 1] / $bin)) }]] $index
+  }
+  set candidates {}
+  foreach key [lsort -dictionary [dict keys $bins]] {
+    set members [dict get $bins $key]
+    set mean_x [expr { [tcl::mathop::+ {*}[lmap index $members { lindex $logic $index 0 }]] / [llength $members] }]
+    set mean_y [expr { [tcl::mathop::+ {*}[lmap index $members { lindex $logic $index 1 }]] / [llength $members] }]
+    set best {}
+    set best_distance 1e18
+    foreach index $members {
+      lassign [lindex $logic $index] x y
+      set distance [expr { hypot($x - $mean_x, $y - $mean_y) }]
+      if { $distance < $best_distance } {
+        set best [list $x $y]
+        set best_distance $distance
+      }
+    }
+    lappend candidates $best
+  }
+  # The open cells within reach of each candidate
+  set reaches {}
+  foreach candidate $candidates {
+    lassign $candidate cx cy
+    set within {}
+    for { set bx [expr { int(floor(($cx - $limit) / $lookup)) }] } { $bx <= int(floor(($cx + $limit) / $lookup)) } { incr bx } {
+      for { set by [expr { int(floor(($cy - $limit) / $lookup)) }] } { $by <= int(floor(($cy + $limit) / $lookup)) } { incr by } {
+        if { ![dict exists $near [list $bx $by]] } {
+          continue
+        }
+        foreach index [dict get $near [list $bx $by]] {
+          if { [dict exists $open $index]
+               && hypot([lindex $logic $index 0] - $cx, [lindex $logic $index 1] - $cy) <= $limit } {
+            lappend within $index
+          }
+        }
+      }
+    }
+    lappend reaches $within
+  }
+  # Greedy cover with lazy counts: a count only falls as cells are
+  # covered, so the largest stale count that is still true is the best.
+  set counts [lmap within $reaches { llength $within }]
+  while { [dict size $open] } {
+    set best -1
+    while { 1 } {
+      set best -1
+      set best_count 0
+      set index 0
+      foreach count $counts {
+        if { $count > $best_count } {
+          set best $index
+          set best_count $count
+        }
+        incr index
+      }
+      if { $best < 0 } {
+        break
+      }
+      set true 0
+      foreach index [lindex $reaches $best] {
+        incr true [dict exists $open $index]
+      }
+      lset counts $best $true
+      if { $true == $best_count } {
+        break
+      }
+    }
+    if { $best < 0 } {
+      utl::error FLW 1014 "[dict size $open] logic cells lie beyond $limit um of every candidate site"
+    }
+    lappend sites [lindex $candidates $best]
+    foreach index [lindex $reaches $best] {
+      dict unset open $index
+    }
+    lset counts $best 0
+  }
+}
 
 # Logic that the grid leaves farther than SPARE_MAX_DISTANCE um from every
 # site, in a corner of its square or beside a macro, gets a site of its
@@ -305,6 +430,10 @@ if { $topup } {
   utl::info FLW 1013 [format "%d spare clusters added to %d for logic beyond %s um, %d cells; %d flip-flops on %s" \
     [expr { $cluster - $first_cluster }] [dict size $existing] $::env(SPARE_MAX_DISTANCE) [llength $spares] \
     $flops [$clock_net getName]]
+} elseif { $cover } {
+  utl::info FLW 1015 [format "%d spare clusters, %d cells in all, sited to cover the logic within %s um, %d in placement\
+    regions; %d flip-flops on %s" $cluster [llength $spares] $::env(SPARE_MAX_DISTANCE) $in_regions $flops \
+    [$clock_net getName]]
 } else {
   utl::info FLW 1012 [format "%d spare clusters, %d cells in all: %d on a %d by %d grid of %.1f by %.1f um,\
     %d more for logic beyond %s um, %d in placement regions; %d flip-flops on %s" $cluster [llength $spares] \
