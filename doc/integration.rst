@@ -10,14 +10,40 @@ time and test the block, and the rules for placing the tile in another top.
 The ports and their behaviour are specified in the Ringsted-MBIST interface.
 
 Figures measured on the layout carry the name of the run that made them, as
-the runs are named in the Runs table. The block handed off is release 3.1,
-a cleaner revision of the 1.2 GHz grade, released whole with the project's
-checks from a clean checkout in ``release_9``. Its layouts are those of
-``closure_3`` to the byte, so figures carry that name; figures of 3.1's
-layout before its closure ECO carry ``closure_2``, and figures of 3.0 carry
-``closure_1``. Budgets and targets taken from the specification or the
-constraints carry no run name. Release 3.0 stays available at tag ``v3.0``
-and release 2.1 at ``v2.1`` for a chip that runs ``clk_bist`` at 909 ps.
+the runs are named in the Runs table. The block handed off is release 3.2,
+a revision of the 1.2 GHz grade that mends the command crossing's answer
+under ``rst_bist_n``, released whole with the project's checks from a
+clean checkout in ``release_10``. Its layouts are those of ``closure_4``
+to the byte, so figures carry that name; figures of 3.1 carry
+``closure_3`` (``closure_2`` before its closure ECO), and figures of 3.0
+carry ``closure_1``. Budgets and targets taken from the specification or
+the constraints carry no run name. Release 3.1 stays available at tag
+``v3.1``, 3.0 at ``v3.0``, and release 2.1 at ``v2.1`` for a chip that
+runs ``clk_bist`` at 909 ps.
+
+Release 3.2
+-----------
+
+Release 3.2 drops into the chip in place of 3.1: the same outline, pins,
+pin layer and pin order, clocks, modes, SDC budgets and tile. For the
+chip team it changes the following:
+
+- A command met by ``rst_bist_n`` while its answer crosses back to
+  ``clk_host`` is answered ``RESET`` with length 0, or as it was carried
+  out. In 3.1 such a ``READ`` could be answered ``OK`` with zero, and a
+  refused ``WRITE`` or ``START`` answered ``OK`` instead of ``BUSY``.
+  Nothing else at the ports changes.
+- The top was laid out again, so its GDS, netlist, SPEF, LEF abstract and
+  the merged GDS are new files. Its outline, pins and pin order compare
+  equal with 3.0's in DEF and LEF (``make pin-compare``). The tile is
+  3.0's to the byte (DEF ``4ae87f7d...``).
+- The top's spare clusters are 34 (293 cells, 1.00% of its cells, every
+  logic cell within 30 um of one); nine of them were moved in the closure
+  ECO, so the clusters' places differ from 3.1's.
+- The insertion delay to the farthest tile flip-flop is 580.0 ps at the
+  slow corner (3.1: 608.7 ps), in the band of 575 to 615 ps, and the skew
+  over both levels 50.3 ps slow and 34.9 ps fast (``closure_4``); the
+  chip balances the PLL's distribution to the new figure.
 
 Release 3.1
 -----------
@@ -80,10 +106,10 @@ into the chip in place of 2.1:
   18.3 ps of setup on eight long read-back and capture runs at the top
   (see the README).
 
-The clock, power and drop figures below are those of 3.1 (``closure_3``).
+The clock, power and drop figures below are those of 3.2 (``closure_4``).
 Figures elsewhere on this page that name an earlier run (``closure_1``,
 ``make_signoff_5``, ``signoff_top_6``) describe the tile, floorplan, pins
-and grid, which 3.1 keeps, or were not measured again.
+and grid, which 3.2 keeps, or were not measured again.
 
 Release 2.1
 -----------
@@ -239,12 +265,12 @@ the south-west corner on M3 (see the pin table). In ``shift`` both run at
 clients. The specification asks for an insertion delay of 595 ps (575 to
 615 ps) at the slow corner from the ``clk_bist`` pin to the farthest tile
 flip-flop, and the chip's other clients of the PLL are built to 595 ps. This
-block presents 586.3 ps at the slow corner to its farthest tile flip-flop,
+block presents 580.0 ps at the slow corner to its farthest tile flip-flop,
 within the band, and the chip must balance the PLL's distribution to the
 block's figure. ``make clock-check`` times both levels flat and gives these
 figures.
 
-.. list-table:: ``clk_bist`` arrival at the registers of both levels (``closure_3``)
+.. list-table:: ``clk_bist`` arrival at the registers of both levels (``closure_4``)
    :header-rows: 1
 
    * - Corner
@@ -253,19 +279,19 @@ figures.
      - Skew
      - Required
    * - slow
-     - 561.1 ps
-     - 608.7 ps (farthest tile flip-flop)
-     - 47.6 ps
-     - 575 to 615 ps, skew at most 100 ps
+     - 535.6 ps
+     - 585.9 ps (the farthest tile flip-flop 580.0 ps)
+     - 50.3 ps
+     - 575 to 615 ps to the farthest tile flip-flop, skew at most 100 ps
    * - fast
-     - 334.5 ps
-     - 374.9 ps
-     - 40.3 ps
+     - 318.8 ps
+     - 353.7 ps
+     - 34.9 ps
      - skew at most 100 ps
 
-At the slow corner the tiles' registers lie between 569.3 and 608.7 ps and
-the top's own between 561.1 and 603.5 ps. At the fast corner they lie
-between 334.5 and 374.9 ps and between 337.9 and 372.9 ps. The typical
+At the slow corner the tiles' registers lie between 557.3 and 580.0 ps and
+the top's own between 535.6 and 585.9 ps. At the fast corner they lie
+between 329.4 and 348.2 ps and between 318.8 and 353.7 ps. The typical
 corner is not timed flat.
 
 ``clk_host`` has a small tree of its own in the host corner and no
@@ -444,18 +470,18 @@ net, and the current of a single bump was not analysed.
      - Mean per bump
      - Run
    * - virus
-     - 167.2 mW
-     - 238.9 mA
+     - 167.1 mW
+     - 238.7 mA
      - 13.3 mA
-     - ``closure_3``
+     - ``closure_4``
    * - 1.25 times the virus
-     - 209.0 mW
-     - 298.6 mA
+     - 208.9 mW
+     - 298.4 mA
      - 16.6 mA
-     - ``closure_3``
+     - ``closure_4``
 
-Of the 167.2 mW, the four tiles draw 116.0 mW (28.99 mW each,
-``closure_3``), and the top's capture SRAMs, logic and clock the rest. The
+Of the 167.1 mW, the four tiles draw 116.0 mW (29.00 mW each,
+``closure_4``), and the top's capture SRAMs, logic and clock the rest. The
 SRAMs' power is the requirement's at 1.1 GHz scaled by 1.2/1.1 for
 833 ps, which is an estimate (see `Estimates and gaps`_).
 
@@ -479,17 +505,17 @@ load, so the figures at 1.25 times are sign-off's scaled by 1.25
      - 0.295%, 0.286%
      - 0.369%, 0.358%
      - 0.75%
-     - ``closure_3``
+     - ``closure_4``
    * - ``mbist_top``, from the bumps
      - 1.675%, 1.752%
      - 2.094%, 2.190%
      - 2.25%
-     - ``closure_3``
+     - ``closure_4``
    * - both levels summed
      - 1.970%, 2.038%
      - 2.463%, 2.548%
      - 3%
-     - ``closure_3``
+     - ``closure_4``
 
 The block's drop is counted from ideal supplies at the bump feed points.
 What the block presents to the chip is the static drop of both levels

@@ -81,6 +81,7 @@ Run                      Level       Stage reached       WNS (ps)  TNS (ps)  Hol
 `release_9`_             both        release 3.1, PASS   +88.6     0         +10.4      0 tracks  0    5,168, 58.3%
 `crossing_reset_1`_      mbist_top   bench, reset mend   n/a       n/a       n/a        n/a       n/a  n/a
 `closure_4`_             both        sign-off, record    +89.5     0         +8.4       0 tracks  0    5,175, 58.3%
+`release_10`_            both        release 3.2, PASS   +89.5     0         +8.4       0 tracks  0    5,175, 58.3%
 =======================  ==========  ==================  ========  ========  =========  ========  ===  =======================
 
 .. _tile_place_1: tile_place_1.rst
@@ -146,4 +147,5 @@ Run                      Level       Stage reached       WNS (ps)  TNS (ps)  Hol
 .. _release_9: release_9.rst
 .. _crossing_reset_1: crossing_reset_1.rst
 .. _closure_4: closure_4.rst
+.. _release_10: release_10.rst
 .. _release_rebuild_3: release_rebuild_3.rst
