@@ -1311,3 +1311,17 @@ cells changed: split setup came to +6.3 ps at the top and flat, tile 0's
 ``rec_ready`` to 345.4 ps of its 360, and the spares to 1.22% of the top's
 cells (runs/closure_3.rst).
 
+
+Release 3.2: the crossing's answer under a reset
+------------------------------------------------
+
+The command crossing's held answer status resets to ``RESET`` (see
+Resets), since a ``READ`` met by ``rst_bist_n`` was answered ``OK`` with
+zero while the ``clk_host`` side was still out of reset. The top was laid
+out again with it by the flow of 3.1. Its layout met every target but the
+spare share, 1.28% with 43 clusters that the 30 um reach needed, so the
+closure ECO also merges two kept clusters into one, moved, wherever a
+logic cell lies within 27 um of every cell that only they cover: nine
+merges left 34 clusters, 1.00% (see Spare cells, Placement). Sited as a
+greedy cover from the start, the clusters met the share too, but the
+placement around them broke the split reading (runs/closure_4.rst).
