@@ -150,7 +150,7 @@ ECO_SPARE_MOVE_REACH := 27
 ECO_FLOP_REACH := 20
 ECO_VTS := R L
 ECO_MAX_STEPS := 60
-ECO_INPUTS := $(FLOW_SRC)/eco_close.tcl $(FLOW_SRC)/util.tcl $(FLOW_SRC)/parasitics.tcl
+ECO_INPUTS := $(FLOW_SRC)/eco_close.tcl $(FLOW_SRC)/eco_hold.tcl $(FLOW_SRC)/util.tcl $(FLOW_SRC)/parasitics.tcl
 ECO_FILL_CELLS := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
   DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 # $(1) level
@@ -170,6 +170,32 @@ define eco_close
 	    || { echo "failed, see $(BUILD)/$(1)/eco_close.log"; tail -30 $(BUILD)/$(1)/eco_close.log; exit 1; }
 	@grep -h "FLW-1080" $(BUILD)/$(1)/eco_close.log | grep -v "target:"
 	@cp $(BUILD)/$(1)/5_eco.odb $($(1)_RESULTS)/5_route.odb
+endef
+
+# Hold buffers off the worst setup paths of the routed top
+# (flow/eco_hold.tcl), a round of its own after the closure ECO. Those on
+# the top's 40 worst setup paths (the flat check reads the 20 worst, of
+# which the tiles hold about half) go where the hold paths through them
+# keep ECO_HOLD_KEEP ps over ECO_HOLD_FLOOR in the split reading without
+# them. The round's estimate of that hold came 1.1 to 2.4 ps below the
+# routed split reading on each of six removals (runs/closure_5.rst), so the
+# keep is twice the largest of those errors.
+ECO_HOLD_PATHS := 40
+ECO_HOLD_KEEP := 5
+# $(1) level
+define eco_hold
+	@rm -f $(BUILD)/$(1)/eco_hold*
+	@env SIGNOFF_MODE=func ECO_IN=$($(1)_RESULTS)/5_route.odb ECO_OUT=$(BUILD)/$(1)/5_eco_hold.odb \
+	  ECO_OUT_DIR=$(BUILD)/$(1) ECO_SDC=$(TOP_SDC) \
+	  ECO_SLOW_LIBS='$(SLOW_CELL_LIBS) $(TOP_SRAM_LIBS) $(TILE_VIEWS_DIR)/mbist_tile_slow.lib' \
+	  ECO_FAST_LIBS='$(FAST_CELL_LIBS) $(TOP_SRAM_LIBS) $(TILE_VIEWS_DIR)/mbist_tile_fast.lib' \
+	  ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) ECO_HOLD_PATHS=$(ECO_HOLD_PATHS) ECO_HOLD_KEEP=$(ECO_HOLD_KEEP) \
+	  ECO_FILL_CELLS='$(ECO_FILL_CELLS)' \
+	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M5 PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PNR_CMD) $(FLOW_SRC)/eco_hold.tcl > $(BUILD)/$(1)/eco_hold.log 2>&1 \
+	    || { echo "failed, see $(BUILD)/$(1)/eco_hold.log"; tail -30 $(BUILD)/$(1)/eco_hold.log; exit 1; }
+	@grep -h "FLW-1085" $(BUILD)/$(1)/eco_hold.log
+	@cp $(BUILD)/$(1)/5_eco_hold.odb $($(1)_RESULTS)/5_route.odb
 endef
 
 # $(1) level, $(2) constraints, $(3) further ORFS settings, $(4) further floorplan inputs,
@@ -246,7 +272,7 @@ $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/route.stamp
 $(BUILD)/$(1)/finish.stamp: FORCE $(BUILD)/$(1)/5_route.odb
 	$$(call write_stamp,$$@,$(BUILD)/$(1)/route.stamp $(BUILD)/$(1)/5_route.odb $(5),\
 	  $(if $(5),'trim $$(TRIM_MARGIN) $$(TRIM_GUARD) $$(TRIM_HOLD_FLOOR)' \
-	  'eco $$(ECO_SETUP_TARGET) $$(ECO_HOLD_FLOOR) $$(ECO_PORTS) $$(ECO_SPARE_REACH) $$(ECO_SPARE_MOVE_REACH) $$(ECO_FLOP_REACH) $$(ECO_VTS) $$(ECO_MAX_STEPS) $$(ECO_FILL_CELLS)'))
+	  'eco $$(ECO_SETUP_TARGET) $$(ECO_HOLD_FLOOR) $$(ECO_PORTS) $$(ECO_SPARE_REACH) $$(ECO_SPARE_MOVE_REACH) $$(ECO_FLOP_REACH) $$(ECO_VTS) $$(ECO_MAX_STEPS) $$(ECO_HOLD_PATHS) $$(ECO_HOLD_KEEP) $$(ECO_FILL_CELLS)'))
 
 $(BUILD)/$(1)/final.def: $(BUILD)/$(1)/finish.stamp
 	@echo "$(if $(5),threshold trim and closure ECO; )fill and GDS of $(1)"
@@ -254,6 +280,7 @@ $(BUILD)/$(1)/final.def: $(BUILD)/$(1)/finish.stamp
 	@cp $(BUILD)/$(1)/5_route.odb $$($(1)_RESULTS)/5_route.odb
 	$(if $(5),$$(call vt_trim,$(1)))
 	$(if $(5),$$(call eco_close,$(1)))
+	$(if $(5),$$(call eco_hold,$(1)))
 	@$$($(1)_ORFS) do-finish do-gds > $(BUILD)/$(1)/finish.log 2>&1 || $$(call show_failure,$(BUILD)/$(1)/finish.log)
 	@cp $$($(1)_RESULTS)/6_final.gds $(BUILD)/$(1)/final.gds
 	@cp $$($(1)_RESULTS)/6_final.v $(BUILD)/$(1)/final.v
