@@ -414,10 +414,14 @@ a requirement, and a minor one costs margin or miscounts a figure.
        setup is scarcest.
      - minor
      - Hold is repaired after the SLVT recovery, setup is read again after
-       it, and the hold buffers are counted by cause.
+       it, and the hold buffers are counted by cause. On the routed top a
+       round after the closure ECO removes the hold buffers on the worst
+       setup paths whose hold paths keep their margin without them
+       (flow/eco_hold.tcl).
      - ``make setup-hold-buffers`` (no hold buffer on the 20 worst setup
        paths, flat) and ``make hold-causes`` on both levels
-       (``closure_1``)
+       (``closure_1``; again in ``closure_5``, after the round, where
+       ``closure_2`` to ``closure_4`` had left three or four)
    * - S3-5
      - The locked bench does not guard the three-cycle stall loop. A
        high-water compare pipelined to four cycles with the mark lowered

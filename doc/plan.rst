@@ -1325,3 +1325,20 @@ logic cell lies within 27 um of every cell that only they cover: nine
 merges left 34 clusters, 1.00% (see Spare cells, Placement). Sited as a
 greedy cover from the start, the clusters met the share too, but the
 placement around them broke the split reading (runs/closure_4.rst).
+
+
+Release 3.3: hold buffers off the worst setup paths
+---------------------------------------------------
+
+Three hold buffers of the flow's repair stood on two of the 20 worst setup
+paths flat in 3.2, and the hold paths through them had two to three times
+the delay that they gave. A round of its own after the closure ECO
+(flow/eco_hold.tcl) removes each hold buffer on the top's 40 worst setup
+paths whose hold path in the split reading keeps 8 ps without it (the
+ECO's floor of 3 ps and 5 ps for the estimate, which read 1.1 to 2.4 ps
+low on every path routed), worst path first. It runs apart from the
+closure ECO, so that the ECO's routing stays as it was: routed with it,
+the merged nets moved a long run of the ECO's and broke the split reading
+by 0.3 ps. On 3.2's layout it removed six buffers, and none is left on
+the 20 worst paths flat; the top's other figures are 3.2's but for the
+six cells (0.5 um2 of area, 0.003 mW of virus power) (runs/closure_5.rst).

@@ -45,7 +45,7 @@ mbist_top,bench_write_fraction_capture0,0.9987
 mbist_top,bench_write_fraction_capture1,0.9987
 mbist_top,bench_write_fraction_capture2,0.9987
 mbist_top,bench_write_fraction_capture3,0.9987
-mbist_top,cell_area_um2,5174.88
+mbist_top,cell_area_um2,5174.44
 mbist_top,core_area_um2,49070.3
 mbist_top,die_area_um2,99964.4
 mbist_top,excepted_endpoints,850
@@ -53,11 +53,11 @@ mbist_top,exceptions,9
 mbist_top,hold_slack_ns,0.008391
 mbist_top,max_delays_ns,0.833
 mbist_top,period_ns,0.833
-mbist_top,power_mw,167.081
+mbist_top,power_mw,167.078
 mbist_top,setup_slack_ns,0.089464
 mbist_top,synth_cells,21743
 mbist_top,timed_endpoints,52171
-mbist_top,wire_length_um,578716
+mbist_top,wire_length_um,578713
 mbist_top_eco1,bench_bank_ops_per_kcycle,1000
 mbist_top_eco1,bench_busy_fraction_link0,1
 mbist_top_eco1,bench_busy_fraction_link1,1
