@@ -10,16 +10,32 @@ time and test the block, and the rules for placing the tile in another top.
 The ports and their behaviour are specified in the Ringsted-MBIST interface.
 
 Figures measured on the layout carry the name of the run that made them, as
-the runs are named in the Runs table. The block handed off is release 3.2,
-a revision of the 1.2 GHz grade that mends the command crossing's answer
-under ``rst_bist_n``, released whole with the project's checks from a
-clean checkout in ``release_10``. Its layouts are those of ``closure_4``
-to the byte, so figures carry that name; figures of 3.1 carry
-``closure_3`` (``closure_2`` before its closure ECO), and figures of 3.0
-carry ``closure_1``. Budgets and targets taken from the specification or
-the constraints carry no run name. Release 3.1 stays available at tag
-``v3.1``, 3.0 at ``v3.0``, and release 2.1 at ``v2.1`` for a chip that
-runs ``clk_bist`` at 909 ps.
+the runs are named in the Runs table. The block handed off is release 3.3,
+a revision of the 1.2 GHz grade that takes six hold buffers off the top's
+worst setup paths, released whole with the project's checks from a clean
+checkout in ``release_11``. Its top is that of ``closure_5`` to the byte
+and its tile that of ``closure_4``, so figures carry those names; figures
+of 3.2 carry ``closure_4``, figures of 3.1 carry ``closure_3``
+(``closure_2`` before its closure ECO), and figures of 3.0 carry
+``closure_1``. Budgets and targets taken from the specification or the
+constraints carry no run name. Release 3.2 stays available at tag
+``v3.2``, 3.1 at ``v3.1``, 3.0 at ``v3.0``, and release 2.1 at ``v2.1``
+for a chip that runs ``clk_bist`` at 909 ps.
+
+Release 3.3
+-----------
+
+Release 3.3 drops into the chip in place of 3.2: the same outline, pins,
+pin layer and pin order, clocks, modes, SDC budgets, tile and port
+behaviour. For the chip team it changes the following:
+
+- Six hold buffers on the top's worst setup paths are gone, since the
+  hold paths through them keep their margin without them; no hold buffer
+  is left on the 20 worst setup paths flat (``closure_5``). The top's
+  GDS, netlist, SPEF and the merged GDS are new files; its outline, pins
+  and pin order compare equal with 3.0's (``make pin-compare``).
+- Every timing, clock, power and drop figure of the block is 3.2's
+  (``closure_5``); the top has six cells fewer (29,396 and 293 spares).
 
 Release 3.2
 -----------
@@ -106,10 +122,11 @@ into the chip in place of 2.1:
   18.3 ps of setup on eight long read-back and capture runs at the top
   (see the README).
 
-The clock, power and drop figures below are those of 3.2 (``closure_4``).
-Figures elsewhere on this page that name an earlier run (``closure_1``,
+The clock, power and drop figures below are those of 3.3, measured on its
+top in ``closure_5`` and on its tile, 3.2's, in ``closure_4``. Figures
+elsewhere on this page that name an earlier run (``closure_1``,
 ``make_signoff_5``, ``signoff_top_6``) describe the tile, floorplan, pins
-and grid, which 3.2 keeps, or were not measured again.
+and grid, which 3.3 keeps, or were not measured again.
 
 Release 2.1
 -----------
@@ -270,7 +287,7 @@ within the band, and the chip must balance the PLL's distribution to the
 block's figure. ``make clock-check`` times both levels flat and gives these
 figures.
 
-.. list-table:: ``clk_bist`` arrival at the registers of both levels (``closure_4``)
+.. list-table:: ``clk_bist`` arrival at the registers of both levels (``closure_5``)
    :header-rows: 1
 
    * - Corner
@@ -473,12 +490,12 @@ net, and the current of a single bump was not analysed.
      - 167.1 mW
      - 238.7 mA
      - 13.3 mA
-     - ``closure_4``
+     - ``closure_5``
    * - 1.25 times the virus
      - 208.9 mW
      - 298.4 mA
      - 16.6 mA
-     - ``closure_4``
+     - ``closure_5``
 
 Of the 167.1 mW, the four tiles draw 116.0 mW (29.00 mW each,
 ``closure_4``), and the top's capture SRAMs, logic and clock the rest. The
@@ -510,12 +527,12 @@ load, so the figures at 1.25 times are sign-off's scaled by 1.25
      - 1.675%, 1.752%
      - 2.094%, 2.190%
      - 2.25%
-     - ``closure_4``
+     - ``closure_5``
    * - both levels summed
      - 1.970%, 2.038%
      - 2.463%, 2.548%
      - 3%
-     - ``closure_4``
+     - ``closure_5``
 
 The block's drop is counted from ideal supplies at the bump feed points.
 What the block presents to the chip is the static drop of both levels

@@ -1340,5 +1340,6 @@ low on every path routed), worst path first. It runs apart from the
 closure ECO, so that the ECO's routing stays as it was: routed with it,
 the merged nets moved a long run of the ECO's and broke the split reading
 by 0.3 ps. On 3.2's layout it removed six buffers, and none is left on
-the 20 worst paths flat; the top's other figures are 3.2's but for the
+the 20 worst paths flat, read as the check reads them, one path an
+endpoint; the top's other figures are 3.2's but for the
 six cells (0.5 um2 of area, 0.003 mW of virus power) (runs/closure_5.rst).

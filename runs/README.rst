@@ -83,6 +83,7 @@ Run                      Level       Stage reached       WNS (ps)  TNS (ps)  Hol
 `closure_4`_             both        sign-off, record    +89.5     0         +8.4       0 tracks  0    5,175, 58.3%
 `release_10`_            both        release 3.2, PASS   +89.5     0         +8.4       0 tracks  0    5,175, 58.3%
 `closure_5`_             mbist_top   sign-off, record    +89.5     0         +8.4       0 tracks  0    5,174, 58.3%
+`release_11`_            both        release 3.3, PASS   +89.5     0         +8.4       0 tracks  0    5,174, 58.3%
 =======================  ==========  ==================  ========  ========  =========  ========  ===  =======================
 
 .. _tile_place_1: tile_place_1.rst
@@ -150,4 +151,5 @@ Run                      Level       Stage reached       WNS (ps)  TNS (ps)  Hol
 .. _closure_4: closure_4.rst
 .. _release_10: release_10.rst
 .. _closure_5: closure_5.rst
+.. _release_11: release_11.rst
 .. _release_rebuild_3: release_rebuild_3.rst

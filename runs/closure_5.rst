@@ -168,6 +168,13 @@ violation.
      - 351.8 of 360 ps
      - 351.8 of 360 ps
 
+Read flat after the run, the path through ``hold11499``, one of the six
+that stay, has 82.8 ps of setup into merge bank 3's entry gate 0 enable,
+below the 20th path's 84.8 ps. The check and the round read one path an
+endpoint, and that endpoint's worst path (77.7 ps, from
+``g_bank[3].u_merge.incoming_record[126]``) has no hold buffer, so the
+check does not count it.
+
 The top's outline, pins and pin order and the tile's compare equal with
 3.0's (``make pin-compare``). ``make setup-hold-buffers`` failed once on
 this layout before signoff/pending lost its row ("listed open ... but
